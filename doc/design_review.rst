@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. design_review.rst
+.. Design review findings and their fixes
+.. ===========================================================================
+
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements alone and then fixed. A
+second review worked further cases through the corrected plan, and those
+were fixed in the Tournus-MMA specification. The findings are listed in the
+following table with the test or run that covers each one and the stage by
+which that test exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 27 22 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Exists by
+   * - DR-1
+     - A history flop flips after the E1 check passes, and E6 writes the
+       wrong value under a valid code, so scrub, restore and drain return it
+       silently.
+     - high
+     - The codeword is encoded at E1 from the checked value and carried down
+       the history, so a history upset is a correctable checkpoint error.
+     - ``+test=checkpoint`` (history injection in the last MAC before DRAIN)
+     - trial netlist
+   * - DR-2
+     - One enable per cell gates the history with a younger operation's
+       mask, so an older operation never reaches its checkpoint.
+     - high
+     - Each history stage is gated by the enable of the operation entering
+       it, and E6 writes on that operation's enable and commit.
+     - ``+test=masks`` (one full MAC, six with row 0 masked, DRAIN, and
+       again with a residue injection)
+     - trial netlist
+   * - DR-3
+     - With no operation every function gate stays closed, so after reset
+       the scrub reads random words and raises a fatal error.
+     - high
+     - An internal clear of every cell is committed before ``op_ready``
+       rises, and scrubbing starts only after it.
+     - ``+test=init``, the four-state reset simulation, gate-level runs from
+       random starts
+     - trial netlist
+   * - DR-4
+     - A replay reissues the same bytes after a link parity error, which
+       fails again and turns into a fatal error.
+     - high
+     - A parity error cancels the operation and every younger one before
+       they accumulate, and the core resends them from ``err_tag``.
+     - ``+test=parity``
+     - trial netlist
+   * - DR-5
+     - A gate override in partial load reloads masked cells, and accumulator
+       and residue move together with no error.
+     - high
+     - Overrides act only on gates of valid-qualified registers. The
+       accumulator, residue, history and checkpoint gates take none.
+     - ``+test=masks`` (every override set, mixed masks, one retry)
+     - trial netlist
+   * - DR-6
+     - (a) A DRAIN right after a MAC reads word 0 at that MAC's E6 write.
+       (b) A scrub write-back restores an older value over a newer E6 write.
+     - medium
+     - The drain waits for the E6 writes of older operations. An E6 write
+       wins, and a write-back to a word written after its read is dropped.
+     - ``+test=drain`` (MAC then DRAIN), ``+test=checkpoint`` (injection
+       swept across E6)
+     - trial netlist
+   * - DR-7
+     - A handshake completes on the edge that resets the input stage, or
+       before the tiles leave reset, and the operation is lost.
+     - medium
+     - ``op_ready``, ``rd_valid`` and ``err_valid`` are forced low by the
+       asynchronous reset, and ``op_ready`` waits for the initial clear.
+     - ``+test=reset``
+     - trial netlist
+   * - DR-8
+     - With T0 and T2 ungated and a scrub every cycle, the gated share is
+       about 86% and partial load lands at about 35%.
+     - medium
+     - T2 and T0 are gated, the scrub reads one word every 16 cycles, and
+       the power budget is stated.
+     - ``signoff/checks/power_ratios.py`` on the three workloads,
+       ``signoff/checks/gated_share.py``
+     - first full pass
+   * - DR-9
+     - A 72 um tile sized from synthesized area routes at 67 to 77%
+       utilization.
+     - high
+     - The side is set from the routed cell area of the first full pass,
+       with a trial side of 78 um.
+     - ``flow/checks/floorplan_check.py`` (utilization)
+     - first full pass
+   * - DR-10
+     - One feed point per bump gives about 3.9% drop at the top against its
+       share.
+     - medium
+     - Each bump is modelled as feed points across a 16 um pad, and the 3%
+       is shared as 0.5% tile and 2.5% top.
+     - IR at both levels in the sign-off run
+     - first full pass
+   * - DR-11
+     - Hold buffers and repeaters add about 10% after synthesis, so a sizing
+       rule on synthesized cells picks the wrong column count.
+     - medium
+     - ``TILE_COLS`` is set from the placed count after hold repair.
+       Fixing it at 4 was not taken, since the requirements accept 3 to 5.
+     - ``placed_cells`` and ``all_levels_cells`` of the first sign-off run
+       against 364,000, drain length and port widths in every bench run
+     - first full pass
+   * - DR-12
+     - The column mask sat on the tile's north edge, away from the other
+       control pins on the west.
+     - medium
+     - ``col_mask`` moved to the west edge with ``row_mask`` and ``ctl_*``.
+     - ``flow/checks/floorplan_check.py`` (pin sides)
+     - trial netlist
+   * - SR-1
+     - An operand bit flips after the parity check, and the residue check
+       passes because the other operand is a multiple of 3.
+     - high
+     - Each enabled cell recomputes both operand residues from its T1 bytes
+       and compares them with the carried ones, pipelined into the E1 error.
+     - ``+test=masks`` (operand injection)
+     - trial netlist
+   * - SR-2
+     - After a parity error, operations already on the link are accumulated
+       ahead of the resent ones and then again.
+     - high
+     - Discard mode drops every operation until the poisoned tag returns,
+       with tags unique among uncommitted operations.
+     - ``+test=parity`` (core that reacts late)
+     - trial netlist
+   * - SR-3
+     - A scrub error in a tile row waiting to drain starts a retry in the
+       middle of the readout.
+     - medium
+     - ``ctl_drain`` stops scrubbing in every tile before the first read,
+       and an error in the settling window is handled before the first
+       strobe.
+     - ``+test=checkpoint`` (scrub error while a drain waits)
+     - trial netlist
+   * - SR-4
+     - An error injected into the initial clear restores from checkpoints
+       that were never written.
+     - medium
+     - Injection fires only after the tile's first commit, and an error of
+       the initial clear repeats the clear with no restore.
+     - ``+test=init``
+     - trial netlist
+   * - SR-5
+     - The readout override overwrites beats held in the skid buffer.
+     - medium
+     - The override opens only the drain stages that never hold a beat, and
+       never the skid buffer or the port registers.
+     - ``+test=drain`` (override under back-pressure)
+     - trial netlist

@@ -1,0 +1,856 @@
+.. ===========================================================================
+.. plan.rst
+.. Tournus-MMA specification
+.. ===========================================================================
+
+=========================
+Tournus-MMA specification
+=========================
+
+1 Design
+========
+
+Tournus-MMA is the INT8 outer-product unit of one processor core. In each
+cycle it accepts one matrix operation from the core's issue stage together
+with a row vector and a column vector of sixteen signed INT8 values, and adds
+their outer product into a 16 x 16 array of 32-bit accumulators. Every
+accumulate is checked by a modulo-3 residue and every operand byte by odd
+parity. Every committed accumulator value is kept in a SEC-DED coded
+checkpoint, so that an error is repaired by restoring the checkpoints and
+replaying the operations that were not yet committed. Results leave over a
+128-bit readout with ECC in 64 beats.
+
+The unit is built in ASAP7 for 1.0667 GHz (period 0.9375 ns) at the SS
+corner, 0.63 V and 100 C. It has two levels. The tile ``mma_tile`` is
+hardened once and placed 16 times. The top ``mma_top`` holds the control
+strip and the 4 x 4 grid of tiles. There are no macros, and all storage is
+flip-flops. The ports and their cycle timing are given in the Tournus-MMA
+interface.
+
+Tile (tr, tc) sits in tile row tr from the north and tile column tc from
+the west, both 0 to 3. Inside a tile, cell (i, j) is in local row i and
+local column j. It holds the accumulator of global row R = 4·tr + i and
+global column C = 4·tc + j, and its local index is w = 4·i + j.
+
+The main modules of the RTL are listed below, one module per file in
+``rtl/``.
+
+============================  ================================================
+Module                        Contents
+============================  ================================================
+``mma_pkg``                   sizes, residue and code functions
+``mma_top``                   strip and tile grid
+``mma_input_stage``           input register I0, ready flag and discard mode
+``mma_replay_buffer``         12 entries of accepted operations
+``mma_issue``                 issue register I1, fresh or replayed
+``mma_distribution``          distribution register I2 and tile control
+``mma_error_collector``       E3 capture and E4 decision
+``mma_retry_sequencer``       abort, restore and replay
+``mma_drain``                 drain controller, corrector, skid buffer
+``mma_ring_top``              top ring segment and ring input registers
+``mma_tile``                  4 x 4 cells and the tile units
+``mma_tile_ctrl``             port registers, valid and enable pipeline
+``mma_tile_ckpt``             restore, scrub, corrector and drain read
+``mma_ring_tile``             tile ring segment
+``mma_cell``                  one multiply-accumulate cell
+``mma_clock_gate``            wrapper of ``ICGx1_ASAP7_75t_R``
+``mma_sync``                  two-flop synchronizer, not scanned
+``mma_reset_sync``            reset synchronizer, asynchronous assertion
+``mma_reset_distribution``    reset register stages to the tiles
+============================  ================================================
+
+The strip units other than ``mma_top`` may be merged or split by the RTL, as
+long as one module stays in one file. The clock gate wrapper connects its
+``enable`` to ``ENA``, ``test_enable`` to ``SE`` (driven by ``scan_en``) and
+``gated_clk`` to ``GCLK``. Where an override is allowed (section 10.2), the
+user of the gate ORs it into ``enable``.
+
+2 Sizes
+=======
+
+``TILE_COLS`` is the number of cell columns in a tile. It is the package
+constant ``mma_pkg::TILE_COLS`` and is never overridden at an instance. It
+is planned at 4 and may be set from 3 to 5. The value is chosen after the
+trial placement with hold repair, as the one whose placed cell count for the
+whole unit comes nearest 364,000, because the target counts placed cells and
+not synthesized ones. The column vector, the column mask, the throughput and
+the drain length scale with it. This specification is written at
+``TILE_COLS`` = 4, the value in use.
+
+The planned sizes are given in the following table.
+
+==================================  ==============================
+Quantity                            Value at TILE_COLS = 4
+==================================  ==============================
+Array                               16 rows x 16 columns
+Tile                                4 x 4 cells
+Throughput                          256 MACs per cycle
+Cells per tile                      about 22,000
+Cells of the top's own logic        about 12,000
+Placed cells of the unit            about 364,000
+Replay buffer                       12 entries
+Readout                             64 beats of 128 bits
+Control ring                        288 bits
+==================================  ==============================
+
+The replay buffer holds every accepted operation until it commits. An
+operation accepted at edge A is written at A+1 and freed at A+10, so in a
+steady stream of back-to-back operations 9 entries are held, one more
+operation waits in I0, and 2 entries must stay free because ``op_ready`` is
+registered and decides one cycle ahead (section 6.1). This gives 12 entries.
+
+3 Pipeline
+==========
+
+An operation is accepted at edge A when ``op_valid`` and ``op_ready`` are
+both 1. A flowing operation is never stalled. A low ``op_ready`` only holds
+new operations back. The register stages of a MAC are given in the
+following table, with each edge counted from A.
+
+=====  =====  =======  ========================================================
+Edge   Stage  Place    Register contents
+=====  =====  =======  ========================================================
+A      I0     strip    operation word, operand bytes and parities
+A+1    I1     strip    issue register, from I0 or from the replay buffer,
+                       and the replay buffer write of the I0 word
+A+2    I2     strip    distribution register with the parity result, byte
+                       residues and decoded masks, holding masked bytes
+A+3    T0     tile     tile input (port) register
+A+4    T1     cell     operand bytes and their carried residues
+A+5    T2     cell     16-bit product, its residue and the operand recheck
+A+6    E0     cell     accumulator and its predicted residue (accumulate edge)
+A+7    E1     cell     residue check of the written value, hist1 codeword
+A+8    E2     tile     tile error register, OR over the cells
+A+9    E3     strip    error capture from every tile
+A+10   E4     strip    decision with ``err_*`` outputs, commit or abort
+A+11   E5     tile     commit register (``ctl_commit`` sampled), hist5
+A+12   E6     cell     checkpoint write of hist5 if committed and enabled
+=====  =====  =======  ========================================================
+
+Parity is checked at I1 from the I1 contents, and only on bytes of enabled
+rows and columns of a MAC. The result is registered into I2 and carried with
+the operation to E4 in the strip's shadow pipeline. The residue of every byte
+is computed at I1 and registered into I2 beside the byte.
+
+The accumulate, its carry-out and the predicted residue close in one cycle
+at E0. The error outputs for the operation change at A+10, 4 cycles after
+the accumulate edge, where the requirement allows 5. Neither the accumulate
+loop nor the error path may take another stage.
+
+The history stages hist1 (E1) to hist5 (E5) each hold a 39-bit checkpoint
+codeword. The codeword is encoded at E1 from the value that the residue check
+tests in the same cycle, so that every history flop is covered by the code.
+Each stage is clock-gated by the enable of the operation that enters it, and
+the tile carries each operation's valid bit and row and column enables beside
+the history, because the stages hold different operations.
+
+An operation commits at E4 when no error is reported for it and no abort is
+in progress. The strip then frees its replay buffer entry and drives
+``ctl_commit`` from the E4 register, so that the tile's E5 register samples it
+at A+11 for the operation that enters hist5 at that edge.
+
+4 Residue check
+===============
+
+4.1 Encoding
+------------
+
+The residue ``res(x)`` of an integer is the mathematical x mod 3, encoded on
+2 bits as 2'b00 for 0, 2'b01 for 1 and 2'b10 for 2. The code 2'b11 is invalid
+and compares unequal to every value. A signed operand byte has the residue of
+its signed value (res(-1) = 2 and res(-128) = 1). The 32-bit accumulator word
+U is read as unsigned, from 0 to 2^32 - 1. Because 4 = 1 mod 3, its residue
+is the sum of its sixteen 2-bit digits, mod 3.
+
+4.2 Prediction
+--------------
+
+The cell predicts the residue of its new accumulator from the operand
+residues, the sign of the product and the carry-out of its adder. The
+prediction is derived in the following steps.
+
+1. The product p = a·b of two signed bytes is exact in 16 bits, and
+   res(p) = res(a)·res(b) mod 3. Let s = p[15], which is 1 when p < 0.
+2. The adder forms the 33-bit sum S = U + zext33(sext32(p)). Its carry-out
+   is c = S[32] and the new accumulator is U' = S[31:0].
+3. Read as unsigned, sext32(p) equals p + 2^32·s. The sum is therefore
+   S = U + p + 2^32·s, and also S = U' + 2^32·c.
+4. Hence U' = U + p + 2^32·(s - c). Since 2^32 = 1 mod 3,
+   res(U') = res(U) + res(p) + s - c mod 3.
+5. Since -1 = 2 mod 3, the term -c is written as 2·c, which gives
+
+   res(U') = ( res(U) + res(a)·res(b) + s + 2·c ) mod 3.
+
+When the operation's clear bit is set, an enabled cell uses U = 0 and
+res(U) = 0, so U' = sext32(p) and c = 0.
+
+At E1 the cell computes res(U') from the written word and compares it with
+the predicted residue. The reference model checks the formula for all 65,536
+pairs (a, b), with U drawn at random and at the edge values 0, 1,
+0x7FFFFFFF, 0x80000000 and 0xFFFFFFFF.
+
+4.3 Operand recheck
+-------------------
+
+The byte residues are computed at I1 from the parity-checked bytes, so the
+prediction alone would pass a byte that flips after the parity check when
+the other operand is a multiple of 3. To avoid this, each cell recomputes
+res(a) and res(b) from its T1 bytes and compares them with the residues
+carried beside them. A mismatch of an enabled operation is registered at T2
+and again at E0, outside the accumulate loop, and is ORed into the cell error
+at E1. The residue check then covers the distribution wires, the tile and
+cell registers, the multiplier and the adder.
+
+5 Codes
+=======
+
+5.1 Byte parity
+---------------
+
+Each operand byte k carries odd parity, ``par[k] = ~^data[8k+7:8k]``, so the
+nine bits of byte and parity hold an odd number of ones. A zero byte has a
+parity bit of 1.
+
+5.2 Checkpoint code
+-------------------
+
+Checkpoints and the history use a (39,32) Hsiao SEC-DED code. The codeword
+is cw[38:0] = {check[6:0], data[31:0]}. Data bit i has the column H[i], the
+i-th 7-bit value of weight 3 in ascending order. The 32 columns are given in
+the following table.
+
+=========  =====================================================
+Data bits  H[i], decimal
+=========  =====================================================
+0 to 7     7, 11, 13, 14, 19, 21, 22, 25
+8 to 15    26, 28, 35, 37, 38, 41, 42, 44
+16 to 23   49, 50, 52, 56, 67, 69, 70, 73
+24 to 31   74, 76, 81, 82, 84, 88, 97, 98
+=========  =====================================================
+
+Check bit j is the XOR of every data bit i with H[i][j] = 1, and has the
+column (1 << j). The codeword of data 0 is all zeros. The decoder forms the
+7-bit syndrome as the recomputed check bits XOR the received ones and acts
+on it as follows.
+
+==========================  ====================================
+Syndrome                    Result
+==========================  ====================================
+0                           no error
+equal to H[i]               data bit i flipped, corrected
+weight 1                    check bit flipped, data good
+any other value             uncorrectable
+==========================  ====================================
+
+5.3 Readout code
+----------------
+
+Each half of a readout beat carries a (72,64) Hsiao SEC-DED code.
+``rd_ecc[7:0]`` codes ``rd_data[63:0]`` and ``rd_ecc[15:8]`` codes
+``rd_data[127:64]``. Data bit i of a half has the 8-bit column G[i]. Bits 0
+to 55 take the 56 values of weight 3 in ascending order (7, 11, 13, 14, ...,
+224). Bits 56 to 63 take the first 8 values of weight 5 in ascending order
+(31, 47, 55, 59, 61, 62, 79, 87). Check bit j is the XOR of every data bit i
+with G[i][j] = 1. Only the encoder is in the unit.
+
+6 Commit and recovery
+=====================
+
+6.1 Acceptance and replay buffer
+--------------------------------
+
+Each replay buffer entry holds the fields of an accepted operation word
+(opcode, clear, masks and tag), both operand vectors with their parities and
+a poisoned flag. It is written at A+1 from I0 and freed when its operation
+commits at E4, or when it is cancelled after a parity error.
+
+``op_ready`` is registered and is also forced low by the asynchronously
+asserted reset. It is 1 when all of the following hold:
+
+* the unit is out of reset and the initial clear has committed,
+* no retry is in progress and no fatal error has been seen,
+* no accepted DRAIN is still reading checkpoints,
+* at least 2 entries remain free after counting the operation in I0.
+
+With back-to-back MACs ``op_ready`` stays 1, which gives 256 MACs per cycle.
+
+6.2 Parity error and resend
+---------------------------
+
+A parity error cannot be repaired inside the unit, because the replay
+buffer holds the same bytes. When a MAC at I1, fresh or replayed, has a
+parity error on an enabled byte, or a ring parity injection matches it, the
+operation is poisoned. It continues down the shadow pipeline with every mask
+forced to 0 at I2, so no cell accumulates it. Its buffer entry is marked
+poisoned, and every younger operation is cancelled and freed (the one in I0,
+and during a replay every later buffer entry).
+
+From the edge at which the poisoned operation leaves I1, the unit is in
+discard mode for its tag. It may keep
+``op_ready`` at 1, and drops every accepted operation until one arrives with
+the poisoned tag. That operation is accepted normally and ends discard mode.
+Because tags of uncommitted operations are unique, the first operation with
+that tag is the core's resend.
+
+When the poisoned operation reaches E4 and no older operation has aborted
+it, the strip reports it for resend (Tournus-MMA interface, section 4.3) and
+frees its entry. If an older operation aborts it first, it is replayed with
+the others. A replayed entry whose poisoned flag is set is poisoned again at
+I1 whatever its recheck gives, so the resend is always reported. A
+replayed entry without the flag is checked again at I1, where a link error
+fails again because the buffer holds the original bytes.
+
+6.3 Residue and checkpoint errors
+---------------------------------
+
+A residue error is any tile's ``err_residue`` captured at E3 for the valid
+MAC that is at E4 in the next cycle. It is reported at E4, and the operation
+and every younger one are aborted. The strip invalidates I0 to E3 and pulses
+``ctl_abort`` to the tiles. The retry sequencer then takes these steps:
+
+1. It waits 2 cycles, for the E6 writes of older committed operations.
+2. It pulses ``ctl_restore`` to every tile, waits at least 4 cycles and then
+   until every ``err_busy`` is 0.
+3. It replays the buffer entries from the failing operation to the newest,
+   one per cycle into I1, with ``op_ready`` held at 0.
+4. It ends the retry at the edge at which the last replayed operation
+   reaches E4, or when the restore completes if nothing is replayed.
+
+A second residue error on the same buffer entry within its own retry is
+fatal. An error on another entry during a replay starts a new retry from
+that entry.
+
+A checkpoint error is an ``err_ckpt`` pulse from any tile captured at E3. It
+is taken at E4 as an error of the oldest uncommitted operation, which is the
+one at E4 if there is one and otherwise the oldest in flight. When nothing
+is in flight, the retry is a restore alone.
+
+6.4 Priority and fatal errors
+-----------------------------
+
+Any ``err_ckpt_fatal`` pulse, and an uncorrectable word found by the top's
+drain corrector, is fatal. After a fatal error the unit reports nothing more,
+keeps ``op_ready`` at 0 and ends any retry, until ``rst_n``.
+
+When several errors meet at one E4 edge, a fatal error is reported ahead of
+a residue error, and a residue error ahead of a checkpoint error. The one
+reported takes the others into the same abort. A poisoned operation at E4 is
+reported for resend only when no residue or checkpoint abort takes it at
+that edge.
+
+6.5 Initial clear
+-----------------
+
+The accumulator, history and checkpoint registers are behind function gates,
+so a reset cannot clear them. After ``rst_n`` is released and the tiles are
+out of reset, the strip therefore issues one internal MAC with every row and
+column enabled, clear set, zero operands and tag 0. It does not come from the
+link, is not written to the replay buffer and is not subject to parity
+injection. When it reaches E4 with no error it commits, and every
+accumulator, residue and checkpoint then holds zero with a valid codeword.
+Scrubbing starts and ``op_ready`` may rise. When any error is seen for it, it
+is issued again with no restore, and nothing is reported on ``err_*``. The
+repeat is counted in the retry count.
+
+In the error-free case ``op_ready`` rises no later than 40 cycles after the
+release of ``rst_n``. The path takes about 15 cycles: 2 edges in the reset
+synchronizer, 3 register stages to the tiles, 9 edges from I1 to E4 and the
+``op_ready`` register.
+
+6.6 Checkpoint, restore and scrub
+---------------------------------
+
+A cell writes its checkpoint at E6 with the codeword in hist5, when the
+operation in hist5 enabled the cell and was committed at E5. A restore
+writes every accumulator with the corrected data of its checkpoint, and its
+residue with the residue of that data. It runs through the tile's one corrector, one
+word per cycle, pipelined. A single-bit error found by the restore is
+corrected, the corrected codeword is written back and the tile's correction
+count is incremented, with no ``err_ckpt`` pulse. An uncorrectable word gives
+an ``err_ckpt_fatal`` pulse, and the accumulator takes the data bits as read.
+
+Each tile scrubs one checkpoint word every 16 cycles, in the order 0 to 15.
+A word with a single-bit error is written back corrected, counted and
+reported by an ``err_ckpt`` pulse, which starts a retry. A word that cannot
+be corrected gives an ``err_ckpt_fatal`` pulse. Scrubbing starts after the
+tile's first ``ctl_commit`` since its reset, and stops while the tile
+restores or is in a drain window. An E6 write has priority over a scrub
+write-back, and a write-back to a word that was written after the scrub read
+it is dropped.
+
+6.7 Drain
+---------
+
+A DRAIN flows down the pipeline like a NOP and commits at E4. The drain
+controller then raises ``ctl_drain`` to all 16 tiles, which stops scrubbing,
+and lets a settling window pass. A scrub read in flight finishes in the
+window, and the E6 writes of older operations are done before it ends. A
+checkpoint error reported in the window is handled first by a restore-only
+retry, and the drain continues after it.
+
+The controller then reads the checkpoints by tile row. The 4 tiles of tile
+row 0 each return words 0 to 15, then tile rows 1, 2 and 3 follow. The top
+corrects the 4 words of a beat, adds the two readout codes and sends the beat
+through a skid buffer as deep as the drain pipeline. Reads are paced by
+credits, so that with ``rd_ready`` held at 1 the 64 beats leave with no
+bubble, and under back-pressure no beat is lost. Beat b holds the words of
+tile row tr = b / 16 and word w = b mod 16. The 32 bits of tile (tr, tc) sit
+in ``rd_data[32·tc+31:32·tc]`` and hold accumulator (4·tr + w / 4,
+4·tc + w mod 4).
+
+A single-bit error in a drained word is corrected and counted in the drain
+correction count, with no event. An uncorrectable word is fatal, and its beat
+carries the data bits as read. A drain changes no accumulator or checkpoint.
+``ctl_drain`` falls after the last read, and ``op_ready`` may rise at the
+next edge.
+
+7 Control ring
+==============
+
+7.1 Structure
+-------------
+
+The control ring is one serial shift register on ``ring_clk``. It runs
+through the top's 32-bit segment and then the 16 tile segments of 16 bits in
+the order (0,0), (0,1), (0,2), (0,3), (1,0) and on to (3,3), which gives
+L = 288 positions. Every segment has shift bits, control bits written by
+update and status bits loaded by capture. The positions and the protocol at
+the ports are given in the Tournus-MMA interface, section 5.
+
+The ring inputs are registered once at the top and broadcast to every
+segment, where they are registered again, so an action takes effect in every
+segment at the same edge. The top holds its segment and the broadcast idle
+for 4 ring cycles after its synchronized reset release, so that the tiles'
+delayed resets have ended before any action reaches them.
+
+7.2 Tile segment
+----------------
+
+The control bits of a tile segment are given in the following table.
+
+=======  ================  ====================================================
+Bits     Field             Meaning
+=======  ================  ====================================================
+[0]      override          opens the T0, T1 and T2 clock gates
+[1]      arm               injection fires once per rising edge
+[3:2]    kind              0 residue, 1 checkpoint, 2 history, 3 operand
+[7:4]    cell              target cell w
+[13:8]   bit               target bit, 0 to 38
+[15:14]  reserved          written as 0
+=======  ================  ====================================================
+
+The injection kinds act on the target cell as follows.
+
+===========  ==================================================================
+Kind         Effect
+===========  ==================================================================
+residue      predicted residue of the next enabled accumulate XOR 2'b01
+checkpoint   bit ``bit`` of the checkpoint word flipped once, at once
+history      bit ``bit`` of the codeword entering hist1 for the next enabled
+             operation flipped
+operand      bit ``bit[3:0]`` of the T1 operand register flipped at its next
+             enabled load (0 to 7 row byte a, 8 to 15 column byte b)
+===========  ==================================================================
+
+An injection fires once for each rising edge of the synchronized arm bit,
+so arm must be written 0 and then 1 to fire again. The kind, cell and bit
+fields must be stable while arm is 1. They may be written by the same update
+that raises arm, because the synchronizer delays the arm. An arm that is
+already 1 when the clock domain of the tile leaves reset does not fire, and
+neither does an arm that rises before the tile's first commit, which is the
+initial clear. The clock domain copies the fields when it sees the arm rise,
+and the injection then waits for its event.
+
+The tile's status bits are given in the following table. Both counts
+saturate at 255 and are cleared by ``rst_n``.
+
+=======  ======================================================================
+Bits     Count
+=======  ======================================================================
+[7:0]    residue errors of the tile (events at E2)
+[15:8]   checkpoint corrections by scrub and restore
+=======  ======================================================================
+
+7.3 Top segment
+---------------
+
+The control bits of the top segment are given in the following table.
+
+=======  ================  ====================================================
+Bits     Field             Meaning
+=======  ================  ====================================================
+[0]      override          opens the I2 gates and the drain capture and
+                           correct stages
+[1]      parity arm        parity injection fires once per rising edge
+[9:2]    parity tag        tag of the MAC to poison
+[10]     replay only       fire only on a replayed issue
+[31:11]  reserved          written as 0
+=======  ================  ====================================================
+
+The parity injection poisons the first MAC at I1 whose tag equals the
+parity tag, and that is a replayed issue when bit 10 is set. The top's status
+bits are given in the following table. Every count saturates at 255 and is
+cleared by ``rst_n``.
+
+=======  ======================================================================
+Bits     Count
+=======  ======================================================================
+[7:0]    parity errors reported for resend
+[15:8]   retries (residue and checkpoint retries, repeated initial clears)
+[23:16]  drain corrections
+[31:24]  fatal errors
+=======  ======================================================================
+
+7.4 Crossings
+-------------
+
+Controls cross from ``ring_clk`` to ``clk`` through ``mma_sync`` two-flop
+synchronizers of one bit each, used for the override bits and the arm bits.
+The fields qualified by an arm are held stable while it is 1. Status crosses
+from ``clk`` to ``ring_clk`` by a four-phase request and acknowledge
+handshake with one synchronizer each way. The ring side keeps a status copy
+that is refreshed continuously, and capture loads that copy. The core side
+leaves reset with its request low and starts a transfer only when the
+acknowledge is low, so the handshake recovers from a reset of either side
+in any phase.
+
+8 Clocks and modes
+==================
+
+The unit has two clocks and two modes, as given in the following table.
+
+============  ==========================  ==========================
+Clock         func mode                   shift mode
+============  ==========================  ==========================
+``clk``       0.9375 ns (1.0667 GHz)      10 ns (100 MHz)
+``ring_clk``  4.0 ns (250 MHz)            10 ns (100 MHz)
+============  ==========================  ==========================
+
+The core clock is one third of the 3.2 GHz memory interface clock. The ring
+clock is asynchronous to it. In the shift mode ``scan_en`` is 1 and every
+clock gate is open through its ``SE`` pin. Both modes are timed at the SS and
+FF corners with 28 ps of setup uncertainty, 10 ps of hold uncertainty and 5%
+on-chip variation.
+
+9 Resets
+========
+
+Each reset is asserted asynchronously, active low, and synchronized once at
+the top (``mma_reset_sync``, 2 flops). It is sent to the tiles through 2
+register stages, and each tile registers it again, so the tiles see
+synchronous resets. The effect of each reset and its minimum assertion length
+are given in the following table.
+
+==============  ======================================================  ==============
+Reset           Effect                                                  Minimum length
+==============  ======================================================  ==============
+``rst_n``       forces ``op_ready``, ``rd_valid`` and                   8 ``clk``
+                ``err_valid`` to 0 at once and clears ``err_fatal``
+                and ``err_retry``, the strip, the tiles' valid and
+                enable bits, the counters and the scrub, drain and
+                injection state, and loses the operations in flight
+``ring_rst_n``  clears the ring's shift stages, its controls            8 ``ring_clk``
+                (override off, arms 0) and its status copies
+==============  ======================================================  ==============
+
+For each reset, eight cycles of its own clock cover the 2 synchronizer flops,
+the 2 distribution stages and the tile's port register, with a margin of 3. A core reset leaves the
+accumulators, residues, history data and checkpoints as they were, and the
+initial clear then sets them to zero.
+
+Each reset alone leaves the other domain running. A ring reset in mid-traffic
+changes no result and does not touch the core domain's counters. A core reset
+leaves the ring's shift stages and controls as they were, and an arm that is
+1 does not fire again after it. A status copy taken within 16 ring cycles
+after an edge of ``rst_n`` may hold any mix of old and new counts.
+
+10 Power
+========
+
+10.1 Clock gating
+-----------------
+
+A cell is enabled by a MAC when its row and its column are unmasked. A tile
+is enabled when the operation is valid and at least one of its cells is
+enabled. The clock gates are given in the following table.
+
+===============================  ===========================  ========
+Registers                        Gate enable                  Override
+===============================  ===========================  ========
+I2 bytes of a row or column      row or column enabled        top [0]
+replay buffer entry              write of that entry          none
+T0 tile input                    tile enable                  tile [0]
+T1 cell operands                 cell enable                  tile [0]
+T2 product                       cell enable of the op in T2  tile [0]
+E0 accumulator and residue       cell enable                  none
+hist1 to hist5                   enable of the op entering    none
+checkpoint word                  E6 write or write-back       none
+drain capture and correct        beat valid                   top [0]
+skid buffer and ``rd_*``         beat load                    none
+===============================  ===========================  ========
+
+The input, issue, shadow pipeline, error, control and ring registers may run
+on the free clock. A tile holds about 5,200 flops, of which 4,896 sit in the
+gated cell registers (16 cells of 20 T1, 18 T2, 34 E0, 195 history and 39
+checkpoint bits) and 94 in T0. With about 4,500 of the strip's 6,000 flops
+gated as well, the gated share is about 94% against the limit of 90%.
+
+10.2 Overrides
+--------------
+
+The ring overrides open only gates on registers whose contents are qualified
+by a valid bit, so an override never changes a result. The accumulator,
+residue, history and checkpoint gates take no override, because opening them
+would reload a masked cell's held product and write it into the accumulator
+and its residue together, with no error raised. The skid buffer and the
+``rd_*`` port registers take none either, because opening them under
+back-pressure would overwrite a beat that is still held.
+
+10.3 Budget
+-----------
+
+Idle power must be at most 15% and partial-load power at most 35% of
+full-load power, on the activity of the routed netlist. The three workloads
+are the testbench's full-load, idle and partial-load runs (section 14.1).
+SLVT cells must be at most 28% of the cells.
+
+Let the full-load power be split into a part N that does not scale with the
+masks (clock to the gates, ungated flops, scrub and the strip's work per
+operation), the distribution D and the cells C, so that N + D + C = 1.
+Partial load enables 8 of 16 rows and 8 of 16 columns. It runs a quarter of
+the cells and half of the distribution, so
+
+   N + D/2 + C/4 ≤ 0.35.
+
+Substituting C = 1 - N - D gives 3N/4 + D/4 ≤ 0.10, that is
+
+   N ≤ 0.133 - D/3.
+
+The non-scaling share must therefore stay under 13.3% of full load minus a
+third of the distribution's share. This is stricter than the idle target,
+which holds N to 15%.
+
+11 Floorplan
+============
+
+11.1 Tile
+---------
+
+The tile is square. Its side is set for 62% utilization of the routed cell
+area, with scan flops, hold buffers, the clock tree and repair included. The
+trial side follows from about 22,000 cells at about 0.17 um² each, which
+give 3,740 um². At 62% they need 6,030 um², a square of 77.7 um. The trial
+uses 78 um. The side is fixed from the routed cell area of the first full
+pass.
+
+The cells are placed as a 4 x 4 grid that follows the array. Row operands
+enter on the west and run east along the cell rows, and column operands enter
+on the north and run south. The checkpoint corrector, the readout and the
+error registers sit on the east side. The tile routes on M1 to M6 and has its
+power straps on M5 and M6, with power pins on M6. The pin sides are given in
+the Tournus-MMA interface, section 8.
+
+11.2 Top
+--------
+
+The top is a 4 x 4 grid of tiles under a control strip along the north edge.
+Channels of 8 um, against a limit of 10 um, lie between the tiles, between
+the strip and the first tile row, and around the west, east and south sides
+of the grid. They hold only wires and repeaters.
+
+The strip is 24 um high and spans the die. It holds about 6,000 flops (the
+replay buffer alone has 12 x 334 bits) at about 0.36 um² as scan flops, and
+about 6,000 other cells at about 0.11 um², about 2,800 um² in all. With
+24% added for hold buffers, the clock tree and repair, it needs about
+3,500 um², which at 50% utilization over the die width of 352 um is 20 um.
+The strip is drawn 24 um high, because the horizontal runs of the operand
+distribution share it with the strip's own wiring.
+
+The die size follows from these figures:
+
+* width 8 + 4 x 78 + 3 x 8 + 8 = 352 um,
+* height 24 + 8 + 4 x 78 + 3 x 8 + 8 = 376 um.
+
+The strip is ordered by data flow. The operand and link pins sit over the
+input and replay registers in the middle. The readout, the error collector
+and the retry sequencer sit at the west end next to the ``rd_*`` and
+``err_*`` pins, and the distribution registers run along the south side of
+the strip above the tile columns that they feed. The top routes on M1 to M7.
+Long vertical runs use M7 over the tile columns and drop into the channels
+near the tile pins. Horizontal runs stay in the strip and the channels.
+
+11.3 Power grid and IR drop
+---------------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
+reaches the tiles' M6 pins through M7. The supply is fed from a bump array
+with each rail at a 50 um pitch in both directions, offset 25 um from the
+other rail. Each bump is a 16 um pad on the M9 straps and is modelled as feed
+points across the straps under the pad.
+
+The static IR drop is limited to 3% per rail in all. Because the drops of
+the two levels add, the limit is shared as 0.5% (3.2 mV) for the tile and
+2.5% (15.8 mV) for the top.
+
+12 Timing budgets
+=================
+
+12.1 Tile ports
+---------------
+
+Every tile port is registered inside the tile. At each tile port 60% of the
+period (0.5625 ns) is given to the top's wires and 40% (0.375 ns) to the
+tile, so the tile's constraints put 0.5625 ns of input and output delay on
+its clock-domain ports. The ring ports of the tile take 1.6 ns against
+``ring_clk``. Flat timing across the hierarchy checks the real paths. Clock
+paths are balanced so that the strip's registers and the tiles' registers
+see the same mean arrival.
+
+12.2 Top ports
+--------------
+
+The external delays of the top's ports in the func mode are given in the
+following table. In the shift mode every port takes 40% of the 10 ns period
+(4.0 ns). Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with
+10 fF.
+
+==========================  ===========================  =========
+Port group                  Ports                        Budget
+==========================  ===========================  =========
+operation link              ``op_valid``, ``op_data``,   420 ps
+                            ``op_ready``
+operand vectors             ``opnd_*``                   375 ps
+readout                     ``rd_*``                     470 ps
+error and retry             ``err_*``                    515 ps
+ring                        ``ring_*`` on ``ring_clk``   1.6 ns
+==========================  ===========================  =========
+
+12.3 Crossings and exceptions
+-----------------------------
+
+Paths between ``clk`` and ``ring_clk`` in both directions, and from
+``rst_n`` and ``ring_rst_n`` to their synchronizers, carry
+``set_max_delay 0.9375 -ignore_clock_latency`` with ``set_false_path
+-hold``. Every such path ends at a synchronizer or at data that a
+synchronized bit qualifies, and the two clocks have no phase relation, so
+hold is not checked on them. The bound of one core period keeps the skew of
+the qualified fields below the two-flop delay of their arm. There are no
+multicycle paths.
+
+13 Scan
+=======
+
+Every flop is an ASAP7 scan flop except those of ``mma_sync`` and
+``mma_reset_sync``. Each tile has four chains on ``clk`` and one on
+``ring_clk``. At the top the chains of each tile column are joined in
+series from tile row 0 to tile row 3, and the top's own flops form four
+``clk`` chains and one ``ring_clk`` chain. This gives 25 chains, mapped to
+``scan_in`` and ``scan_out`` as given in the following table.
+
+=========  ==================================================================
+Index      Chain
+=========  ==================================================================
+4·c + k    tile column c, ``clk`` chain k (0 to 3), tiles (0,c) to (3,c)
+16 + c     tile column c, ``ring_clk`` chain, tiles (0,c) to (3,c)
+20 to 23   the top's ``clk`` chains
+24         the top's ``ring_clk`` chain
+=========  ==================================================================
+
+In the RTL the top connects the tile scan ports in series in that order
+(tile port index 4 is the ring chain) and ties the top's own ``scan_out``
+bits low. The flow swaps in the scan flops and stitches the chains after
+synthesis. The longest chain runs down a tile column, about 4 x 1,300 flops,
+and shifts in about 52 us at 100 MHz.
+
+14 Verification
+===============
+
+14.1 Testbench runs
+-------------------
+
+The self-checking testbench ``mma_tb`` (``tb/mma_tb.sv``) checks the unit
+against its reference model (``tb/mma_model_pkg.sv``) at every cycle and at
+every port. Its runs are given in the following table. Each run has a
+watchdog, and together they take under 40 s. Each ends with ``BENCH PASS``
+as its last line, or prints ``BENCH FAIL``.
+
+=====================  ========================================================
+Plusargs               Content
+=====================  ========================================================
++test=workload         every row and column enabled, back-to-back random MACs
+                       and a DRAIN, printing ``FIGURE macs_per_cycle N`` over
+                       the steady window, which must be 256
++test=idle             clock running after reset and the initial clear with no
+                       operation, then one DRAIN of zeros
++test=partial          8 of 16 rows and 8 of 16 columns enabled, back-to-back
+                       random MACs, then DRAIN
++test=retry            residue injection through the ring with a retry and a
+                       bit-exact DRAIN, two errors close together, and a second
+                       error on the same operation (fatal, then reset)
++test=parity           link parity error and ring parity injection on a fresh
+                       and on a replayed operation, and the resend with
+                       operations already on the link and a late core
++test=checkpoint       checkpoint injection with correction, retry and count,
+                       history injection in the last MAC before DRAIN, an
+                       injection swept across the E6 write of the word under
+                       scrub, and a scrub error while a drain waits
++test=drain            DRAIN with ``rd_ready`` held high, toggling and held
+                       low, MAC and DRAIN back to back, and the readout
+                       override set under back-pressure
++test=reset            each reset alone in mid-traffic and mid-drain and both
+                       together, at the minimum lengths, from a random start
+                       and in each cycle of a ring-to-core transfer, with an
+                       access in the first cycle after each reset
++test=masks            one full MAC, six with row 0 masked and a DRAIN, again
+                       with a residue injection on the last, every override
+                       set with mixed masks, idle gaps and one retry, and the
+                       operand injection
++test=init             injection armed before the release of ``rst_n``, 100
+                       idle cycles after reset with no unknown control output,
+                       and the ``op_ready`` timing
++test=random +seed=1   random stream of MAC, NOP, DRAIN, masks and clears,
+                       with random ``rd_ready``
++test=random +seed=2   the same with another seed
+=====================  ========================================================
+
+14.2 Gate-level runs
+--------------------
+
+The sign-off run repeats the testbench on the synthesized and the final
+netlist, from three random start states and from all ones. The three
+workloads on the routed netlist give the activity for the power ratios. A
+short four-state simulation from an unknown state checks that no control
+output is unknown after reset, and a scan shift simulation passes a pattern
+through every chain.
+
+14.3 Project checks
+-------------------
+
+The project's own scripts measure what the sign-off command does not, as
+given in the following table.
+
+=======================================  =====================================
+Check                                    Limit
+=======================================  =====================================
+tile utilization and square outline      62%, square
+channel widths                           10 um
+pin sides                                section 11 and the interface
+routing layers                           M6 tile, M7 top
+scan chains, by shift simulation         25 chains at the top
+control outputs after reset              none unknown
+flat timing across the hierarchy         no negative slack
+clock-gated flop share                   at least 90%
+SLVT share                               at most 28%
+clock-tree slew and skew                 the SDC's limits
+idle and partial-load power ratios       15% and 35%
+error latency                            4 cycles after E0, at most 5
+=======================================  =====================================
+
+The commit, abort and replay rules of section 6 are model-checked with
+Murphi models of the messages and of the strip's pipeline before the retry
+sequencer's RTL is written. ``make model`` runs them outside CI. The
+decisions that the models fix are those of section 6 and of the Tournus-MMA
+interface: a replayed entry keeps its poisoned flag, a retry also ends when
+its newest replayed entry is reported for resend, the drain's settling
+window lasts 7 cycles, and ``op_ready`` falls at the edge that accepts a
+DRAIN.

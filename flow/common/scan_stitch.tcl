@@ -1,0 +1,231 @@
+# ============================================================================
+# scan_stitch.tcl
+# Scan chains by location and the scan enable tree
+# ============================================================================
+
+# Needs: scan_chains, enable_buffer, enable_leaf_loads, a first global
+# placement, and scan flops (SDFH*) from the scan swap.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Clock root of each scan flop
+# ----------------------------------------------------------------------------
+
+# Walk back from the clock pin through clock gates and buffers to a port.
+proc clock_root {term} {
+    set net [$term getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input "NULL"
+        foreach name {CLK A} {
+            set input [$driver findITerm $name]
+            if {$input ne "NULL"} {
+                break
+            }
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc inst_location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set flops_by_clock {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq ""} {
+        error "Scan stitch: no clock port found behind [$inst getName]"
+    }
+    dict lappend flops_by_clock $root $inst
+}
+dict for {root flops} $flops_by_clock {
+    puts "Scan stitch: [llength $flops] scan flops on $root"
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# The flops of one clock are cut into vertical stripes, one a chain, in the
+# order of the chains' scan_in pins from west to east. Each stripe runs north
+# on its west half and back south on its east half, so that both chain ends
+# stay near the south edge.
+proc stripe_order {flops} {
+    set located [lmap inst $flops { list $inst {*}[inst_location $inst] }]
+    set by_x [lsort -integer -index 1 $located]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    lmap entry [concat $west $east] { lindex $entry 0 }
+}
+
+proc port_location {block name} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set chain_orders {}
+dict for {root flops} $flops_by_clock {
+    set indexes {}
+    foreach chain $scan_chains {
+        lassign $chain clock index
+        if {$clock eq $root} {
+            lappend indexes [list $index [lindex [port_location $block "scan_in\[$index\]"] 0]]
+        }
+    }
+    if {![llength $indexes]} {
+        error "Scan stitch: no chain is given for the flops on $root"
+    }
+    set indexes [lsort -integer -index 1 $indexes]
+    set count [llength $indexes]
+    set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[inst_location $inst] }]]
+    set total [llength $by_x]
+    for {set k 0} {$k < $count} {incr k} {
+        set first [expr {$k * $total / $count}]
+        set last  [expr {($k + 1) * $total / $count - 1}]
+        set stripe [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]
+        dict set chain_orders [lindex $indexes $k 0] [stripe_order $stripe]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+proc output_net {block inst pin} {
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_$pin"]
+        $term connect $net
+    }
+    return $net
+}
+
+# A scan output port is tied low in the RTL: its tie cell goes once the port
+# moves to the chain's last flop.
+proc release_port {block port} {
+    set old [$port getNet]
+    if {$old eq "NULL"} {
+        return
+    }
+    $port disconnect
+    if {[llength [$old getBTerms]] > 0} {
+        return
+    }
+    set loads 0
+    set drivers {}
+    foreach term [$old getITerms] {
+        if {[$term isOutputSignal]} {
+            lappend drivers [$term getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach driver $drivers {
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $old
+    }
+}
+
+set report [open $::env(BUILD_DIR)/scan_chains.rpt w]
+dict for {index order} [lsort -stride 2 -integer -index 0 $chain_orders] {
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set net [$in_port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $in_port connect $net
+    }
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net $block $inst QN]
+        puts $report "$index [$inst getName]"
+    }
+    release_port $block $out_port
+    $out_port connect $net
+    puts "Scan stitch: chain $index has [llength $order] flops"
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Timing repair leaves a port net under case analysis as it is, so the tree
+# is built here: loads are cut into square bins of about enable_leaf_loads
+# each, a leaf buffer for every enable_leaf_loads loads of a bin, and one
+# branch buffer a row of bins.
+set enable_net [$block findNet scan_en]
+set enable_master [$db findMaster $enable_buffer]
+set loads {}
+foreach term [$enable_net getITerms] {
+    if {![$term isOutputSignal]} {
+        lappend loads [list $term {*}[inst_location [$term getInst]]]
+    }
+}
+set bins_per_side [expr {max(1, int(ceil(sqrt([llength $loads] / double($enable_leaf_loads)))))}]
+set die [$block getDieArea]
+set bin_width  [expr {([$die xMax] - [$die xMin]) / double($bins_per_side)}]
+set bin_height [expr {([$die yMax] - [$die yMin]) / double($bins_per_side)}]
+set bins {}
+foreach load $loads {
+    lassign $load term x y
+    set column [expr {min($bins_per_side - 1, int(($x - [$die xMin]) / $bin_width))}]
+    set row    [expr {min($bins_per_side - 1, int(($y - [$die yMin]) / $bin_height))}]
+    dict lappend bins [list $row $column] $term
+}
+
+set leaf_count 0
+for {set row 0} {$row < $bins_per_side} {incr row} {
+    set branch [odb::dbInst_create $block $enable_master "scan_enable_branch_$row"]
+    set branch_net [odb::dbNet_create $block "scan_enable_branch_$row"]
+    [$branch findITerm A] connect $enable_net
+    [$branch findITerm Y] connect $branch_net
+    for {set column 0} {$column < $bins_per_side} {incr column} {
+        if {![dict exists $bins [list $row $column]]} {
+            continue
+        }
+        set terms [dict get $bins [list $row $column]]
+        for {set first 0} {$first < [llength $terms]} {incr first $enable_leaf_loads} {
+            set name "scan_enable_leaf_${row}_${column}_$first"
+            set leaf [odb::dbInst_create $block $enable_master $name]
+            set leaf_net [odb::dbNet_create $block $name]
+            [$leaf findITerm A] connect $branch_net
+            [$leaf findITerm Y] connect $leaf_net
+            foreach term [lrange $terms $first [expr {$first + $enable_leaf_loads - 1}]] {
+                $term disconnect
+                $term connect $leaf_net
+            }
+            incr leaf_count
+        }
+    }
+}
+puts "Scan stitch: scan_en drives $bins_per_side branch and $leaf_count leaf buffers for [llength $loads] loads"

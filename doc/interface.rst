@@ -163,25 +163,31 @@ section 6.1. The port-visible results are these:
 
 A DRAIN commits at E4 like a NOP and then reads every checkpoint. The
 nominal timing of a drain with ``rd_ready`` held at 1 and no error is given
-in the following table. D is the edge after the DRAIN's E4 edge (D = A+11),
-and S is the edge of the first read strobe.
+in the following table. D is the DRAIN's E4 edge (D = A+10), at which
+``ctl_drain`` rises, and S is the edge of the first read strobe.
 
 =========  ===================================================================
 Edge       Event
 =========  ===================================================================
 A          DRAIN accepted, ``op_ready`` falls
-A+10       DRAIN at E4, committed, no event
-D          ``ctl_drain`` rises at the top, sampled by the tiles at D+1
-D..D+6     settling window, in which a checkpoint event delays S
-S = D+7    first read strobe to tile row 0
+D = A+10   DRAIN at E4, committed, no event, ``ctl_drain`` rises at the top
+D+1        ``ctl_drain`` sampled by the tiles, scrubbing stops
+D+1..D+5   settling window, in which a checkpoint event delays S
+S = D+6    first read strobe to tile row 0
 S+2        tile row 0 drives word 0 on ``rd_word``
-S+5        beat 0 on ``rd_*`` (A+23)
+S+5        beat 0 on ``rd_*`` (A+21)
 S+5+b      beat b, for b = 0 to 63
 S+63       last strobe (tile row 3, word 15)
 S+64       ``ctl_drain`` falls
 S+65       ``op_ready`` rises
-S+68       beat 63 with ``rd_last`` = 1 (A+86)
+S+68       beat 63 with ``rd_last`` = 1 (A+84)
 =========  ===================================================================
+
+The settling window is sized from the tile's scrub timing. A scrub read
+issued at the edge at which a tile samples ``ctl_drain`` (D+1) gives its
+``err_ckpt`` pulse after D+3. The strip captures it at D+4 and decides it
+at D+5, so a checkpoint event that a scrub read in flight can cause is
+always decided before the first strobe.
 
 The binding rules of the readout are these:
 

@@ -445,9 +445,10 @@ The injection kinds act on the target cell as follows.
 Kind         Effect
 ===========  ==================================================================
 residue      predicted residue of the next enabled accumulate XOR 2'b01
-checkpoint   bit ``bit`` of the checkpoint word flipped once, at once
-history      bit ``bit`` of the codeword entering hist1 for the next enabled
-             operation flipped
+checkpoint   bit ``bit`` of the checkpoint word flipped once, 2 edges after
+             the injection fires
+history      bit ``bit`` of the codeword of the next enabled operation
+             flipped where that operation writes it into the checkpoint at E6
 operand      bit ``bit[3:0]`` of the T1 operand register flipped at its next
              enabled load (0 to 7 row byte a, 8 to 15 column byte b)
 ===========  ==================================================================
@@ -460,6 +461,14 @@ already 1 when the clock domain of the tile leaves reset does not fire, and
 neither does an arm that rises before the tile's first commit, which is the
 initial clear. The clock domain copies the fields when it sees the arm rise,
 and the injection then waits for its event.
+
+Checkpoint and history flips reach the checkpoint through the tile's shared
+write-back word, so the hist1 to hist5 flops are never flipped themselves. A
+history flip marks its operation in the history and is applied at that
+operation's E6 write, which gives the checkpoint the same word as an upset
+in any history stage would. An aborted operation carries no flip. A flip that
+meets an E6 write of the same word, a restore or a drain read is applied one
+edge later, and a second E6 write of the word drops it.
 
 The tile's status bits are given in the following table. Both counts
 saturate at 255 and are cleared by ``rst_n``.
@@ -851,6 +860,8 @@ Murphi models of the messages and of the strip's pipeline before the retry
 sequencer's RTL is written. ``make model`` runs them outside CI. The
 decisions that the models fix are those of section 6 and of the Tournus-MMA
 interface: a replayed entry keeps its poisoned flag, a retry also ends when
-its newest replayed entry is reported for resend, the drain's settling
-window lasts 7 cycles, and ``op_ready`` falls at the edge that accepts a
-DRAIN.
+its newest replayed entry is reported for resend, the drain's first read
+strobe comes only after every checkpoint event that a scrub read in flight
+can cause has been decided, and ``op_ready`` falls at the edge that accepts
+a DRAIN. The pipeline model gives the scrub one cycle more latency than the
+tile has, so its window (6 cycles) is one longer than the RTL's (5 cycles).

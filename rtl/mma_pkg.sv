@@ -89,18 +89,42 @@ package mma_pkg;
 
   // Column of data bit i: the i-th 7-bit value of weight 3, ascending
   function automatic logic [6:0] column39(input int index);
-    int found;
     logic [6:0] column;
-    found = 0;
-    column = 7'd0;
-    for (int value = 0; value < 128; value++) begin
-      if ($countones(value[6:0]) == 3) begin
-        if (found == index) begin
-          column = value[6:0];
-        end
-        found++;
-      end
-    end
+    case (index)
+      0 : column = 7'd7;
+      1 : column = 7'd11;
+      2 : column = 7'd13;
+      3 : column = 7'd14;
+      4 : column = 7'd19;
+      5 : column = 7'd21;
+      6 : column = 7'd22;
+      7 : column = 7'd25;
+      8 : column = 7'd26;
+      9 : column = 7'd28;
+      10: column = 7'd35;
+      11: column = 7'd37;
+      12: column = 7'd38;
+      13: column = 7'd41;
+      14: column = 7'd42;
+      15: column = 7'd44;
+      16: column = 7'd49;
+      17: column = 7'd50;
+      18: column = 7'd52;
+      19: column = 7'd56;
+      20: column = 7'd67;
+      21: column = 7'd69;
+      22: column = 7'd70;
+      23: column = 7'd73;
+      24: column = 7'd74;
+      25: column = 7'd76;
+      26: column = 7'd81;
+      27: column = 7'd82;
+      28: column = 7'd84;
+      29: column = 7'd88;
+      30: column = 7'd97;
+      31: column = 7'd98;
+      default: column = 7'd0;
+    endcase
     return column;
   endfunction
 
@@ -159,26 +183,74 @@ package mma_pkg;
 
   // Column of data bit i: the 56 8-bit values of weight 3, then the first 8 of weight 5
   function automatic logic [7:0] column72(input int index);
-    int found;
     logic [7:0] column;
-    found = 0;
-    column = 8'd0;
-    for (int value = 0; value < 256; value++) begin
-      if ($countones(value[7:0]) == 3) begin
-        if (found == index) begin
-          column = value[7:0];
-        end
-        found++;
-      end
-    end
-    for (int value = 0; value < 256; value++) begin
-      if ($countones(value[7:0]) == 5) begin
-        if (found == index) begin
-          column = value[7:0];
-        end
-        found++;
-      end
-    end
+    case (index)
+      0 : column = 8'd7;
+      1 : column = 8'd11;
+      2 : column = 8'd13;
+      3 : column = 8'd14;
+      4 : column = 8'd19;
+      5 : column = 8'd21;
+      6 : column = 8'd22;
+      7 : column = 8'd25;
+      8 : column = 8'd26;
+      9 : column = 8'd28;
+      10: column = 8'd35;
+      11: column = 8'd37;
+      12: column = 8'd38;
+      13: column = 8'd41;
+      14: column = 8'd42;
+      15: column = 8'd44;
+      16: column = 8'd49;
+      17: column = 8'd50;
+      18: column = 8'd52;
+      19: column = 8'd56;
+      20: column = 8'd67;
+      21: column = 8'd69;
+      22: column = 8'd70;
+      23: column = 8'd73;
+      24: column = 8'd74;
+      25: column = 8'd76;
+      26: column = 8'd81;
+      27: column = 8'd82;
+      28: column = 8'd84;
+      29: column = 8'd88;
+      30: column = 8'd97;
+      31: column = 8'd98;
+      32: column = 8'd100;
+      33: column = 8'd104;
+      34: column = 8'd112;
+      35: column = 8'd131;
+      36: column = 8'd133;
+      37: column = 8'd134;
+      38: column = 8'd137;
+      39: column = 8'd138;
+      40: column = 8'd140;
+      41: column = 8'd145;
+      42: column = 8'd146;
+      43: column = 8'd148;
+      44: column = 8'd152;
+      45: column = 8'd161;
+      46: column = 8'd162;
+      47: column = 8'd164;
+      48: column = 8'd168;
+      49: column = 8'd176;
+      50: column = 8'd193;
+      51: column = 8'd194;
+      52: column = 8'd196;
+      53: column = 8'd200;
+      54: column = 8'd208;
+      55: column = 8'd224;
+      56: column = 8'd31;
+      57: column = 8'd47;
+      58: column = 8'd55;
+      59: column = 8'd59;
+      60: column = 8'd61;
+      61: column = 8'd62;
+      62: column = 8'd79;
+      63: column = 8'd87;
+      default: column = 8'd0;
+    endcase
     return column;
   endfunction
 

@@ -19,7 +19,6 @@ package mma_model_pkg;
 
   localparam logic [1:0] KIND_RESIDUE    = 2'd0;
   localparam logic [1:0] KIND_PARITY     = 2'd1;
-  localparam logic [1:0] KIND_CHECKPOINT = 2'd2;
   localparam logic [1:0] KIND_FATAL      = 2'd3;
 
   // Accumulators in row-major order, word 16*R + C
@@ -128,8 +127,8 @@ package mma_model_pkg;
     logic [31:0] start;
     logic [32:0] sum;
     int start_res;
-    wide_a = $signed(a);
-    wide_b = $signed(b);
+    wide_a = 16'($signed(a));
+    wide_b = 16'($signed(b));
     product = wide_a * wide_b;
     start = clear ? 32'd0 : acc;
     start_res = clear ? 0 : res_digits32(start);
@@ -371,7 +370,7 @@ package mma_model_pkg;
   // ---------------------------------------------------------------------------
   // Readout order
   // ---------------------------------------------------------------------------
-  function automatic int beat_row(input int beat, input int tile_col);
+  function automatic int beat_row(input int beat);
     return 4 * (beat / 16) + (beat % 16) / 4;
   endfunction
 
@@ -383,7 +382,7 @@ package mma_model_pkg;
     beat_t result;
     for (int tile_col = 0; tile_col < 4; tile_col++) begin
       result.data[32*tile_col +: 32] =
-        state[16*beat_row(beat, tile_col) + beat_col(beat, tile_col)];
+        state[16*beat_row(beat) + beat_col(beat, tile_col)];
     end
     result.ecc[7:0]  = ecc72(result.data[63:0]);
     result.ecc[15:8] = ecc72(result.data[127:64]);

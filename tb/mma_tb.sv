@@ -651,10 +651,11 @@ module mma_tb;
       hold_pending = 1'b0;
     end
 
-    // No unknown output
+    // No unknown functional output. scan_out is left out: in a netlist it is
+    // the last flop of a chain, which no reset reaches.
     if (x_check_on && edge_count > release_edge + 1) begin
       if ($isunknown({op_ready, rd_valid, rd_data, rd_ecc, rd_last, err_valid, err_tag, err_kind,
-                      err_retry, err_resend, err_fatal, scan_out})) begin
+                      err_retry, err_resend, err_fatal})) begin
         fail("unknown value on an output");
       end
     end

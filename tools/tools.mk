@@ -11,8 +11,11 @@ LAYOUT_TOOL  := laypnr -exit -no_init -no_splash
 EQUIV_TOOL   := eqcheck
 SIGNOFF_TOOL := signoff
 
+# Steps that need the layout tool's own commands, sourced by the flow
+LAYOUT_HOOKS := tools/hooks
+
 # Run one layout script: $(call run_layout,SCRIPT,LOG)
-run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -log $(2) $(1)
+run_layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads $(THREADS) -log $(2) $(1)
 
 # Run one synthesis script: $(call run_synth,SCRIPT,LOG)
 run_synth = $(SYNTH_TOOL) $(1) > $(2) 2>&1

@@ -1,0 +1,12 @@
+# ============================================================================
+# routed_repair.tcl
+# Repair on extracted wires with laypnr
+# ============================================================================
+
+# laypnr repairs, reroutes and extracts again in rounds, and undoes a round
+# that makes timing worse.
+repair_routed_timing \
+    -setup_margin 0 \
+    -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]

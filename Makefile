@@ -30,9 +30,40 @@ endif
 
 # Tool commands and the equivalence jobs, after the levels that they serve
 include tools/tools.mk
+include tools/checks.mk
+include signoff/checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow
 ci-flow: tile-ci
+
+# Function checks of both levels: lock, design, bench and mutants
+CI_DIR := build/ci
+
+.PHONY: ci-function
+ci-function:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF_TOOL) run signoff/mma_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/tile-function
+	$(SIGNOFF_TOOL) run signoff/mma_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/top-function
+
+# Floorplan and scan targets on both placed levels, and the check's own
+# bad input
+.PHONY: ci-floorplan
+ci-floorplan: check-floorplan check-floorplan-bad
+
+# The test command: every CI step, then one closing line
+.PHONY: ci
+ci:
+	@steps="ci-function ci-flow tile-early top-early ci-floorplan"; \
+	passed=0; failed=0; \
+	for step in $$steps; do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "CI step $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "CI step $$step: FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -22,6 +22,7 @@ kit_libs   = $(foreach vt,$(VT_LIST),\
                $(KIT_LIB)/asap7sc7p5t_OA_$(call vt_tag,$(vt))_$(1)_nldm_211120.lib.gz)
 
 SS_LIBS   := $(call kit_libs,SS)
+TT_LIBS   := $(call kit_libs,TT)
 FF_LIBS   := $(call kit_libs,FF)
 TECH_LEF  := $(KIT_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_LIST),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -31,10 +32,13 @@ KIT_TECH  := $(KIT_DIR)/KLayout/asap7.lyt
 # Small drive cells crowd the pins, scan flops come only from the scan swap,
 # and every plain flop is DFFHQNx1 so that SDFHx1 replaces it one to one.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* \
-             DFFL* DHL* DLL* DFFASRHQN*
+             DFFL* DHL* DLL*
 
 # The RVT fast library gives these XOR cells other arc groups than the slow
 # one, so a session with both corners drops their fast arcs. They are barred
 # so that hold is repaired on timed paths at the fast corner.
 DONT_USE  += XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
 
+# The flop with asynchronous set and reset has no scan twin. The tile has no
+# use for it, and only the top's reset synchronisers take it.
+ASYNC_FLOPS := DFFASRHQN*

@@ -3,8 +3,9 @@
 # Scan chains by location and the scan enable tree
 # ============================================================================
 
-# Needs: scan_chains, enable_buffer, enable_leaf_loads, a first global
-# placement, and scan flops (SDFH*) from the scan swap.
+# Needs: scan_chains, enable_buffer, enable_leaf_loads, enable_branch_bins
+# (enable_region where set), a first global placement, and scan flops (SDFH*)
+# from the scan swap.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -180,9 +181,11 @@ close $report
 # ----------------------------------------------------------------------------
 
 # Timing repair leaves a port net under case analysis as it is, so the tree
-# is built here: loads are cut into square bins of about enable_leaf_loads
-# each, a leaf buffer for every enable_leaf_loads loads of a bin, and one
-# branch buffer a row of bins.
+# is built here. The loads' area (the die, or the region enable_region where
+# a level sets one) is cut into bins of about enable_leaf_loads loads each,
+# as near square as its shape allows, so that a flat strip gets many short
+# columns of bins. A leaf buffer drives every enable_leaf_loads loads of a
+# bin, and a branch buffer every enable_branch_bins bins of a row.
 set enable_net [$block findNet scan_en]
 set enable_master [$db findMaster $enable_buffer]
 set loads {}
@@ -191,41 +194,61 @@ foreach term [$enable_net getITerms] {
         lappend loads [list $term {*}[inst_location [$term getInst]]]
     }
 }
-set bins_per_side [expr {max(1, int(ceil(sqrt([llength $loads] / double($enable_leaf_loads)))))}]
-set die [$block getDieArea]
-set bin_width  [expr {([$die xMax] - [$die xMin]) / double($bins_per_side)}]
-set bin_height [expr {([$die yMax] - [$die yMin]) / double($bins_per_side)}]
+
+set area [$block getDieArea]
+if {[info exists enable_region]} {
+    set area [lindex [[$block findRegion $enable_region] getBoundaries] 0]
+}
+set area_width  [expr {double([$area xMax] - [$area xMin])}]
+set area_height [expr {double([$area yMax] - [$area yMin])}]
+set bin_count   [expr {[llength $loads] / double($enable_leaf_loads)}]
+set columns [expr {max(1, int(ceil(sqrt($bin_count * $area_width / $area_height))))}]
+set rows    [expr {max(1, int(ceil(sqrt($bin_count * $area_height / $area_width))))}]
+set bin_width  [expr {$area_width / $columns}]
+set bin_height [expr {$area_height / $rows}]
+
 set bins {}
 foreach load $loads {
     lassign $load term x y
-    set column [expr {min($bins_per_side - 1, int(($x - [$die xMin]) / $bin_width))}]
-    set row    [expr {min($bins_per_side - 1, int(($y - [$die yMin]) / $bin_height))}]
+    set column [expr {max(0, min($columns - 1, int(($x - [$area xMin]) / $bin_width)))}]
+    set row    [expr {max(0, min($rows - 1, int(($y - [$area yMin]) / $bin_height)))}]
     dict lappend bins [list $row $column] $term
 }
 
+set branch_count 0
 set leaf_count 0
-for {set row 0} {$row < $bins_per_side} {incr row} {
-    set branch [odb::dbInst_create $block $enable_master "scan_enable_branch_$row"]
-    set branch_net [odb::dbNet_create $block "scan_enable_branch_$row"]
-    [$branch findITerm A] connect $enable_net
-    [$branch findITerm Y] connect $branch_net
-    for {set column 0} {$column < $bins_per_side} {incr column} {
-        if {![dict exists $bins [list $row $column]]} {
+for {set row 0} {$row < $rows} {incr row} {
+    for {set first_column 0} {$first_column < $columns} {incr first_column $enable_branch_bins} {
+        set last_column [expr {min($columns, $first_column + $enable_branch_bins) - 1}]
+        set groups {}
+        for {set column $first_column} {$column <= $last_column} {incr column} {
+            if {[dict exists $bins [list $row $column]]} {
+                lappend groups $column [dict get $bins [list $row $column]]
+            }
+        }
+        if {![llength $groups]} {
             continue
         }
-        set terms [dict get $bins [list $row $column]]
-        for {set first 0} {$first < [llength $terms]} {incr first $enable_leaf_loads} {
-            set name "scan_enable_leaf_${row}_${column}_$first"
-            set leaf [odb::dbInst_create $block $enable_master $name]
-            set leaf_net [odb::dbNet_create $block $name]
-            [$leaf findITerm A] connect $branch_net
-            [$leaf findITerm Y] connect $leaf_net
-            foreach term [lrange $terms $first [expr {$first + $enable_leaf_loads - 1}]] {
-                $term disconnect
-                $term connect $leaf_net
+        set name "scan_enable_branch_$branch_count"
+        set branch [odb::dbInst_create $block $enable_master $name]
+        set branch_net [odb::dbNet_create $block $name]
+        [$branch findITerm A] connect $enable_net
+        [$branch findITerm Y] connect $branch_net
+        incr branch_count
+        foreach {column terms} $groups {
+            for {set first 0} {$first < [llength $terms]} {incr first $enable_leaf_loads} {
+                set name "scan_enable_leaf_${row}_${column}_$first"
+                set leaf [odb::dbInst_create $block $enable_master $name]
+                set leaf_net [odb::dbNet_create $block $name]
+                [$leaf findITerm A] connect $branch_net
+                [$leaf findITerm Y] connect $leaf_net
+                foreach term [lrange $terms $first [expr {$first + $enable_leaf_loads - 1}]] {
+                    $term disconnect
+                    $term connect $leaf_net
+                }
+                incr leaf_count
             }
-            incr leaf_count
         }
     }
 }
-puts "Scan stitch: scan_en drives $bins_per_side branch and $leaf_count leaf buffers for [llength $loads] loads"
+puts "Scan stitch: scan_en drives $branch_count branch and $leaf_count leaf buffers for [llength $loads] loads in $rows x $columns bins"

@@ -3,7 +3,7 @@
 # Replace plain flops by scan flops, synchronisers excepted
 # ============================================================================
 
-# Needs: tile_netlist, tile_top, scan_flop_map, synchroniser_module.
+# Needs: design_netlist, design_name, scan_flop_map, synchroniser_module.
 
 # ----------------------------------------------------------------------------
 # Synchroniser instances from the netlist hierarchy
@@ -49,7 +49,7 @@ proc module_paths {children module wanted prefix} {
     return $found
 }
 
-set synchroniser_paths [module_paths [netlist_children $tile_netlist] $tile_top $synchroniser_module ""]
+set synchroniser_paths [module_paths [netlist_children $design_netlist] $design_name $synchroniser_module ""]
 puts "Scan swap: [llength $synchroniser_paths] synchronisers kept out of scan"
 
 # ----------------------------------------------------------------------------

@@ -51,7 +51,7 @@ proc open_stage {name {corners single}} {
         read_kit $::env(SS_LIBS)
     }
     read_db $::env(BUILD_DIR)/$name.odb
-    read_constraints $::tile_sdc
+    read_constraints $::design_sdc
 }
 
 proc save_stage {name} {

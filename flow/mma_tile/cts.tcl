@@ -23,7 +23,7 @@ clock_tree_synthesis \
 
 # Port budgets count from the mean arrival of the built tree from here on.
 set ::clock_tree_built 1
-read_sdc $tile_sdc
+read_sdc $design_sdc
 set_propagated_clock [all_clocks]
 
 # Scan enable is left free for the repairs, so that the shift paths from

@@ -9,9 +9,9 @@ source flow/mma_tile/setup.tcl
 # Netlist and constraints
 # ----------------------------------------------------------------------------
 read_kit $::env(SS_LIBS)
-read_verilog $tile_netlist
-link_design $tile_top
-read_constraints $tile_sdc
+read_verilog $design_netlist
+link_design $design_name
+read_constraints $design_sdc
 
 # ----------------------------------------------------------------------------
 # Outline and rows

@@ -28,39 +28,8 @@ report_stage_timing global
 # ----------------------------------------------------------------------------
 # Stage checks
 # ----------------------------------------------------------------------------
-set checks [open $::env(BUILD_DIR)/global.checks.rpt w]
-
-proc record_check {channel name failures detail} {
-    set verdict [expr {$failures == 0 ? "PASS" : "FAIL"}]
-    puts $channel [format "%-4s  %-24s %s" $verdict $name $detail]
-}
-
-# Unconstrained endpoints in the functional mode
-with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
-set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
-record_check $checks unconstrained_endpoints $unconstrained "$unconstrained endpoints"
-if {$unconstrained} {
-    puts $text
-}
-
-# Clocks on every register and no combinational loop
-with_output_to_variable text { check_setup -verbose -no_clock -loops -multiple_clock }
-set problems [regexp -all {Warning:} $text]
-record_check $checks clocks_and_loops $problems [string trim $text]
-
-# Supply pins without a net
-set unpowered 0
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach term [$inst getITerms] {
-        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
-            incr unpowered
-        }
-    }
-}
-record_check $checks supply_pins $unpowered "$unpowered supply pins without a net"
-
-close $checks
+source flow/common/stage_checks.tcl
+write_stage_checks $::env(BUILD_DIR)/global.checks.rpt
 
 # ----------------------------------------------------------------------------
 # Database and netlists

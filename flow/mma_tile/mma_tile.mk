@@ -24,22 +24,24 @@ TILE_SETUP     := flow/common/setup.tcl flow/mma_tile/setup.tcl
 TILE_KEEP_MIN_SIZE := 1000
 TILE_KEEP_MODULES  := mma_sync
 
-tile_env = BUILD_DIR=$(TILE_DIR) DIE_SIDE=$(TILE_DIE_SIDE) TILE_SDC=$(TILE_SDC)
+TILE_DONT_USE := $(DONT_USE) $(ASYNC_FLOPS)
+
+tile_env = BUILD_DIR=$(TILE_DIR) DIE_SIDE=$(TILE_DIE_SIDE) TILE_SDC=$(TILE_SDC) DONT_USE="$(TILE_DONT_USE)"
 
 # Settings that every layout stage reads, beside its files
-TILE_LAYOUT_SETTINGS = $(TILE_DIE_SIDE) $(THREADS) $(SS_LIBS) $(FF_LIBS) $(DONT_USE)
+TILE_LAYOUT_SETTINGS = $(TILE_DIE_SIDE) $(THREADS) $(SS_LIBS) $(FF_LIBS) $(TILE_DONT_USE)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 $(TILE_STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(SS_LIBS) $(DONT_USE) $(TILE_KEEP_MIN_SIZE) $(TILE_KEEP_MODULES) \
+	@$(STAMP) $@ $(SS_LIBS) $(TILE_DONT_USE) $(TILE_KEEP_MIN_SIZE) $(TILE_KEEP_MODULES) \
 	    -- $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
 
 $(TILE_DIR)/synth.v: $(TILE_STAMPS)/synth
 	@mkdir -p $(TILE_DIR)
 	SYNTH_TOP=mma_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_OUT=$(TILE_DIR) \
-	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(TILE_DONT_USE)" \
 	SYNTH_KEEP_MIN_SIZE=$(TILE_KEEP_MIN_SIZE) SYNTH_KEEP_MODULES="$(TILE_KEEP_MODULES)" \
 	    $(call run_synth,tools/synth.tcl,$(TILE_DIR)/synth.log)
 	@cat $(TILE_DIR)/synth_results.rpt
@@ -56,7 +58,7 @@ $(TILE_STAMPS)/pdn: FORCE
 
 $(TILE_STAMPS)/global: FORCE
 	@$(STAMP) $@ $(TILE_LAYOUT_SETTINGS) -- $(TILE_DIR)/pdn.odb $(TILE_SDC) $(TILE_SETUP) \
-	    flow/mma_tile/global.tcl flow/common/scan_stitch.tcl
+	    flow/mma_tile/global.tcl flow/common/scan_stitch.tcl flow/common/stage_checks.tcl
 
 $(TILE_STAMPS)/placed: FORCE
 	@$(STAMP) $@ $(TILE_LAYOUT_SETTINGS) -- $(TILE_DIR)/global.odb $(TILE_SDC) $(TILE_SETUP) flow/mma_tile/place.tcl
@@ -138,13 +140,27 @@ $(TILE_VIEWS)/mma_tile.lef: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/mma_tile/vie
 $(TILE_VIEWS)/mma_tile_ss.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_VIEWS)/views.sdc flow/mma_tile/views.tcl
 	$(call tile_view,ss,$(SS_LIBS))
 
+$(TILE_VIEWS)/mma_tile_tt.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_VIEWS)/views.sdc flow/mma_tile/views.tcl
+	$(call tile_view,tt,$(TT_LIBS))
+
 $(TILE_VIEWS)/mma_tile_ff.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_VIEWS)/views.sdc flow/mma_tile/views.tcl
 	$(call tile_view,ff,$(FF_LIBS))
 
 # ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# Draw a routed DEF into a PNG: $(call draw_picture,DEF,LEFS,PNG,MICRONS_PER_PIXEL)
+draw_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_PNG=$(abspath $(3)) \
+    PICTURE_RESOLUTION=$(4) openroad -exit -no_init flow/common/picture.tcl > $(3:.png=.picture.log) 2>&1
+
+$(TILE_DIR)/tile.png: $(TILE_DIR)/final.odb flow/common/picture.tcl
+	$(call draw_picture,$(TILE_DIR)/final.def,$(TECH_LEF) $(CELL_LEFS),$@,0.1)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-gds tile-views tile-lef-floorplan tile-early tile-ci tile-equiv
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-gds tile-views tile-picture tile-lef-floorplan tile-early tile-ci tile-equiv
 
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/pdn.odb
@@ -153,7 +169,8 @@ tile-place: $(TILE_DIR)/placed.odb
 tile-cts: $(TILE_DIR)/cts.odb
 tile-route: $(TILE_DIR)/final.odb
 tile-gds: $(TILE_DIR)/final.gds
-tile-views: $(TILE_VIEWS)/mma_tile.lef $(TILE_VIEWS)/mma_tile_ss.lib $(TILE_VIEWS)/mma_tile_ff.lib
+tile-picture: $(TILE_DIR)/tile.png
+tile-views: $(TILE_VIEWS)/mma_tile.lef $(TILE_VIEWS)/mma_tile_ss.lib $(TILE_VIEWS)/mma_tile_tt.lib $(TILE_VIEWS)/mma_tile_ff.lib
 
 TILE_SIGNOFF ?= signoff/mma_tile.toml
 

@@ -8,9 +8,9 @@ source flow/common/setup.tcl
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-set tile_top     mma_tile
-set tile_sdc     $::env(TILE_SDC)
-set tile_netlist $::env(BUILD_DIR)/synth.v
+set design_name    mma_tile
+set design_sdc     $::env(TILE_SDC)
+set design_netlist $::env(BUILD_DIR)/synth.v
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -64,8 +64,9 @@ set port_buffer    BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------
-set enable_buffer     BUFx4_ASAP7_75t_R
-set enable_leaf_loads 24
+set enable_buffer      BUFx4_ASAP7_75t_R
+set enable_leaf_loads  24
+set enable_branch_bins 16
 
 # ----------------------------------------------------------------------------
 # Clock trees and repair

@@ -1,0 +1,60 @@
+# ============================================================================
+# cts.tcl
+# Top clock trees, timing and hold repair
+# ============================================================================
+
+source flow/mma_top/setup.tcl
+open_top_stage placed both
+
+# Clock wires are estimated on M5, where most of the trees run, and not with
+# the kit's mean clock wire, which is over twice as resistive.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The tiles' clock pins are macro sinks of their own tree, which the builder
+# delays by the tile's inner latency (clock tree path arcs of its Liberty),
+# so that strip and tile registers see the same mean arrival.
+source $::env(LAYOUT_HOOKS)/clock_tree.tcl
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}$clock_tree_options
+
+# Port budgets count from the mean arrival of the built tree from here on.
+set ::clock_tree_built 1
+read_sdc $design_sdc
+set_propagated_clock [all_clocks]
+
+join_strip_fence
+detailed_placement
+estimate_parasitics -placement
+report_clock_balance cts_balance
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Scan enable is left free, so that the shift paths between the top's own
+# flops get their hold repair with the functional paths.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_strip_fence
+detailed_placement
+check_placement -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage_timing cts
+report_corner_slacks cts
+report_design_area
+save_stage cts

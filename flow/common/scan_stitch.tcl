@@ -229,9 +229,11 @@ for {set row 0} {$row < $rows} {incr row} {
         if {![llength $groups]} {
             continue
         }
+        # Nets take a suffix, since a Verilog netlist cannot give a wire and an
+        # instance one name.
         set name "scan_enable_branch_$branch_count"
         set branch [odb::dbInst_create $block $enable_master $name]
-        set branch_net [odb::dbNet_create $block $name]
+        set branch_net [odb::dbNet_create $block "${name}_net"]
         [$branch findITerm A] connect $enable_net
         [$branch findITerm Y] connect $branch_net
         incr branch_count
@@ -239,7 +241,7 @@ for {set row 0} {$row < $rows} {incr row} {
             for {set first 0} {$first < [llength $terms]} {incr first $enable_leaf_loads} {
                 set name "scan_enable_leaf_${row}_${column}_$first"
                 set leaf [odb::dbInst_create $block $enable_master $name]
-                set leaf_net [odb::dbNet_create $block $name]
+                set leaf_net [odb::dbNet_create $block "${name}_net"]
                 [$leaf findITerm A] connect $branch_net
                 [$leaf findITerm Y] connect $leaf_net
                 foreach term [lrange $terms $first [expr {$first + $enable_leaf_loads - 1}]] {

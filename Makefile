@@ -67,3 +67,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Small pictures of the routed levels for the documents
+.PHONY: doc-images
+doc-images: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@mkdir -p doc/images
+	$(call draw_picture,$(TILE_DIR)/final.def,$(TECH_LEF) $(CELL_LEFS),doc/images/mma_tile.png,0.2)
+	$(call draw_picture,$(TOP_DIR)/final.def,$(TECH_LEF) $(CELL_LEFS) $(TOP_TILE_LEF),doc/images/mma_top.png,1.0)

@@ -43,7 +43,7 @@ TOP_LAYOUT_SETTINGS = $(TOP_THREADS) $(SS_LIBS) $(FF_LIBS) $(TOP_DONT_USE)
 # ----------------------------------------------------------------------------
 # Synthesis, the tile as a library cell
 # ----------------------------------------------------------------------------
-$(TOP_STAMPS)/synth: FORCE
+$(TOP_STAMPS)/synth: FORCE $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_LEF)
 	@$(STAMP) $@ $(SS_LIBS) $(TOP_DONT_USE) $(TOP_KEEP_MIN_SIZE) $(TOP_KEEP_MODULES) \
 	    -- $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB) tools/synth.tcl
 
@@ -150,7 +150,7 @@ top-route: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-picture: $(TOP_DIR)/top.png
 
-top-early: $(TOP_DIR)/placed.odb
+top-early: $(TOP_DIR)/placed.odb tile-views
 	$(SIGNOFF_TOOL) run signoff/mma_top.toml --early $(TOP_DIR)/placed.def
 
 check-floorplan: $(TILE_DIR)/placed.odb $(TOP_DIR)/placed.odb

@@ -85,9 +85,9 @@ Quantity                            Value at TILE_COLS = 4
 Array                               16 rows x 16 columns
 Tile                                4 x 4 cells
 Throughput                          256 MACs per cycle
-Cells per tile                      about 22,000
-Cells of the top's own logic        about 12,000
-Placed cells of the unit            about 364,000
+Cells per tile                      about 24,000 placed (planned 22,000)
+Cells of the top's own logic        about 16,000 synthesized (planned 12,000)
+Placed cells of the unit            about 404,000 (target 364,000)
 Replay buffer                       12 entries
 Readout                             64 beats of 128 bits
 Control ring                        288 bits
@@ -98,6 +98,14 @@ operation accepted at edge A is written at A+1 and freed at A+10, so in a
 steady stream of back-to-back operations 9 entries are held, one more
 operation waits in I0, and 2 entries must stay free because ``op_ready`` is
 registered and decides one cycle ahead (section 6.1). This gives 12 entries.
+
+The trial placement settled ``TILE_COLS``. At 4 columns the tile has 23,944
+cells after hold repair and the top's own logic 20,957 placed cells, so the
+unit holds about 404,000 cells, 40,000 over the target. At 3 columns the
+tile synthesizes to 16,943 cells, which gives about 316,600 for the unit,
+47,000 under it. ``TILE_COLS`` therefore stays at 4, and the sizes in the
+table are corrected to the trial's figures. The run record of the choice
+gives the counts.
 
 3 Pipeline
 ==========
@@ -649,8 +657,10 @@ The tile is square. Its side is set for 62% utilization of the routed cell
 area, with scan flops, hold buffers, the clock tree and repair included. The
 trial side follows from about 22,000 cells at about 0.17 um² each, which
 give 3,740 um². At 62% they need 6,030 um², a square of 77.7 um. The trial
-uses 78 um. The side is fixed from the routed cell area of the first full
-pass.
+started at 78 um. Scan flops, hold buffers, the clock tree and repair grew
+the cell area by 11% from synthesis to routing, so the trial routed the tile
+at 84, 80 and 80.5 um and reached 55.9%, 62.6% and 62.0%. The side is
+80.5 um until the first full pass fixes it on the frozen RTL.
 
 The cells are placed as a 4 x 4 grid that follows the array. Row operands
 enter on the west and run east along the cell rows, and column operands enter
@@ -671,14 +681,17 @@ The strip is 24 um high and spans the die. It holds about 6,000 flops (the
 replay buffer alone has 12 x 334 bits) at about 0.36 um² as scan flops, and
 about 6,000 other cells at about 0.11 um², about 2,800 um² in all. With
 24% added for hold buffers, the clock tree and repair, it needs about
-3,500 um², which at 50% utilization over the die width of 352 um is 20 um.
+3,500 um², which at 50% utilization over the die width of 362 um is 20 um.
 The strip is drawn 24 um high, because the horizontal runs of the operand
 distribution share it with the strip's own wiring.
 
-The die size follows from these figures:
+The die size follows from these figures, with the tile at 80.5 um:
 
-* width 8 + 4 x 78 + 3 x 8 + 8 = 352 um,
-* height 24 + 8 + 4 x 78 + 3 x 8 + 8 = 376 um.
+* width 8 + 4 x 80.5 + 3 x 8 + 8 = 362 um,
+* height 24 + 8 + 4 x 80.5 + 3 x 8 + 8 = 386 um.
+
+The layout rounds the channels up to the placement grid, which gives a die
+of 362.394 um x 386.910 um with channels of 8.0 to 8.6 um.
 
 The strip is ordered by data flow. The operand and link pins sit over the
 input and replay registers in the middle. The readout, the error collector

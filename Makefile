@@ -74,3 +74,19 @@ doc-images: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	@mkdir -p doc/images
 	$(call draw_picture,$(TILE_DIR)/final.def,$(TECH_LEF) $(CELL_LEFS),doc/images/mma_tile.png,0.2)
 	$(call draw_picture,$(TOP_DIR)/final.def,$(TECH_LEF) $(CELL_LEFS) $(TOP_TILE_LEF),doc/images/mma_top.png,1.0)
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi
+
+# ----------------------------------------------------------------------------
+# Sign-off: every level to GDS, the sign-off command, then the own checks
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+signoff: tile-gds tile-views top-gds
+	$(SIGNOFF_TOOL) run signoff/mma_tile.toml -j $(THREADS)
+	$(SIGNOFF_TOOL) run signoff/mma_top.toml -j $(THREADS)
+	$(MAKE) -k checks

@@ -147,8 +147,8 @@ MACs ``op_ready`` stays 1 and the unit does 256 MACs per cycle.
 The rules for ``op_ready`` are given in the Tournus-MMA specification,
 section 6.1. The port-visible results are these:
 
-* ``op_ready`` is 0 while ``rst_n`` is 0, and rises after its release within
-  the time given in the Tournus-MMA specification, section 6.5.
+* ``op_ready`` is 0 while ``rst_n`` is 0, and rises after its release at
+  the edge given in the Tournus-MMA specification, section 6.5.
 * ``op_ready`` falls at the acceptance edge of a DRAIN, so no operation is
   accepted at the next edge.
 * ``op_ready`` falls at the edge of a residue or checkpoint event (edge E in

@@ -360,10 +360,13 @@ Scrubbing starts and ``op_ready`` may rise. When any error is seen for it, it
 is issued again with no restore, and nothing is reported on ``err_*``. The
 repeat is counted in the retry count.
 
-In the error-free case ``op_ready`` rises no later than 40 cycles after the
-release of ``rst_n``. The path takes about 15 cycles: 2 edges in the reset
-synchronizer, 3 register stages to the tiles, 9 edges from I1 to E4 and the
-``op_ready`` register.
+In the error-free case ``op_ready`` is first sampled high at the 19th ``clk``
+edge after the first edge that samples ``rst_n`` high, when ``rst_n`` is
+released away from a clock edge (one edge later is possible otherwise). The
+path holds 2 edges in the reset synchronizer, the register stages to the
+tiles and the strip's own reset stage, the initial clear from I1 to E4 and
+the ``op_ready`` register. A repeated initial clear delays it by the time
+of the repeat.
 
 6.6 Checkpoint, restore and scrub
 ---------------------------------

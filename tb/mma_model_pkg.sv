@@ -19,6 +19,7 @@ package mma_model_pkg;
 
   localparam logic [1:0] KIND_RESIDUE    = 2'd0;
   localparam logic [1:0] KIND_PARITY     = 2'd1;
+  localparam logic [1:0] KIND_CKPT       = 2'd2;
   localparam logic [1:0] KIND_FATAL      = 2'd3;
 
   // Accumulators in row-major order, word 16*R + C

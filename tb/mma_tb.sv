@@ -729,6 +729,10 @@ module mma_tb;
         fail($sformatf("op_ready high after edge %0d while a drain is unfinished (DRAIN accepted at edge %0d, %0d beats out)",
                        observed_edge, drain_edge, beat_index));
       end
+      if (!ready_seen && observed_edge != release_edge + 19) begin
+        fail($sformatf("op_ready rose %0d edges after rst_n release, expected exactly 19",
+                       observed_edge - release_edge));
+      end
       ready_seen = 1'b1;
     end
     if (!ready_seen && observed_edge > release_edge + 40) begin
@@ -954,6 +958,14 @@ module mma_tb;
       ring_cycle(vector[p], 1'b1, 1'b0, 1'b0);
     end
     ring_idle(1);
+  endtask
+
+  // One 16-bit step, so that positions 0 to 15 hold word and every segment takes its
+  // neighbour's old bits
+  task automatic ring_shift_word(input logic [15:0] word);
+    for (int p = 15; p >= 0; p--) begin
+      ring_cycle(word[p], 1'b1, 1'b0, 1'b0);
+    end
   endtask
 
   // Shift is held with the update, which must win over it
@@ -1591,12 +1603,83 @@ module mma_tb;
   // ---------------------------------------------------------------------------
   // Run: checkpoint
   // ---------------------------------------------------------------------------
+  // 16 scrub slots of 16 cycles, one slot lost to the flip's own write, and 48 cycles for the
+  // ring update, the arm's synchroniser and the report
+  localparam int SCRUB_BOUND = 16 * 16 + 16 + 48;
+
+  // A checkpoint flip walks through the tiles, one 16-bit ring step each, so every tile
+  // gets one flip in cell 10, bit 10. Traffic writes every tile but never local row 2.
+  task automatic sweep_checkpoint_flips();
+    logic [15:0] armed;
+    int first;
+    int update_edge;
+    int latency;
+    int phase;
+    int phase_first;
+    int latency_max;
+    armed = tile_control(1'b0, 1'b1, 2'd1, 10, 10);
+    ring_shift_word(armed);
+    ring_shift_word(16'd0);
+    ring_shift_word(16'd0);
+    phase_first = -1;
+    latency_max = 0;
+    for (int n = 0; n < 16; n++) begin
+      first = event_edge.size();
+      update_edge = edge_count;
+      ring_update_pulse();
+      for (int k = 0; k < 24; k++) begin
+        void'(push_mac(16'hBBBB, 16'(random32()) | 16'h8421, 1'b0));
+      end
+      wait_events(first + 1, SCRUB_BOUND);
+      if (event_kind[first] != KIND_CKPT) begin
+        fail($sformatf("flip in tile %0d gave an event of kind %0d", n, event_kind[first]));
+      end
+
+      // Scrub period
+      latency = event_edge[first] - update_edge;
+      latency_max = (latency > latency_max) ? latency : latency_max;
+      if (latency > SCRUB_BOUND) begin
+        fail($sformatf("flip in tile %0d found %0d cycles after the update, bound %0d", n, latency,
+                       SCRUB_BOUND));
+      end
+
+      // The tiles leave reset together and scrub in the same slots
+      phase = (event_edge[first] - release_edge) % 16;
+      if (phase_first < 0) begin
+        phase_first = phase;
+      end else if (phase != phase_first) begin
+        fail($sformatf("scrub event of tile %0d in slot phase %0d, tile 0 in phase %0d", n, phase,
+                       phase_first));
+      end
+      fork
+        if (n < 15) begin
+          ring_shift_word(16'd0);
+        end
+        wait_quiet(2000, "restore after a flip in the sweep");
+      join
+    end
+    $display("scrub found each tile's flip within %0d cycles", latency_max);
+    expect_events(0, 0, 16, 0);
+    clear_controls();
+    ring_read_status();
+    expect_status(0, 16, 0, 0);
+    for (int n = 0; n < 16; n++) begin
+      expect_tile_status(n, 0, 1);
+    end
+  endtask
+
   task automatic run_checkpoint();
     int n;
     int row;
     int col;
     int corrections_before [16];
     start_up();
+
+    // Every tile's scrub, corrector and counters, then a reset that clears the counts
+    sweep_checkpoint_flips();
+    core_reset(8, 0.15);
+    wait_ready(60);
+    clear_event_record();
 
     // Scrub finds a flipped data bit with nothing in flight
     random_macs(20);
@@ -1685,6 +1768,11 @@ module mma_tb;
     end
     clear_controls();
     set_injection(15, 14, 2'd1, 4, 1'b1);
+
+    // Data bit 11 flipped once in each tile of tile row 2, which every lane corrects
+    for (int column = 0; column < 4; column++) begin
+      set_injection(8 + column, 4 * column + (column + 1) % 4, 2'd1, 11, 1'b1);
+    end
     ring_write_controls();
     set_injection(15, 14, 2'd1, 4, 1'b0);
     ring_write_controls();
@@ -1712,7 +1800,6 @@ module mma_tb;
   // ---------------------------------------------------------------------------
   task automatic run_reset();
     logic [RING_LENGTH-1:0] pattern;
-    logic [RING_LENGTH-1:0] stream;
 
     // Random start state, then both resets together at their minimum lengths
     rst_n = 1'b1;
@@ -1787,21 +1874,19 @@ module mma_tb;
     drain_and_check(0, 600);
     ring_shift_in(control_vector());
 
-    // First ring access right after the ring reset ends
+    // First ring access right after the ring reset ends. Ones are shifted while the ring
+    // still holds off (edges 2 to 7 after the release) and zeros from edge 8 on, so any
+    // early shift leaves a one behind.
     ring_reset(8);
     ring_model_off();
-    stream = '0;
-    for (int p = 0; p < 320; p++) begin
-      logic value;
-      value = 1'(random32());
-      stream = {stream[RING_LENGTH-2:0], value};
-      ring_cycle(value, 1'b1, 1'b0, 1'b0);
+    for (int p = 1; p <= 20; p++) begin
+      ring_cycle(p < 7, 1'b1, 1'b0, 1'b0);
     end
     ring_idle(4);
-    ring_model_set(stream);
+    ring_model_set('0);
     ring_x_check_on = 1'b1;
 
-    // The next shift-in pushes the stream out past ring_out
+    // The next shift-in pushes those zeros out past ring_out
 
     // Core reset across each cycle of the ring-to-clk transfer of an arm, one tile each time.
     // The arm always reaches the clk domain before the initial clear commits, so it never fires.
@@ -1888,9 +1973,44 @@ module mma_tb;
     wait_quiet(1000, "DR-2 sequence");
   endtask
 
+  // A residue injection in cell 5 walks through the tiles as in the checkpoint sweep, so
+  // every tile's residue check and count is used once
+  task automatic sweep_residue_errors();
+    int first;
+    ring_shift_word(tile_control(1'b0, 1'b1, 2'd0, 5, 0));
+    ring_shift_word(16'd0);
+    ring_shift_word(16'd0);
+    for (int n = 0; n < 16; n++) begin
+      first = event_edge.size();
+      ring_update_pulse();
+
+      // Spaced out, so that the abort takes the next operation before it accumulates on the
+      // wrong residue
+      for (int k = 0; k < 6; k++) begin
+        void'(push_mac(16'hFFFF, 16'hFFFF, 1'b0));
+        wait_cycles(8);
+      end
+      wait_events(first + 1, 200);
+      if (event_kind[first] != KIND_RESIDUE) begin
+        fail($sformatf("residue injection in tile %0d gave an event of kind %0d", n,
+                       event_kind[first]));
+      end
+      fork
+        if (n < 15) begin
+          ring_shift_word(16'd0);
+        end
+        wait_quiet(1000, "replay after a residue error in the sweep");
+      join
+    end
+    expect_events(16, 0, 0, 0);
+    clear_event_record();
+  endtask
+
   task automatic run_masks();
     op_t op;
+    int residues [16];
     start_up();
+    sweep_residue_errors();
 
     // One full MAC, six with row 0 masked, DRAIN; then with a residue error on the last
     dr2_sequence(1'b0);
@@ -1947,9 +2067,19 @@ module mma_tb;
     drain_and_check(0, 600);
     clear_controls();
     ring_read_status();
-    expect_status(0, 3, 0, 0);
-    expect_tile_status(tile_index(6, 6), 1, 0);
-    expect_tile_status(tile_index(9, 10), 1, 0);
+    expect_status(0, 19, 0, 0);
+    for (int n = 0; n < 16; n++) begin
+      residues[n] = 1;
+    end
+    residues[tile_index(1, 15)]++;
+    residues[tile_index(6, 6)]++;
+    residues[tile_index(9, 10)]++;
+
+    // Random traffic can enable cell (9, 0) again before the abort, so that count stays open
+    residues[tile_index(9, 0)] = -1;
+    for (int n = 0; n < 16; n++) begin
+      expect_tile_status(n, residues[n], 0);
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -20,4 +20,6 @@ T3      tile    synthesis   --              --        --      --         --     
 P1      top     placed      +42.7           0         --      --         --          --           top_trial.rst
 P2      top     routed      +13.2           0         +2.3    7 tracks   0          --           top_trial.rst
 S1      top     sign-off    +25.2           0         +2.6    --         --          --           top_trial.rst
+W1      tile    whole run   +36.4           0         +5.6    --         0          3,797.9      signoff_tile.rst
+W2      top     whole run   +25.2           0         +2.6    --         0          6,093.8      signoff_top.rst
 ======  ======  ==========  ==============  ========  ======  =========  ==========  ===========  ===========================

@@ -35,3 +35,7 @@ TILE_COLS stays at 4, with a throughput of 256 MACs a cycle. The planned
 sizes are corrected to about 24,000 cells a tile and about 16,000
 synthesized cells of the top's own logic. The top's repeaters and hold
 buffers are counted again at the first full pass.
+
+The first whole sign-off run of the top (``signoff_top.rst``) counts
+365,019 cells over all levels by its own rule, within 0.3% of the target,
+which confirms the choice.

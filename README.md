@@ -18,11 +18,11 @@ The picture shows the routed tile, 80.5 um square (run T2 in `runs/index.rst`);
 
 ## Targets and results
 
-The unit is **not signed off**. Both levels are routed and meet timing at
-SS and FF, but the full sign-off runs and the static IR drop are still open,
-and the bench's mutant scores are below their bars (see Status). Figures
-below come from the runs named in `runs/index.rst` on commit fd36604 or
-later flow-only commits, unless the row says otherwise.
+The unit is **not signed off**. The whole sign-off run of the tile is OPEN
+on its mutant score alone, and that of the top fails on the mutant score and
+on two bookkeeping items (see Status). Figures come from the runs named in
+`runs/index.rst`, on the RTL of commit 4477512 (with the package tables of
+be704ac) and the flow of commit d7a5101, unless the row says otherwise.
 
 The targets of the specification are compared with the measured results in
 the following table.
@@ -31,7 +31,8 @@ the following table.
 |---|---|---|---|
 | Core clock at SS | 0.9375 ns | tile WNS +30.5 ps, top WNS +13.2 ps, 0 TNS | runs T2, P2 |
 | Hold at SS and FF | no negative slack | tile +6.4 ps, top +2.3 ps | runs T2, P2 |
-| Sign-off timing groups of the top | slack, electrical, clocks | all pass (setup +25.2 ps, hold +2.6 ps) | run S1 |
+| Sign-off timing of the tile | every mode and corner | setup +36.4 ps, hold +5.6 ps | run W1 |
+| Sign-off timing of the top | every mode and corner | setup +25.2 ps, hold +2.6 ps | run W2 |
 | Flat timing across the hierarchy | no negative slack | setup +39.5 ps, hold +13.6 ps (func and shift, SS and FF) | `make checks`, 2026-12-24 00:32 |
 | Accumulate, carry-out and residue update | one cycle | one cycle (E0), worst path +30.5 ps | run T2 |
 | Error output after the accumulate edge | at most 5 cycles | 4 cycles, asserted in every bench run | bench |
@@ -42,17 +43,24 @@ the following table.
 | Tile outline | square | 80.5 x 80.5 um | run T2 |
 | Channels | at most 10 um | 8.0 to 8.6 um | `make check-floorplan` |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | as specified | `make check-floorplan` |
-| Static IR drop | 0.5% tile, 2.5% top | not measured yet | open |
-| Idle power | at most 15% of full load | 6.4% | `make checks`, routed top of 2026-12-23 23:51 |
-| Partial-load power | at most 35% of full load | 32.7% | same run |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.38%, top 1.84%, 2.2% in all | runs W1, W2 |
+| Idle power | at most 15% of full load | 6.4% (20.5 of 318.6 mW) | `make checks-power`, 2026-12-24 01:45 |
+| Partial-load power | at most 35% of full load | 32.7% (104.1 of 318.6 mW) | same run |
 | Flops behind clock gates | at least 90% | 96.9% (tile and unit) | `make checks` |
 | SLVT cells | at most 28% | tile 2.7%, top's own 15.5%, unit 4.0% | `make checks`, run P2 |
-| Placed cells | about 364,000 | 431,840 routed (16 x 24,254 + 43,776) | runs T2, P2 |
-| Mutants caught (top) | 85% of 30, 70% of 20 control | 56.7%, 60% | sign-off run of 2026-12-24 00:23 |
-| Mutants caught (tile) | 85% of 30, 70% of 20 control | 76.7%, control passed | sign-off run of 2026-12-24 00:30 |
+| Placed cells | about 364,000 | 365,019 by sign-off's count of all levels; 431,840 counting every routed buffer (16 x 24,254 + 43,776) | runs W2, T2, P2 |
+| Mutants caught (top) | 85% of 30, 70% of 20 control | 73.3%, 85% | sign-off run after commit 1f51592 |
+| Mutants caught (tile) | 85% of 30, 70% of 20 control | 76.7%, control passed | run W1 |
+| Line and branch coverage | at least 90% | 99.4% and 98.6% (top), 98.9% and 98.9% (tile) | runs W1, W2 |
 
 
 ## Status
+
+RTL freeze is declared at commit 4477512 (with the package tables of
+be704ac). The routed tile holds 3,797.9 um2 of cells, which at 62%
+utilization gives a core of 78.3 um and a square tile of 80.5 um. The top's
+outline follows at 362.394 um x 386.910 um. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 Closed:
 
@@ -60,26 +68,30 @@ Closed:
   the review table (`doc/design_review.rst`), with both reviews' findings,
 - the Murphi models of the commit, replay and resend rules (`make model`),
 - the reference model and the twelve-run self-checking bench, which passes on
-  the RTL in the sign-off command and in the four-state simulator,
+  the RTL, on both netlists from random starts, and in the four-state
+  simulator,
 - the full-size RTL at TILE_COLS = 4 (`runs/tile_cols.rst` gives the choice),
 - both levels from RTL to routed layout and GDS, with scan chains, clock
   trees, the power grid to M9 and timing views of the tile,
+- the whole sign-off runs of both levels (`runs/signoff_tile.rst`,
+  `runs/signoff_top.rst`): timing, electrical, clocks, DRC, LVS, IR, power,
+  coverage, equivalence and gate-level simulation pass at both levels,
 - the project's own checks (`signoff/checks/`): gated share, SLVT share,
   scan shift through every chain, four-state reset, flat timing and power
-  ratios, each seen to fail on a bad input (`make checks-bad`),
-- crossings and structure of both routed levels in the sign-off command.
+  ratios, each seen to fail on a bad input (`make checks-bad`).
 
 Open (each stands in `signoff/pending` where the sign-off command judges it):
 
-- mutant scores below the bars at both levels; better tests are the next work,
-- the full sign-off runs of both levels, with coverage, gate-level
-  simulation, power, static IR drop, DRC and LVS,
-- the top's own logic grows from about 15,000 synthesized cells to 43,776
-  routed, 9,600 of them hold buffers on scan paths, and the strip stands at
-  78% utilization; the unit holds 431,840 cells against about 364,000,
-- FF hold margin at the top is 2.3 ps, and global routing of the top ends
-  with 7 tracks of overflow that detailed routing resolves,
-- the RTL is not frozen yet.
+- mutant scores below the 85% bar at both levels (top 73.3%, tile 76.7%);
+  the control bars pass. The survivors and why no port-level test reaches
+  them are listed in `signoff/pending`,
+- the top's `levels` and `record` items need one whole run of each level
+  that is kept with `--record`, after the mutant rows are settled,
+- the top's own logic grows from about 15,000 synthesized cells to 43,760
+  placed, 9,600 of them hold buffers on scan paths, and the strip stands at
+  79% utilization,
+- FF hold margin at the top is 2.6 ps, and global routing of the top ends
+  with 7 tracks of overflow that detailed routing resolves.
 
 The tools and the steps they run are listed in `tools/README.rst`. The
 sign-off command `signoff` is a required tool; only its SIGNOFF PASS at both

@@ -90,7 +90,8 @@ which that test exists.
      - T2 and T0 are gated, the scrub reads one word every 16 cycles, and
        the power budget is stated.
      - ``signoff/checks/power_ratios.py`` on the three workloads,
-       ``signoff/checks/gated_share.py``
+       ``signoff/checks/gated_share.py``: idle 6.4%, partial 32.7%,
+       96.9% of flops gated
      - first full pass
    * - DR-9
      - A 72 um tile sized from synthesized area routes at 67 to 77%
@@ -98,7 +99,8 @@ which that test exists.
      - high
      - The side is set from the routed cell area of the first full pass,
        with a trial side of 78 um.
-     - ``flow/checks/floorplan_check.py`` (utilization)
+     - ``flow/checks/floorplan_check.py`` (utilization): 62.0% routed at
+       an 80.5 um side
      - first full pass
    * - DR-10
      - One feed point per bump gives about 3.9% drop at the top against its
@@ -106,7 +108,7 @@ which that test exists.
      - medium
      - Each bump is modelled as feed points across a 16 um pad, and the 3%
        is shared as 0.5% tile and 2.5% top.
-     - IR at both levels in the sign-off run
+     - IR at both levels in the sign-off run: 0.38% tile, 1.84% top
      - first full pass
    * - DR-11
      - Hold buffers and repeaters add about 10% after synthesis, so a sizing
@@ -115,7 +117,8 @@ which that test exists.
      - ``TILE_COLS`` is set from the placed count after hold repair.
        Fixing it at 4 was not taken, since the requirements accept 3 to 5.
      - ``placed_cells`` and ``all_levels_cells`` of the first sign-off run
-       against 364,000, drain length and port widths in every bench run
+       against 364,000 (365,019 cells of all levels), drain length and
+       port widths in every bench run
      - first full pass
    * - DR-12
      - The column mask sat on the tile's north edge, away from the other

@@ -49,7 +49,7 @@ the following table.
 | Flops behind clock gates | at least 90% | 96.9% (tile and unit) | `make checks` |
 | SLVT cells | at most 28% | tile 2.7%, top's own 15.5%, unit 4.0% | `make checks`, run P2 |
 | Placed cells | about 364,000 | 365,019 by sign-off's count of all levels; 431,840 counting every routed buffer (16 x 24,254 + 43,776) | runs W2, T2, P2 |
-| Mutants caught (top) | 85% of 30, 70% of 20 control | 73.3%, 85% | sign-off run after commit 1f51592 |
+| Mutants caught (top) | 85% of 30, 70% of 20 control | 76.7%, control passed | CI run of commit 9ae71e1 |
 | Mutants caught (tile) | 85% of 30, 70% of 20 control | 76.7%, control passed | run W1 |
 | Line and branch coverage | at least 90% | 99.4% and 98.6% (top), 98.9% and 98.9% (tile) | runs W1, W2 |
 
@@ -82,7 +82,7 @@ Closed:
 
 Open (each stands in `signoff/pending` where the sign-off command judges it):
 
-- mutant scores below the 85% bar at both levels (top 73.3%, tile 76.7%);
+- mutant scores below the 85% bar at both levels (top and tile 76.7%);
   the control bars pass. The survivors and why no port-level test reaches
   them are listed in `signoff/pending`,
 - the top's `levels` and `record` items need one whole run of each level
@@ -122,7 +122,7 @@ named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Rumur (for
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels, the tile through global placement with its stage checks and equivalence, early sign-off of both levels, the floorplan check and its bad-input test |
+| `make ci` | the test command (23 minutes from a clean checkout on 15 cores; ends with a line 'N passed, N failed'): function checks of both levels, the tile through global placement with its stage checks and equivalence, early sign-off of both levels, the floorplan check and its bad-input test |
 | `make model` | the Murphi models (outside CI) |
 | `make tile-route`, `make tile-gds`, `make tile-views` | the tile to GDS and its LEF and Liberty views |
 | `make top-place` | the top through placement |

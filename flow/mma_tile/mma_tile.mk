@@ -66,21 +66,27 @@ $(TILE_STAMPS)/placed: FORCE
 $(TILE_STAMPS)/cts: FORCE
 	@$(STAMP) $@ $(TILE_LAYOUT_SETTINGS) -- $(TILE_DIR)/placed.odb $(TILE_SDC) $(TILE_SETUP) flow/mma_tile/cts.tcl
 
-$(TILE_STAMPS)/final: FORCE
+$(TILE_STAMPS)/routed: FORCE
 	@$(STAMP) $@ $(TILE_LAYOUT_SETTINGS) -- $(TILE_DIR)/cts.odb $(TILE_SDC) $(TILE_SETUP) flow/mma_tile/route.tcl
+
+$(TILE_STAMPS)/final: FORCE
+	@$(STAMP) $@ $(TILE_LAYOUT_SETTINGS) -- $(TILE_DIR)/routed.odb $(TILE_SDC) $(TILE_SETUP) flow/mma_tile/eco.tcl \
+	    tools/hooks/routed_repair.tcl
 
 $(TILE_STAMPS)/floorplan: $(TILE_DIR)/synth.v
 $(TILE_STAMPS)/pdn: $(TILE_DIR)/floorplan.odb
 $(TILE_STAMPS)/global: $(TILE_DIR)/pdn.odb
 $(TILE_STAMPS)/placed: $(TILE_DIR)/global.odb
 $(TILE_STAMPS)/cts: $(TILE_DIR)/placed.odb
-$(TILE_STAMPS)/final: $(TILE_DIR)/cts.odb
+$(TILE_STAMPS)/routed: $(TILE_DIR)/cts.odb
+$(TILE_STAMPS)/final: $(TILE_DIR)/routed.odb
 
 $(TILE_DIR)/floorplan.odb: $(TILE_STAMPS)/floorplan
 $(TILE_DIR)/pdn.odb: $(TILE_STAMPS)/pdn
 $(TILE_DIR)/global.odb: $(TILE_STAMPS)/global
 $(TILE_DIR)/placed.odb: $(TILE_STAMPS)/placed
 $(TILE_DIR)/cts.odb: $(TILE_STAMPS)/cts
+$(TILE_DIR)/routed.odb: $(TILE_STAMPS)/routed
 $(TILE_DIR)/final.odb: $(TILE_STAMPS)/final
 
 tile_stage = $(tile_env) $(call run_layout,flow/mma_tile/$(1).tcl,$(TILE_DIR)/$(1).log)
@@ -100,8 +106,12 @@ $(TILE_DIR)/placed.odb:
 $(TILE_DIR)/cts.odb:
 	$(call tile_stage,cts)
 
-$(TILE_DIR)/final.odb:
+$(TILE_DIR)/routed.odb:
 	$(call tile_stage,route)
+
+# The ECO stage: last repairs on the routed database
+$(TILE_DIR)/final.odb:
+	$(call tile_stage,eco)
 
 # ----------------------------------------------------------------------------
 # Layout stream
@@ -160,14 +170,15 @@ $(TILE_DIR)/tile.png: $(TILE_DIR)/final.odb flow/common/picture.tcl
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-gds tile-views tile-picture tile-lef-floorplan tile-early tile-ci tile-equiv
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-gds tile-views tile-picture tile-lef-floorplan tile-early tile-ci tile-equiv
 
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/pdn.odb
 tile-lef-floorplan: $(TILE_VIEWS)/floorplan/mma_tile.lef
 tile-place: $(TILE_DIR)/placed.odb
 tile-cts: $(TILE_DIR)/cts.odb
-tile-route: $(TILE_DIR)/final.odb
+tile-route: $(TILE_DIR)/routed.odb
+tile-eco: $(TILE_DIR)/final.odb
 tile-gds: $(TILE_DIR)/final.gds
 tile-picture: $(TILE_DIR)/tile.png
 tile-views: $(TILE_VIEWS)/mma_tile.lef $(TILE_VIEWS)/mma_tile_ss.lib $(TILE_VIEWS)/mma_tile_tt.lib $(TILE_VIEWS)/mma_tile_ff.lib

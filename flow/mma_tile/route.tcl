@@ -1,6 +1,6 @@
 # ============================================================================
 # route.tcl
-# Global and detailed routing, fill and final timing of the tile
+# Global and detailed routing of the tile
 # ============================================================================
 
 source flow/mma_tile/setup.tcl
@@ -34,26 +34,11 @@ report_stage_timing groute
 # Detailed routing
 # ----------------------------------------------------------------------------
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M6 \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer \
     -output_drc $::env(BUILD_DIR)/route.drc.rpt
 
 # ----------------------------------------------------------------------------
-# Fill
+# Database
 # ----------------------------------------------------------------------------
-filler_placement {DECAP* FILLER*}
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Extracted timing, reports and database
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
-read_spef -corner ss $::env(BUILD_DIR)/final.spef
-read_spef -corner ff $::env(BUILD_DIR)/final.spef
-report_stage_timing route
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-save_stage final
+save_stage routed

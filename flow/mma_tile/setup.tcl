@@ -77,3 +77,13 @@ set clock_cluster_size     16
 set clock_cluster_diameter 20
 set setup_margin           5
 set hold_margin            5
+
+# Hold inside a tile reads 4 to 6 ps worse in flat timing than in the tile
+# alone, so the repair on extracted wires leaves that much in the tile.
+set routed_hold_margin     6
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_bottom_layer     M2
+set route_top_layer        M6

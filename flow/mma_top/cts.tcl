@@ -30,6 +30,12 @@ set ::clock_tree_built 1
 read_sdc $design_sdc
 set_propagated_clock [all_clocks]
 
+# Chains walk leaf by leaf, so that a shift path sees no skew of the tree.
+estimate_parasitics -placement
+source flow/common/scan_reorder.tcl
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+
 join_strip_fence
 detailed_placement
 estimate_parasitics -placement
@@ -44,7 +50,7 @@ report_clock_balance cts_balance
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 join_strip_fence
 detailed_placement
 check_placement -verbose

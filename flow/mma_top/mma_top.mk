@@ -35,7 +35,7 @@ top_env = BUILD_DIR=$(TOP_DIR) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
     DONT_USE="$(TOP_DONT_USE)"
 
 $(TOP_DIR)/synth.v $(TOP_DIR)/floorplan.odb $(TOP_DIR)/global.odb $(TOP_DIR)/placed.odb \
-$(TOP_DIR)/cts.odb $(TOP_DIR)/final.odb: THREADS = $(TOP_THREADS)
+$(TOP_DIR)/cts.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/final.odb: THREADS = $(TOP_THREADS)
 
 # Settings that every layout stage reads, beside its files
 TOP_LAYOUT_SETTINGS = $(TOP_THREADS) $(SS_LIBS) $(FF_LIBS) $(TOP_DONT_USE)
@@ -74,22 +74,28 @@ $(TOP_STAMPS)/placed: FORCE
 
 $(TOP_STAMPS)/cts: FORCE
 	@$(STAMP) $@ $(TOP_LAYOUT_SETTINGS) -- $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_TILE_FAST_LIB) \
-	    flow/mma_top/cts.tcl tools/hooks/clock_tree.tcl
+	    flow/mma_top/cts.tcl tools/hooks/clock_tree.tcl flow/common/scan_reorder.tcl
+
+$(TOP_STAMPS)/routed: FORCE
+	@$(STAMP) $@ $(TOP_LAYOUT_SETTINGS) -- $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_TILE_FAST_LIB) \
+	    flow/mma_top/route.tcl
 
 $(TOP_STAMPS)/final: FORCE
-	@$(STAMP) $@ $(TOP_LAYOUT_SETTINGS) -- $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_TILE_FAST_LIB) \
-	    flow/mma_top/route.tcl tools/hooks/routed_repair.tcl
+	@$(STAMP) $@ $(TOP_LAYOUT_SETTINGS) -- $(TOP_DIR)/routed.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_TILE_FAST_LIB) \
+	    flow/mma_top/eco.tcl tools/hooks/routed_repair.tcl
 
 $(TOP_STAMPS)/floorplan: $(TOP_DIR)/synth.v
 $(TOP_STAMPS)/global: $(TOP_DIR)/floorplan.odb
 $(TOP_STAMPS)/placed: $(TOP_DIR)/global.odb
 $(TOP_STAMPS)/cts: $(TOP_DIR)/placed.odb
-$(TOP_STAMPS)/final: $(TOP_DIR)/cts.odb
+$(TOP_STAMPS)/routed: $(TOP_DIR)/cts.odb
+$(TOP_STAMPS)/final: $(TOP_DIR)/routed.odb
 
 $(TOP_DIR)/floorplan.odb: $(TOP_STAMPS)/floorplan
 $(TOP_DIR)/global.odb: $(TOP_STAMPS)/global
 $(TOP_DIR)/placed.odb: $(TOP_STAMPS)/placed
 $(TOP_DIR)/cts.odb: $(TOP_STAMPS)/cts
+$(TOP_DIR)/routed.odb: $(TOP_STAMPS)/routed
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/final
 
 top_stage = $(top_env) $(call run_layout,flow/mma_top/$(1).tcl,$(TOP_DIR)/$(1).log)
@@ -106,8 +112,12 @@ $(TOP_DIR)/placed.odb:
 $(TOP_DIR)/cts.odb:
 	$(call top_stage,cts)
 
-$(TOP_DIR)/final.odb:
+$(TOP_DIR)/routed.odb:
 	$(call top_stage,route)
+
+# The ECO stage: last repairs on the routed database
+$(TOP_DIR)/final.odb:
+	$(call top_stage,eco)
 
 # ----------------------------------------------------------------------------
 # Layout stream, the tiles from their own GDS
@@ -139,14 +149,15 @@ BAD_FLOORPLAN := tests/cases/floorplan
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-gds top-picture top-early check-floorplan check-floorplan-bad
+.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-eco top-gds top-picture top-early check-floorplan check-floorplan-bad
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-global: $(TOP_DIR)/global.odb
 top-place: $(TOP_DIR)/placed.odb
 top-cts: $(TOP_DIR)/cts.odb
-top-route: $(TOP_DIR)/final.odb
+top-route: $(TOP_DIR)/routed.odb
+top-eco: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-picture: $(TOP_DIR)/top.png
 

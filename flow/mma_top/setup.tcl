@@ -95,11 +95,43 @@ set clock_cluster_diameter 20
 # keeps neighbouring scan flops close in arrival, because every skewed pair
 # on a chain costs hold cells.
 set clock_max_skew         25
+
+# Leaves of one chain differ in arrival by up to 75 ps at the fast corner.
+# The chains take them from late to early in bands of this width, so that
+# only links within a band can lose hold to skew.
+set scan_leaf_band         5
 set setup_margin           15
 
-# Hold inside a tile reads 4 to 6 ps worse in flat timing than from its
-# view, so paths into the tiles keep twice that.
-set hold_margin            10
+# Global routes read setup 17 to 25 ps worse than the extraction after
+# detailed routing (runs X4 to X6), so setup is repaired there only where it
+# would still fail once extracted. The repair on extracted wires closes the
+# rest.
+set groute_setup_margin    -15
+
+# Routed slews came out up to 1% over the kit's 320 ps limit where the
+# estimate had them just under it (percent of the limit).
+set slew_margin            3
+
+# The margin at the tree covers the change from placed to routed wires.
+# Flat timing of run P2 read hold 11 ps better than the top alone, so the
+# paths into the tiles need no more than the strip's own. Global routes
+# price the clock trees by layer and read their arrivals later than
+# extraction does, so hold is not repaired on them. The repair on
+# extracted wires keeps its own small margin.
+set hold_margin            5
+
+# The input registers see the ports' external clock at the strip's mean
+# arrival, and their own clock up to 40 ps later at the fast corner with
+# the 5% derates, so each input bit took a string of five BUFx2. The kit's
+# delay cells give that delay in one or two cells. They are barred with the
+# other small cells and freed for hold repair after the tree alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+}
 set routed_hold_margin     2
 
 # ----------------------------------------------------------------------------
@@ -116,12 +148,17 @@ set route_adjustment       0.05
 # Wire estimate
 # ----------------------------------------------------------------------------
 
-# The strip's own nets mostly route on M2 to M4, where the kit's mean wire
-# fits, while the long nets to the tiles run on M5 to M7. Estimating every
-# net on the upper layers left the global routes some 100 ps short of the
-# placed estimate, so the kit's mean signal wire is kept.
+# Extraction of the routed top gives 0.19 to 0.21 fF per um of net span,
+# where the kit's mean signal wire estimates 0.17 (1,047 sampled nets of run
+# P2, 2 to 8 pins). Placement and the tree take a fifth more capacitance, so
+# that their repairs see what the routed wires will give.
+set wire_capacitance_scale 1.2
+
 proc set_top_wire_rc {} {
     source $::env(KIT_DIR)/setRC.tcl
+    set resistance 3.23151E-02
+    set capacitance [expr {1.73323E-01 * $::wire_capacitance_scale}]
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
 }
 
 # ----------------------------------------------------------------------------

@@ -42,7 +42,11 @@ puts "Flat timing: $block_count block instances with their own parasitics"
 # ----------------------------------------------------------------------------
 # Constraints and results
 # ----------------------------------------------------------------------------
+# Both levels are routed, so the clocks propagate through both trees and
+# the port budgets count from the built tree.
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1

@@ -34,13 +34,13 @@ judge_status = status=$$?; $(CHECK_PY)/$(1) --status $$status
 
 .PHONY: checks checks-tile checks-top checks-power checks-bad
 .PHONY: check-tile-gated_share check-tile-slvt_share check-tile-scan_shift check-tile-reset_x
-.PHONY: check-top-gated_share check-top-slvt_share check-top-scan_shift check-top-reset_x check-top-flat_timing
+.PHONY: check-top-gated_share check-top-slvt_share check-top-scan_shift check-top-reset_x check-top-flat_timing check-top-clock_tree
 
 checks: checks-tile checks-top checks-power
 
 checks-tile: check-tile-gated_share check-tile-slvt_share check-tile-scan_shift check-tile-reset_x
 
-checks-top: check-top-gated_share check-top-slvt_share check-top-scan_shift check-top-reset_x check-top-flat_timing
+checks-top: check-top-gated_share check-top-slvt_share check-top-scan_shift check-top-reset_x check-top-flat_timing check-top-clock_tree
 
 # ----------------------------------------------------------------------------
 # Netlists from the layout databases
@@ -132,6 +132,24 @@ check-top-flat_timing: $(foreach run,$(FLAT_RUNS),$(CHECKS_DIR)/top/flat/$(run).
 	@$(CHECK_PY)/flat_timing.py --report $^ --note "$(FLAT_NOTE)"
 
 # ----------------------------------------------------------------------------
+# Clock arrival, skew and slew across the hierarchy, both modes at SS and FF
+# ----------------------------------------------------------------------------
+
+# Only the routed top has its tree, so a missing final database fails here.
+$(CHECKS_DIR)/top/clock_tree/%.rpt: $(CHECK_TILE_NETLIST) $(CHECKS_DIR)/top/final.v $(TOP_SDC) $(TOP_SHIFT_SDC) \
+                                    signoff/checks/clock_tree.tcl
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@CLOCK_LIBS="$(call flat_libs,$*)" CLOCK_TOP=mma_top \
+	CLOCK_NETLISTS="$(CHECK_TILE_NETLIST) $(CHECKS_DIR)/top/final.v" CLOCK_TOP_SPEF=$(TOP_DIR)/final.spef \
+	CLOCK_BLOCK_SPEFS="u_tile_* $(TILE_DIR)/final.spef" CLOCK_BLOCKS="u_tile_*" CLOCK_SDC=$(call flat_sdc,$*) \
+	CLOCK_LABEL=$* CLOCK_REPORT=$@ \
+	    $(call run_check_layout,signoff/checks/clock_tree.tcl,$(CHECKS_DIR)/top/clock_tree/$*.log)
+
+check-top-clock_tree: $(foreach run,$(FLAT_RUNS),$(CHECKS_DIR)/top/clock_tree/$(run).rpt)
+	@$(CHECK_PY)/clock_tree.py --report $^
+
+# ----------------------------------------------------------------------------
 # Power of the three workloads on netlist activity
 # ----------------------------------------------------------------------------
 
@@ -190,6 +208,45 @@ checks-power: $(foreach workload,$(POWER_WORKLOADS),$(CHECKS_DIR)/power/$(worklo
 	    --note "$(POWER_NOTE)"
 
 # ----------------------------------------------------------------------------
+# Retry on the routed netlists
+# ----------------------------------------------------------------------------
+RETRY_DIR       := $(CHECKS_DIR)/retry_gate
+ROUTED_NETLISTS := $(CHECK_TILE_NETLIST) $(CHECKS_DIR)/top/final.v
+
+.PHONY: check-top-retry_gate
+checks-top: check-top-retry_gate
+
+# The RTL step of the power runs writes the cell models and the file list,
+# here with the netlists as its sources.
+check-top-retry_gate: $(ROUTED_NETLISTS)
+	@$(CHECK_PY)/power_ratios.py reference --source $(ROUTED_NETLISTS) --bench $(BENCH_FILES) $(CHECK_LIBS) \
+	    --out $(RETRY_DIR)
+	@rm -f $(RETRY_DIR)/sim.log $(RETRY_DIR)/result.json
+	@($(call run_check_sim,$(RETRY_DIR),mma_tb,+test=retry $(call check_sim_random_start,mma_top mma_tile))); \
+	    $(call judge_status,power_report.py retry --out $(RETRY_DIR) --netlist $(ROUTED_NETLISTS))
+
+# ----------------------------------------------------------------------------
+# Power report
+# ----------------------------------------------------------------------------
+
+# The report reads what checks-power and check-top-retry_gate left, and
+# refuses outputs older than the netlists.
+SIGNOFF_TOP_REPORT  ?= build/signoff/mma_top/report.json
+SIGNOFF_TILE_REPORT ?= build/signoff/mma_tile/report.json
+
+.PHONY: power-report
+
+# The share verdicts are kept, pass or fail, for the report to give.
+$(CHECKS_DIR)/power/%_share.log: $(ROUTED_NETLISTS)
+	@$(CHECK_PY)/$*_share.py --top mma_top --netlist $(ROUTED_NETLISTS) $(CHECK_LIBS) > $@; true
+
+power-report: $(CHECKS_DIR)/power/gated_share.log $(CHECKS_DIR)/power/slvt_share.log
+	@$(CHECK_PY)/power_report.py write --top mma_top --netlist $(ROUTED_NETLISTS) $(CHECK_LIBS) \
+	    --power-lib $(TT_LIBS) --spef $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef --sdc $(TOP_SDC) \
+	    --power $(CHECKS_DIR)/power --retry $(RETRY_DIR) --gated $(word 1,$^) --slvt $(word 2,$^) \
+	    --signoff-top $(SIGNOFF_TOP_REPORT) --signoff-tile $(SIGNOFF_TILE_REPORT) --out doc/power.rst
+
+# ----------------------------------------------------------------------------
 # Each check on its bad input must fail, and not for want of running
 # ----------------------------------------------------------------------------
 expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | grep '^CHECK'; \
@@ -212,5 +269,19 @@ checks-bad:
 	FLAT_REPORT=$(CHECKS_BAD)/flat_timing.rpt \
 	    $(call run_check_layout,signoff/checks/flat_timing.tcl,$(CHECKS_BAD)/flat_timing.log)
 	@$(call expect_fail,$(CHECK_PY)/flat_timing.py --report $(CHECKS_BAD)/flat_timing.rpt,flat_timing)
+	@rm -f $(CHECKS_BAD)/clock_tree.rpt
+	@CLOCK_LIBS="$(SS_LIBS)" CLOCK_TOP=clock_bad CLOCK_NETLISTS=$(CHECK_CASES)/clock_tree_bad.v CLOCK_TOP_SPEF= \
+	CLOCK_BLOCK_SPEFS= CLOCK_BLOCKS="u_block_*" CLOCK_SDC=$(CHECK_CASES)/clock_tree_bad.sdc CLOCK_LABEL=bad_ss \
+	CLOCK_REPORT=$(CHECKS_BAD)/clock_tree.rpt \
+	    $(call run_check_layout,signoff/checks/clock_tree.tcl,$(CHECKS_BAD)/clock_tree.log)
+	@$(call expect_fail,$(CHECK_PY)/clock_tree.py --report $(CHECKS_BAD)/clock_tree.rpt,clock_tree)
 	@$(call expect_fail,$(CHECK_PY)/power_ratios.py judge --run $(addprefix $(CHECK_CASES)/power_ratios_bad/,$(POWER_WORKLOADS)),power_ratios)
 	@echo "checks-bad: every check failed on its bad input"
+
+.PHONY: checks-bad-retry_gate
+checks-bad: checks-bad-retry_gate
+
+checks-bad-retry_gate:
+	@mkdir -p $(CHECKS_BAD)/retry_gate
+	@cp $(CHECK_CASES)/retry_gate_bad.log $(CHECKS_BAD)/retry_gate/sim.log
+	@$(call expect_fail,$(CHECK_PY)/power_report.py retry --out $(CHECKS_BAD)/retry_gate,retry_gate)

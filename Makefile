@@ -32,6 +32,7 @@ endif
 include tools/tools.mk
 include tools/checks.mk
 include signoff/checks/checks.mk
+include flow/handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

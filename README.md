@@ -127,3 +127,4 @@ named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Rumur (for
 | `make tile-route`, `make tile-gds`, `make tile-views` | the tile to GDS and its LEF and Liberty views |
 | `make top-place` | the top through placement |
 | `make signoff` | both levels to GDS, then the sign-off command and the project's own checks |
+| `make handoff` | the hand-off views in `build/handoff/` from the routed levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and the top's Liberty models compared with flat timing at the ports (`compare.rpt`), in about half a minute; `make handoff-bad` shows both checks failing on broken copies |

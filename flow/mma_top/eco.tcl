@@ -13,6 +13,9 @@ set_propagated_clock [all_clocks]
 # Extracted timing before the repair
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/routed.spef
+read_spef -corner ss $::env(BUILD_DIR)/routed.spef
+read_spef -corner ff $::env(BUILD_DIR)/routed.spef
 report_stage_timing routed
 report_corner_slacks routed
 

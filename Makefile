@@ -40,27 +40,52 @@ include flow/handoff/handoff.mk
 .PHONY: ci-flow
 ci-flow: tile-ci
 
-# Function checks of both levels: lock, design, bench and mutants
-CI_DIR := build/ci
+# Function checks of each level: lock, design, bench, mutants and, from RTL
+# freeze on, coverage
+CI_DIR     := build/ci
+CI_CHECKS  := lock,design,bench,mutants,coverage
+CI_THREADS ?= 5
 
-.PHONY: ci-function
-ci-function:
+.PHONY: ci-function ci-function-tile ci-function-top
+ci-function: ci-function-tile ci-function-top
+
+ci-function-tile:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF_TOOL) run signoff/mma_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/tile-function
-	$(SIGNOFF_TOOL) run signoff/mma_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/top-function
+	$(SIGNOFF_TOOL) run signoff/mma_tile.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/tile-function
+
+ci-function-top:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF_TOOL) run signoff/mma_top.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/top-function
 
 # Floorplan and scan targets on both placed levels, and the check's own
 # bad input
 .PHONY: ci-floorplan
 ci-floorplan: check-floorplan check-floorplan-bad
 
+# The layout steps build on each other and run in order, beside the two
+# function checks. Each step's log is printed once all have ended.
+.PHONY: ci-layout
+ci-layout:
+	@for step in ci-flow tile-early top-early ci-floorplan; do \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then status=0; else status=1; fi; \
+	  echo $$status > $(CI_DIR)/$$step.status; \
+	done
+
 # The test command: every CI step, then one closing line
 .PHONY: ci
 ci:
-	@steps="ci-function ci-flow tile-early top-early ci-floorplan"; \
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.status
+	@for step in ci-function-tile ci-function-top; do \
+	  ( if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then status=0; else status=1; fi; \
+	    echo $$status > $(CI_DIR)/$$step.status ) & \
+	done; \
+	$(MAKE) --no-print-directory ci-layout THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS); \
+	wait; \
 	passed=0; failed=0; \
-	for step in $$steps; do \
-	  if $(MAKE) --no-print-directory $$step; then \
+	for step in ci-function-tile ci-function-top ci-flow tile-early top-early ci-floorplan; do \
+	  echo "=== $$step"; cat $(CI_DIR)/$$step.log; \
+	  if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); echo "CI step $$step: passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "CI step $$step: FAILED"; \

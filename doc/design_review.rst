@@ -9,7 +9,8 @@ Design review
 
 The plan was reviewed against the requirements alone and then fixed. A
 second review worked further cases through the corrected plan, and those
-were fixed in the Tournus-MMA specification. The findings are listed in the
+were fixed in the Tournus-MMA specification. Findings of the first closure
+of the layout carry the prefix CR. The findings are listed in the
 following table with the test or run that covers each one and the stage by
 which that test exists.
 
@@ -167,3 +168,41 @@ which that test exists.
        never the skid buffer or the port registers.
      - ``+test=drain`` (override under back-pressure)
      - trial netlist
+   * - CR-1
+     - Flat timing read the SDC without the built trees, so every clock
+       was ideal and the port budgets counted from time zero. It reported
+       hold +13.6 ps where the propagated clocks give +3.9 ps.
+     - medium
+     - The flat check marks the trees as built and propagates the clocks
+       through both levels.
+     - ``make check-top-flat_timing`` (func and shift, SS and FF)
+     - first closure
+   * - CR-2
+     - The top's scan chains were stitched by location before the clock
+       tree, so almost every link joined two leaves of the tree. At the
+       fast corner their skew failed hold on 7,000 shift paths, which took
+       9,600 hold buffers.
+     - medium
+     - After the tree, each chain is ordered leaf by leaf, from late to
+       early arrival (section 13). The top's hold buffers fell to 1,192.
+     - run P3 (``runs/top_closure.rst``), ``make check-top-scan_shift``
+     - first closure
+   * - CR-3
+     - The placement wire estimate gave 0.17 fF/um where the routed nets
+       extract at 0.19 to 0.21, so setup failed first after global routing,
+       whose repair added 11,500 buffers.
+     - medium
+     - The top's placement estimate takes 20% more capacitance, and the
+       global routes, which read setup 15 to 33 ps worse than extraction,
+       are repaired only below -15 ps.
+     - run P3 (``runs/top_closure.rst``)
+     - first closure
+   * - CR-4
+     - The input registers are clocked up to 40 ps after the ports'
+       external clock at the fast corner, from the 5% derates on a 270 ps
+       tree, so each input bit took five hold buffers.
+     - low
+     - Hold repair after the tree may use the kit's delay cells, which give
+       that delay in one or two cells.
+     - run P3, sign-off run W4 (``hold`` at FF)
+     - first closure

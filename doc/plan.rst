@@ -85,9 +85,10 @@ Quantity                            Value at TILE_COLS = 4
 Array                               16 rows x 16 columns
 Tile                                4 x 4 cells
 Throughput                          256 MACs per cycle
-Cells per tile                      about 24,000 placed (planned 22,000)
-Cells of the top's own logic        about 16,000 synthesized (planned 12,000)
-Placed cells of the unit            about 404,000 (target 364,000)
+Cells per tile                      about 23,000 placed, 24,300 routed (planned 22,000)
+Cells of the top's own logic        about 22,000 placed, 24,400 routed (planned 12,000)
+Placed cells of the unit            about 390,000 (planned 364,000)
+Routed cells of the unit            about 412,000
 Replay buffer                       12 entries
 Readout                             64 beats of 128 bits
 Control ring                        288 bits
@@ -103,9 +104,19 @@ The trial placement settled ``TILE_COLS``. At 4 columns the tile has 23,944
 cells after hold repair and the top's own logic 20,957 placed cells, so the
 unit holds about 404,000 cells, 40,000 over the target. At 3 columns the
 tile synthesizes to 16,943 cells, which gives about 316,600 for the unit,
-47,000 under it. ``TILE_COLS`` therefore stays at 4, and the sizes in the
-table are corrected to the trial's figures. The run record of the choice
-gives the counts.
+47,000 under it. ``TILE_COLS`` therefore stays at 4. The run record of the
+choice gives the counts.
+
+The planned size of about 364,000 cells counted the logic alone. The layout
+needs more for four reasons. Every flop becomes a scan flop, and the scan
+enable of the top takes a tree of 344 buffers. Each tile gets a clock tree
+of about 540 buffers and the top one of about 1,100. Hold repair adds about
+800 cells in each tile and 1,200 in the top, most of them on the input
+registers, whose clock arrives after the ports' external clock. The top's
+operand and readout nets run up to 380 um to the far tile row and take about
+6,000 repeaters. The sizes in the table are those of the layout at RTL
+freeze, with 24,254 routed cells in each tile and 24,413 of the top's own.
+The design is neither padded nor cut to meet the first estimate.
 
 3 Pipeline
 ==========
@@ -665,10 +676,14 @@ the cell area by 11% from synthesis to routing, so the trial routed the tile
 at 84, 80 and 80.5 um and reached 55.9%, 62.6% and 62.0%. The side is
 80.5 um until the first full pass fixes it on the frozen RTL.
 
-The cells are placed as a 4 x 4 grid that follows the array. Row operands
-enter on the west and run east along the cell rows, and column operands enter
-on the north and run south. The checkpoint corrector, the readout and the
-error registers sit on the east side. The tile routes on M1 to M6 and has its
+Row operands and control enter on the west, column operands on the north,
+and the readout and error leave on the east, so that operands flow east and
+south across the tile as in the array. Every operand is registered at the
+tile's edge and then fans out to four cells, so the placer is left to
+arrange the cells. The routed tile holds each of the 16 cells as a cluster
+of its own, but not in the array's order, with the checkpoint store in the
+middle, between the cells whose histories it keeps, and the ring segment at
+the south edge beside the ring pins. The tile routes on M1 to M6 and has its
 power straps on M5 and M6, with power pins on M6. The pin sides are given in
 the Tournus-MMA interface, section 8.
 
@@ -686,7 +701,9 @@ about 6,000 other cells at about 0.11 um², about 2,800 um² in all. With
 24% added for hold buffers, the clock tree and repair, it needs about
 3,500 um², which at 50% utilization over the die width of 362 um is 20 um.
 The strip is drawn 24 um high, because the horizontal runs of the operand
-distribution share it with the strip's own wiring.
+distribution share it with the strip's own wiring. The routed strip holds
+4,049 um² of cells in its 8,708 um², a utilization of 46.5% against the
+limit of 70%.
 
 The die size follows from these figures, with the tile at 80.5 um:
 
@@ -697,10 +714,13 @@ The layout rounds the channels up to the placement grid, which gives a die
 of 362.394 um x 386.910 um with channels of 8.0 to 8.6 um.
 
 The strip is ordered by data flow. The operand and link pins sit over the
-input and replay registers in the middle. The readout, the error collector
-and the retry sequencer sit at the west end next to the ``rd_*`` and
-``err_*`` pins, and the distribution registers run along the south side of
-the strip above the tile columns that they feed. The top routes on M1 to M7.
+input registers in the middle of the north edge, and the replay buffer lies
+below them. The issue stage and the distribution registers run along the
+south side of the strip above the tile columns that they feed, and the
+readout's capture and skid registers lie along the south side too, above the
+tiles whose beats they take. The error collector and the retry sequencer sit
+in the middle beside the clock pins, and their outputs run west to the
+``err_*`` pins within the 515 ps budget. The top routes on M1 to M7.
 Long vertical runs use M7 over the tile columns and drop into the channels
 near the tile pins. Horizontal runs stay in the strip and the channels.
 
@@ -784,7 +804,10 @@ Index      Chain
 In the RTL the top connects the tile scan ports in series in that order
 (tile port index 4 is the ring chain) and ties the top's own ``scan_out``
 bits low. The flow swaps in the scan flops and stitches the chains after
-synthesis. The longest chain runs down a tile column, about 4 x 1,300 flops,
+synthesis. Once the top's clock trees are built, each of its chains is
+ordered again leaf by leaf, and the leaves from late to early clock arrival
+in bands of 5 ps, so that a shift path sees almost no skew and needs no
+hold buffer. The first and last flop of each chain keep their places. The longest chain runs down a tile column, about 4 x 1,300 flops,
 and shifts in about 52 us at 100 MHz.
 
 14 Verification
@@ -866,10 +889,24 @@ control outputs after reset              none unknown
 flat timing across the hierarchy         no negative slack
 clock-gated flop share                   at least 90%
 SLVT share                               at most 28%
-clock-tree slew and skew                 the SDC's limits
+clock-tree slew                          10% of the period, at most 320 ps, at every clock pin; 60 ps at register clock pins
+clock arrival across the hierarchy       every register within 5% of the period (at least 30 ps) of the mean
+retry test on the routed netlists        passes
 idle and partial-load power ratios       15% and 35%
 error latency                            4 cycles after E0, at most 5
 =======================================  =====================================
+
+Flat timing and the clock check read the routed top and all 16 tiles
+together with their parasitics, in both modes at SS and FF, with the clocks
+propagated through both levels' trees. The clock limits follow common
+practice and the port budgets. A clock edge slower than a tenth of the
+period spends a visible part of the cycle in the tree's variation, and the
+kit's cells are characterized to 320 ps. Register clock pins keep the
+60 ps to which the sign-off command holds them at the typical corner. A
+register within 5% of the period of the mean arrival is a valid reference
+for the port budgets (section 12), and the means of the strip and of the
+tiles must agree as closely (section 12.1). Hold between any two registers
+is checked on its real path by flat timing.
 
 The commit, abort and replay rules of section 6 are model-checked with
 Murphi models of the messages and of the strip's pipeline before the retry

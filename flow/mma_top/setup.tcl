@@ -102,8 +102,8 @@ set clock_max_skew         25
 set scan_leaf_band         5
 set setup_margin           15
 
-# Global routes read setup 17 to 25 ps worse than the extraction after
-# detailed routing (runs X4 to X6), so setup is repaired there only where it
+# Global routes read setup 15 to 33 ps worse than the extraction after
+# detailed routing (runs X3 to X7), so setup is repaired there only where it
 # would still fail once extracted. The repair on extracted wires closes the
 # rest.
 set groute_setup_margin    -15

@@ -101,6 +101,16 @@ doc-images: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	$(call draw_picture,$(TILE_DIR)/final.def,$(TECH_LEF) $(CELL_LEFS),doc/images/mma_tile.png,0.2)
 	$(call draw_picture,$(TOP_DIR)/final.def,$(TECH_LEF) $(CELL_LEFS) $(TOP_TILE_LEF),doc/images/mma_top.png,1.0)
 
+# Placement of the tile and the strip, cells coloured by unit. The rule reads
+# the DEFs of the last routed run and never starts the layout.
+.PHONY: doc-placement
+doc-placement: $(TILE_DIR)/final.def $(TOP_DIR)/final.def flow/common/unit_picture.py
+	@mkdir -p doc/images
+	$${PYTHON_EXE:-python3} flow/common/unit_picture.py --view tile --def $(TILE_DIR)/final.def \
+	    --lef $(CELL_LEFS) --png doc/images/mma_tile_units.png
+	$${PYTHON_EXE:-python3} flow/common/unit_picture.py --view strip --def $(TOP_DIR)/final.def \
+	    --lef $(CELL_LEFS) $(TOP_TILE_LEF) --png doc/images/mma_top_strip_units.png
+
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------

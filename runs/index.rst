@@ -22,4 +22,16 @@ P2      top     routed      +13.2           0         +2.3    7 tracks   0      
 S1      top     sign-off    +25.2           0         +2.6    --         --          --           top_trial.rst
 W1      tile    whole run   +36.4           0         +5.6    --         0          3,797.9      signoff_tile.rst
 W2      top     whole run   +25.2           0         +2.6    --         0          6,093.8      signoff_top.rst
+X1      top     tree        -140.5          -15,718   +3.0    --         --          --           top_closure.rst
+X2      top     tree        -100.7          -1,155    +2.3    --         --          --           top_closure.rst
+X3      top     routed      +38.9           0         +7.6    --         --          --           top_closure.rst
+X4      top     routed      +57.6           0         +8.2    --         --          --           top_closure.rst
+X5      top     routed      +45.9           0         +6.6    --         --          --           top_closure.rst
+X6      top     routed      +33.9           0         +5.1    --         --          --           top_closure.rst
+X7      top     routed      +40.1           0         +3.9    --         --          --           top_closure.rst
+X8      top     ECO         +0.8            0         +2.6    --         --          --           top_closure.rst
+T4      tile    ECO         +30.5           0         +6.4    0          0           3,797.9      signoff_closure.rst
+P3      top     ECO         +40.9           0         +5.0    2 tracks   0           4,568.2      top_closure.rst
+W3      tile    whole run   +36.4           0         +5.6    --         0           3,797.9      signoff_closure.rst
+W4      top     whole run   +45.9           0         +4.2    --         0           4,568.2      signoff_closure.rst
 ======  ======  ==========  ==============  ========  ======  =========  ==========  ===========  ===========================

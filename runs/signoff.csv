@@ -21,3 +21,25 @@ mma_tile,setup_slack_ns,0.036434
 mma_tile,synth_cells,21875
 mma_tile,timed_endpoints,21942
 mma_tile,wire_length_um,117773
+mma_top,bench_cycles,1412
+mma_top,bench_idle_end_ns,1260
+mma_top,bench_idle_start_ns,135
+mma_top,bench_macs_per_cycle,256
+mma_top,bench_partial_end_ns,1226.72
+mma_top,bench_partial_macs_per_cycle,64
+mma_top,bench_partial_start_ns,102.656
+mma_top,bench_steady_end_ns,1226.72
+mma_top,bench_steady_start_ns,102.656
+mma_top,cell_area_um2,4568.21
+mma_top,core_area_um2,140214
+mma_top,die_area_um2,140214
+mma_top,excepted_endpoints,1936
+mma_top,exceptions,14
+mma_top,hold_slack_ns,0.004191
+mma_top,max_delays_ns,0.9375
+mma_top,period_ns,0.9375
+mma_top,power_mw,268.976
+mma_top,setup_slack_ns,0.045943
+mma_top,synth_cells,15122
+mma_top,timed_endpoints,32660
+mma_top,wire_length_um,594322

@@ -240,8 +240,9 @@ are levels. After a fatal event nothing more is reported until ``rst_n``.
 ---------
 
 A residue error on the MAC F accepted at A is reported at E = A+10. The
-nominal timing of the retry is given in the following table, where n is the
-number of buffer entries from F to the newest accepted operation.
+timing of the retry is given in the following table, where n is the number
+of buffer entries from F to the newest accepted operation, including one
+accepted at E.
 
 ==========  =====================================================  ==============================
 Edge        Top ports                                              Tile ports
@@ -252,20 +253,28 @@ E+1                                                                ``ctl_abort``
                                                                    operation's checkpoint written
 E+2                                                                ``ctl_restore`` driven
 E+3                                                                ``ctl_restore`` sampled
-E+4                                                                ``err_busy`` rises
-Q                                                                  every ``err_busy`` seen 0,
-                                                                   Q at least E+6
+E+4                                                                ``err_busy`` rises, word 0
+                                                                   read for the restore
+E+19                                                               word 15 read
+E+21                                                               ``err_busy`` falls
+Q = E+23                                                           every ``err_busy`` seen 0
 Q+1..Q+n    entries F to the newest replayed into I1
 Q+10..      replayed operations reach E4, with their own events
-Q+n+9       ``err_retry`` falls, ``op_ready`` may rise
+Q+n+9       ``err_retry`` falls, ``op_ready`` rises
 ==========  =====================================================  ==============================
 
 Every replayed operation has its accumulate edge 6 cycles after it enters I1
 and its E4 edge 4 cycles later, as in section 2.2. The core commits F and the
-operations after it only when ``err_retry`` falls. The length of the restore
-is bounded in section 8.3. A checkpoint
-event starts the same sequence, and when nothing is in flight (``err_tag``
-0) n is 0 and ``err_retry`` falls when the restore completes.
+operations after it only when ``err_retry`` falls. A checkpoint event starts
+the same sequence. When nothing is in flight (``err_tag`` 0) n is 0, and
+``err_retry`` falls and ``op_ready`` rises at Q.
+
+Every tile holds ``err_busy`` at 1 for the same 17 edges, so Q is always
+E+23. A checkpoint event during the restore, or a residue or checkpoint event
+during the replay, starts the sequence again, and E is then the edge of the
+latest event, with n counted from its entry. A parity event on the replayed
+entry j (section 4.3) ends the retry at its own edge, Q+j+9. ``op_ready`` rises with the fall of ``err_retry`` unless a
+replayed DRAIN holds it at 0 (section 3.1).
 
 4.3 Resend
 ----------
@@ -358,12 +367,72 @@ Position 0 is next to ``ring_in`` and position 287 is bit 15 of tile (3,3).
 5.3 Timing of controls and status
 ---------------------------------
 
-An override or an arm reaches the ``clk`` domain through a two-flop
-synchronizer, no later than 3 ``clk`` edges after the ring edge at which the
-update takes effect. From then on an armed injection fires on the first
-event that it can act on (Tournus-MMA specification, section 7.2). Which
-operation that is depends on the crossing and is free. A count reaches the
-ring's status copy no later than 16 ring cycles after its event.
+``ring_clk`` may take any phase to ``clk``. For a given phase the crossings
+are exact, and their timing is given here. Let u be the ring edge at which an
+update takes effect (n+2 in section 5.1) and c1 the first ``clk`` edge after
+u. The timing of the controls is given in the following table.
+
+=========  ===================================================================
+Edge       Event
+=========  ===================================================================
+c1+1       override and arm bits set in the ``clk`` domain
+c1+2       a rising arm fires, its fields are copied, and the injection is
+           pending from this edge on
+c1+3       the tile requests a checkpoint flip
+c1+4       the checkpoint flip is written into its word
+=========  ===================================================================
+
+A pending injection acts on the first operation that reaches the stage of its
+kind at c1+2 or later, as given in the following table. For the tile kinds
+that operation must enable the target cell.
+
+===========  ================================================================
+Kind         Operation hit
+===========  ================================================================
+residue      the first MAC with its T2 edge (A+5) at c1+2 or later
+operand      the first MAC with its T0 edge (A+3) at c1+2 or later
+history      the first MAC with its E0 edge (A+6) at c1+2 or later
+parity       the first MAC with the parity tag and its I1 edge (A+1) at c1+2
+             or later
+===========  ================================================================
+
+A checkpoint flip that meets an E6 write of its word at c1+4 is applied at
+c1+5 to the new word. An E6 write at c1+5 or later overwrites the flipped
+word. A restore read, a drain read or a corrected write-back due at c1+4
+holds the flip until the read port is free.
+
+Each segment moves its counts to a status copy on ``ring_clk`` by a
+four-phase handshake, and ``ring_capture`` loads the latest copy. A capture
+sampled at ring edge n loads the shift bits at n+2 from the copy taken at
+n+1 or earlier. The counts step at the edges given in the following table.
+
+========================  =====================================================
+Count                     Edge
+========================  =====================================================
+parity errors             A+2 for the poisoned MAC accepted at A
+retries                   E, the edge of the event, or the E4 edge of a
+                          repeated initial clear
+drain corrections         5 edges after the read strobe of the beat, where
+                          the beat is offered if ``rd_ready`` is held at 1
+fatal errors              the edge of the fatal event, and for a later
+                          uncorrectable beat of the same drain, its edge as
+                          above
+tile residue errors       A+9 for the failing MAC accepted at A
+tile corrections          R+2 for a scrub or restore read at R
+========================  =====================================================
+
+The top segment runs its handshake every 6 ring cycles. When ``rst_n`` stays
+high from the release of ``ring_rst_n`` on, it takes its copies at ring edges
+6, 12, 18 and on, counted from the first ring edge that samples
+``ring_rst_n`` high as edge 1. The copy taken at ring edge r holds the counts
+as they were before H, the third ``clk`` edge after ring edge r-3.
+
+While both resets are high, a tile segment takes a snapshot of its counts at
+a ``clk`` edge K, as they were before K, and copies it at the third ring edge
+after K. Its next snapshot is taken at the third ``clk`` edge after the third
+ring edge after the third ``clk`` edge after that copy. Neither handshake
+takes more than 11 ring cycles from a count step to the copy that shows it,
+so a capture sampled 16 ring cycles or more after the step always shows it.
 
 6 Resets
 ========
@@ -440,7 +509,8 @@ accept both outcomes.
        retry, whose restore reads the new word.
    * - Checkpoint injection against an E6 write to the same word
      - The flip applies to the value written at that edge, so it is never
-       lost.
+       lost. An E6 write at a later edge overwrites the flipped word
+       (section 5.3).
    * - Checkpoint injection against a scrub of the same word
      - A flip after the scrub read drops the write-back. The flipped word is
        corrected by the next scrub, a restore or a drain.
@@ -453,12 +523,13 @@ accept both outcomes.
    * - Ring update of an override while operations flow
      - Free. An override never changes a result.
    * - Ring update of an arm while operations flow
-     - The injection hits the first eligible event after the arm reaches the
-       ``clk`` domain (section 5.3). Which operation that is, is free.
+     - The injection hits the first eligible event from c1+2 on, which the
+       phase of ``ring_clk`` to ``clk`` fixes (section 5.3).
    * - Ring update of the kind, cell or bit fields while arm is 1
      - Not allowed. The ring's controller must write arm 0 first.
    * - Ring capture against a counter increment
-     - Free within the 16 ring cycles of section 5.3.
+     - The capture shows the counts as of the last copy before it, as
+       given in section 5.3.
    * - Parity error with operations already on the link
      - Every operation accepted after the poisoned one is dropped until the
        resend of its tag (section 4.3).
@@ -585,12 +656,28 @@ MAC                         ``err_residue`` at X+5 for an error, word in
                             the checkpoint at X+9 when committed
 read strobe                 ``rd_valid`` 1 and ``rd_word`` at X+1, holding word
                             ``drain_count``, which then advances
-``ctl_restore``             ``err_busy`` 1 from X+1, for at most 24 edges
+``ctl_restore``             ``err_busy`` 1 from X+1 to X+17, word w read at
+                            X+1+w
 ``ctl_drain`` rising        a scrub in flight gives its ``err_ckpt`` by X+3
 ==========================  ===================================================
 
+A ``ctl_restore`` sampled while a restore runs starts it again from word 0.
 The drain counter runs from 0 to 15 and is reset to 0 by ``rst_n`` and
 whenever ``ctl_drain`` is 0. ``rd_valid`` is 0 at every edge that does not
 follow a read strobe, and ``rd_word`` may then hold any value. ``err_ckpt`` pulses when the scrub finds and corrects a
 single-bit error, and ``err_ckpt_fatal`` pulses when the scrub or the restore
 finds an uncorrectable word. A restore gives no ``err_ckpt`` pulse.
+
+The scrub timer is cleared while the port register holds ``rst_n`` at 0 and
+counts every ``clk`` cycle after that. With Y as the first edge at which the
+port register samples ``rst_n`` high, the scrub slots fall on the edges
+Y+16+16k. Each slot reads the next word, from word 0 after the reset. A slot
+reads nothing, and the word waits for the next slot, up to the edge after the
+port register samples the first ``ctl_commit`` since the reset, while
+``err_busy`` or ``ctl_drain`` is 1, during a restore read and when a
+checkpoint flip is written at that edge. A single-bit error read at R gives
+``err_ckpt`` at R+2, and the corrected word is written back at R+2 unless the
+word was written since the read. At the top ports Y is edge 4, counted from
+the first edge that samples ``rst_n`` high as edge 0. The first read after
+the initial clear is then at edge 36 and takes word 0, and the error that a
+read at R finds is reported at R+4.

@@ -819,7 +819,7 @@ and shifts in about 52 us at 100 MHz.
 The self-checking testbench ``mma_tb`` (``tb/mma_tb.sv``) checks the unit
 against its reference model (``tb/mma_model_pkg.sv``) at every cycle and at
 every port. Its runs are given in the following table. Each run has a
-watchdog, and together they take under 40 s. Each ends with ``BENCH PASS``
+watchdog, and together they take about 30 to 40 s. Each ends with ``BENCH PASS``
 as its last line, or prints ``BENCH FAIL``.
 
 =====================  ========================================================
@@ -838,10 +838,13 @@ Plusargs               Content
 +test=parity           link parity error and ring parity injection on a fresh
                        and on a replayed operation, and the resend with
                        operations already on the link and a late core
-+test=checkpoint       checkpoint injection with correction, retry and count,
-                       history injection in the last MAC before DRAIN, an
-                       injection swept across the E6 write of the word under
-                       scrub, and a scrub error while a drain waits
++test=checkpoint       checkpoint injection in every tile with correction,
+                       retry and exact counts, a flip timed at four offsets
+                       against the E6 write of its word, a scrub write-back
+                       against an E6 write, flipped check bits, a history
+                       injection in the last MAC before DRAIN, double flips
+                       in one word (fatal), and a scrub error while a drain
+                       waits
 +test=drain            DRAIN with ``rd_ready`` held high, toggling and held
                        low, MAC and DRAIN back to back, and the readout
                        override set under back-pressure

@@ -126,6 +126,7 @@ module mma_tb;
   int     drain_commit_edge;
   bit     drain_delayed;
   int     ready_due_edge;
+  int     retry_end_edge;
 
   // ---------------------------------------------------------------------------
   // Random numbers, independent of the simulator
@@ -200,6 +201,7 @@ module mma_tb;
     logic [15:0]  row_par;
     logic [15:0]  col_par;
     int           accept_edge;
+    int           accept_at;
     bit           deferred;
   } op_t;
 
@@ -222,6 +224,7 @@ module mma_tb;
 
   // Acceptance record per tag and stream windows
   bit  tag_accepted [256];
+  int  tag_accept_edge [256];
   int  accepted_count;
   int  window_first_edge;
   int  window_last_edge;
@@ -246,8 +249,10 @@ module mma_tb;
     op.row_par = parity16(op.row_data);
     op.col_par = parity16(op.col_data);
     op.accept_edge = 0;
+    op.accept_at = 0;
     op.deferred = 1'b0;
     tag_accepted[op_tag(op.word)] = 1'b0;
+    tag_accept_edge[op_tag(op.word)] = -1;
     return op;
   endfunction
 
@@ -328,6 +333,7 @@ module mma_tb;
       op = resend_list[k];
       op.row_par = parity16(op.row_data);
       op.col_par = parity16(op.col_data);
+      op.accept_at = 0;
       op.deferred = 1'b0;
       pending.push_front(op);
     end
@@ -358,6 +364,7 @@ module mma_tb;
     reset_edges = 0;
     in_reset = 1'b1;
     ready_due_edge = -1;
+    retry_end_edge = -1;
     for (int k = 0; k < 256; k++) begin
       episode_residue[k] = 1'b0;
     end
@@ -382,7 +389,7 @@ module mma_tb;
       end else if (!presenting && !core_stopped) begin
         if (gap_left > 0) begin
           gap_left--;
-        end else if (pending.size() > 0) begin
+        end else if (pending.size() > 0 && edge_count >= pending[0].accept_at - 1) begin
           current_op = pending.pop_front();
           presenting = 1'b1;
           gap_left = (random_below(100) < gap_percent) ? 1 + random_below(4) : 0;
@@ -467,6 +474,13 @@ module mma_tb;
     return count;
   endfunction
 
+  // Edge at which err_retry falls after a residue or checkpoint event at edge E with n
+  // operations to replay: the replay starts at Q = E+23 and the last entry reaches E4 at
+  // Q+n+9, or the retry ends at Q when there is nothing to replay
+  function automatic int retry_end(input int event_at, input int replays);
+    return event_at + 23 + ((replays > 0) ? replays + 9 : 0);
+  endfunction
+
   function automatic void handle_event(input int event_at);
     int index;
     logic [7:0] tag;
@@ -532,6 +546,7 @@ module mma_tb;
         end
         episode_residue[tag] = 1'b1;
         retry_events++;
+        retry_end_edge = retry_end(event_at, inflight.size() - index);
         foreach (inflight[k]) begin
           inflight[k].deferred = 1'b1;
         end
@@ -549,6 +564,9 @@ module mma_tb;
                          tag, event_at - inflight[index].accept_edge));
         end
         resend_events++;
+        if (prev_retry) begin
+          retry_end_edge = event_at;
+        end
         while (inflight.size() > index) begin
           resend_list.push_back(inflight[index]);
           inflight.delete(index);
@@ -580,6 +598,8 @@ module mma_tb;
           window_hits++;
         end
         retry_events++;
+        index = find_inflight(tag);
+        retry_end_edge = retry_end(event_at, inflight.size() - ((index < 0) ? 0 : index));
         foreach (inflight[k]) begin
           inflight[k].deferred = 1'b1;
         end
@@ -684,8 +704,14 @@ module mma_tb;
       fail("err_retry still high after a fatal error");
     end
     if (prev_retry && !err_retry && !fatal_seen) begin
+      if (observed_edge != retry_end_edge) begin
+        fail($sformatf("err_retry fell at edge %0d, expected %0d", observed_edge, retry_end_edge));
+      end
       while (inflight.size() > 0 && inflight[0].deferred) begin
         commit_op(inflight.pop_front());
+      end
+      if (!op_ready && drain_lock() == 0) begin
+        fail("op_ready did not rise with the fall of err_retry");
       end
       for (int k = 0; k < 256; k++) begin
         episode_residue[k] = 1'b0;
@@ -784,6 +810,9 @@ module mma_tb;
       current_op.deferred = err_retry;
       presenting = 1'b0;
       accepted_count++;
+      if (!tag_accepted[op_tag(current_op.word)]) begin
+        tag_accept_edge[op_tag(current_op.word)] = edge_count;
+      end
       tag_accepted[op_tag(current_op.word)] = 1'b1;
       if (window_open) begin
         if (window_count == 0) begin
@@ -847,6 +876,7 @@ module mma_tb;
   logic          captured [RING_LENGTH];
   bit            captured_known [RING_LENGTH];
   int            ring_edge_count;
+  int            ring_release_edge;
   bit            ring_x_check_on;
 
   function automatic void ring_model_set(input logic [RING_LENGTH-1:0] value);
@@ -979,15 +1009,13 @@ module mma_tb;
     ring_update_pulse();
   endtask
 
-  // Capture, shift the status out while the controls go in, and update
-  task automatic ring_read_status();
+  // Capture at the next falling edge of ring_clk, shift the status out while the controls
+  // go in, and update
+  task automatic ring_capture_status();
     logic [RING_LENGTH-1:0] status;
     if (!ring_model_on) begin
       fail("ring read with the ring model off");
     end
-
-    // A count reaches the ring's status copy up to 16 ring cycles after its event
-    ring_idle(20);
     ring_cycle(1'b1, 1'b1, 1'b1, 1'b1);
     ring_idle(3);
     ring_shift_in(control_vector());
@@ -1003,6 +1031,12 @@ module mma_tb;
     for (int n = 0; n < 16; n++) begin
       tile_status[n] = status[32 + 16*n +: 16];
     end
+  endtask
+
+  // A count reaches the ring's status copy up to 16 ring cycles after its event
+  task automatic ring_read_status();
+    ring_idle(20);
+    ring_capture_status();
   endtask
 
   function automatic int tile_index(input int row, input int col);
@@ -1179,6 +1213,7 @@ module mma_tb;
     end
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    ring_release_edge = ring_edge_count;
     clear_controls();
   endtask
 
@@ -1607,21 +1642,30 @@ module mma_tb;
   // ring update, the arm's synchroniser and the report
   localparam int SCRUB_BOUND = 16 * 16 + 16 + 48;
 
-  // A checkpoint flip walks through the tiles, one 16-bit ring step each, so every tile
-  // gets one flip in cell 10, bit 10. Traffic writes every tile but never local row 2.
+  // Scrub reads fall 36 + 16k edges after the first edge that samples rst_n high, and a
+  // checkpoint event follows its read by 4 edges
+  localparam int SCRUB_PHASE = 8;
+
+  // Four checkpoint flips, two tiles apart, walk through the tiles one 16-bit ring step at a
+  // time, so tile n gets min(4, n/2 + 1) flips in cell 10, bit 10. Traffic writes every tile
+  // but never local row 2.
+  function automatic int sweep_flips(input int n);
+    return (n / 2 + 1 < 4) ? n / 2 + 1 : 4;
+  endfunction
+
   task automatic sweep_checkpoint_flips();
     logic [15:0] armed;
     int first;
     int update_edge;
     int latency;
     int phase;
-    int phase_first;
     int latency_max;
     armed = tile_control(1'b0, 1'b1, 2'd1, 10, 10);
-    ring_shift_word(armed);
+    for (int k = 0; k < 4; k++) begin
+      ring_shift_word(armed);
+      ring_shift_word(16'd0);
+    end
     ring_shift_word(16'd0);
-    ring_shift_word(16'd0);
-    phase_first = -1;
     latency_max = 0;
     for (int n = 0; n < 16; n++) begin
       first = event_edge.size();
@@ -1632,58 +1676,197 @@ module mma_tb;
       end
       wait_events(first + 1, SCRUB_BOUND);
       if (event_kind[first] != KIND_CKPT) begin
-        fail($sformatf("flip in tile %0d gave an event of kind %0d", n, event_kind[first]));
+        fail($sformatf("flip in step %0d gave an event of kind %0d", n, event_kind[first]));
       end
 
       // Scrub period
       latency = event_edge[first] - update_edge;
       latency_max = (latency > latency_max) ? latency : latency_max;
       if (latency > SCRUB_BOUND) begin
-        fail($sformatf("flip in tile %0d found %0d cycles after the update, bound %0d", n, latency,
+        fail($sformatf("flip in step %0d found %0d cycles after the update, bound %0d", n, latency,
                        SCRUB_BOUND));
       end
 
-      // The tiles leave reset together and scrub in the same slots
+      // Every tile scrubs in the same slots, so its events fall 40 + 16k edges after release
       phase = (event_edge[first] - release_edge) % 16;
-      if (phase_first < 0) begin
-        phase_first = phase;
-      end else if (phase != phase_first) begin
-        fail($sformatf("scrub event of tile %0d in slot phase %0d, tile 0 in phase %0d", n, phase,
-                       phase_first));
+      if (phase != SCRUB_PHASE) begin
+        fail($sformatf("scrub event of step %0d in slot phase %0d, expected %0d", n, phase,
+                       SCRUB_PHASE));
       end
       fork
-        if (n < 15) begin
-          ring_shift_word(16'd0);
-        end
+        ring_shift_word(16'd0);
         wait_quiet(2000, "restore after a flip in the sweep");
       join
     end
-    $display("scrub found each tile's flip within %0d cycles", latency_max);
-    expect_events(0, 0, 16, 0);
-    clear_controls();
-    ring_read_status();
-    expect_status(0, 16, 0, 0);
+    $display("scrub found each step's flips within %0d cycles", latency_max);
+
+    // The last shift leaves only zeros in the tile segments
+    ring_update_pulse();
+  endtask
+
+  // A checkpoint flip in every tile, timed against an E6 write of the same word. The tiles
+  // of each diagonal form a group. Group 0 has the write at the edge of the flip, which moves
+  // the flip onto the new word, group 1 has it one edge earlier, group 2 one edge later, which
+  // overwrites the flip, and group 3 has none. Only group 2 loses its flip.
+  function automatic int flip_group(input int n);
+    return (n % 4 - n / 4) & 3;
+  endfunction
+
+  task automatic flips_against_e6();
+    int cells [4];
+    int first_edge;
+    int first;
+    real update_ns;
+    real position;
+    logic [7:0] tags [3];
+    cells = '{6, 0, 9, 15};
     for (int n = 0; n < 16; n++) begin
-      expect_tile_status(n, 0, 1);
+      tile_control_word[n] = tile_control(1'b0, 1'b1, 2'd1, cells[flip_group(n)], 12);
+    end
+    ring_shift_in(control_vector());
+
+    // The update takes effect 10 ns after the falling edge of ring_clk that sets it. Its
+    // falling edge is chosen so that this lies at least 0.2 periods away from any clk edge,
+    // and the arm then reaches the tile at the first clk edge after it (c1).
+    do begin
+      ring_idle(1);
+      update_ns = $realtime + ring_period_ns + 10.0;
+      position = update_ns / clk_period_ns + 0.5;
+    end while (position - $floor(position) < 0.2 || position - $floor(position) > 0.8);
+    first_edge = int'($floor(position)) + 1;
+
+    // The flip is written at c1+4, and a MAC accepted at A writes its checkpoint at A+12.
+    // Back-to-back MACs from c1-9 write the cells of groups 1, 0 and 2 at c1+3 to c1+5.
+    first = event_edge.size();
+    for (int k = 0; k < 3; k++) begin
+      op_t op;
+      int target;
+      target = cells[(k == 0) ? 1 : (k == 1) ? 0 : 2];
+      op = new_op(OPCODE_MAC, 1'b0, 16'h1111 << (target / 4), 16'h1111 << (target % 4));
+      op.accept_at = first_edge - 9 + k;
+      tags[k] = op_tag(op.word);
+      push_op(op);
+    end
+    ring_update_pulse();
+    for (int k = 0; k < 3; k++) begin
+      wait_accepted(tags[k], 100);
+      if (tag_accept_edge[tags[k]] != first_edge - 9 + k) begin
+        fail($sformatf("timed MAC accepted at edge %0d, expected %0d", tag_accept_edge[tags[k]],
+                       first_edge - 9 + k));
+      end
+    end
+    wait_events(first + 1, SCRUB_BOUND);
+    wait_quiet(2000, "restore after the flips against E6");
+  endtask
+
+  // A scrub read of a word with an error and an E6 write of that word at the next edge, in
+  // every tile but tile 1. After a core reset the scrub reads word k at edge 36 + 16k and
+  // every 256 edges after, counted from the first edge that samples rst_n high, as long as
+  // no restore, drain or granted flip intervenes. A history flip leaves a single-bit error
+  // in word 5, 18 edges before its read, and a second MAC writes word 5 one edge after the
+  // read. The scrub reports the error, and its write-back must give way to the new word.
+  task automatic scrub_against_e6();
+    int read_edge;
+    int first;
+    op_t first_op;
+    op_t second_op;
+    for (int n = 0; n < 16; n++) begin
+      tile_control_word[n] = (n == 1) ? 16'd0 : tile_control(1'b0, 1'b1, 2'd2, 5, 17);
+    end
+    ring_write_controls();
+    read_edge = release_edge + 36 + 16 * 5;
+    while (read_edge - 31 < edge_count + 4) begin
+      read_edge += 256;
+    end
+    first = event_edge.size();
+    first_op = new_op(OPCODE_MAC, 1'b0, 16'h2222, 16'h2222);
+    first_op.accept_at = read_edge - 31;
+    push_op(first_op);
+    second_op = new_op(OPCODE_MAC, 1'b0, 16'h2222, 16'h2222);
+    second_op.accept_at = read_edge - 11;
+    push_op(second_op);
+    wait_events(first + 1, 400);
+    if (tag_accept_edge[op_tag(first_op.word)] != first_op.accept_at
+        || tag_accept_edge[op_tag(second_op.word)] != second_op.accept_at) begin
+      fail("timed MACs against the scrub not accepted at their edges");
+    end
+    if (event_kind[first] != KIND_CKPT || event_edge[first] != read_edge + 4) begin
+      fail($sformatf("scrub error of word 5 reported at edge %0d with kind %0d, expected edge %0d",
+                     event_edge[first], event_kind[first], read_edge + 4));
+    end
+    wait_quiet(600, "restore after the scrub against E6");
+    drain_and_check(0, 600);
+  endtask
+
+  // Check bits 0, 5 and 6 of word 6 in tile 0 flipped while a held drain stops the scrub,
+  // after the drain has read that word. Their syndrome is the column of data bit 30, so the
+  // scrub takes the word for a single-bit error in bit 30, writes it back with bit 30
+  // inverted and starts a retry. The restore loads accumulator (1, 2) with it, and the MACs
+  // after that accumulate on a value with 01 or 10 in its top digit.
+  task automatic miscorrected_word();
+    int first;
+    rd_policy = 2;
+    void'(push_drain());
+    while (!drain_waiting) begin
+      @(negedge clk);
+    end
+    clear_controls();
+    set_injection(1, 2, 2'd1, 32, 1'b1);
+    ring_write_controls();
+    set_injection(1, 2, 2'd1, 37, 1'b0);
+    ring_write_controls();
+    set_injection(1, 2, 2'd1, 37, 1'b1);
+    ring_write_controls();
+    set_injection(1, 2, 2'd1, 38, 1'b0);
+    ring_write_controls();
+    set_injection(1, 2, 2'd1, 38, 1'b1);
+    ring_write_controls();
+    wait_cycles(10);
+    first = event_edge.size();
+    rd_policy = 0;
+    wait_events(first + 1, 2 * SCRUB_BOUND);
+    if (event_kind[first] != KIND_CKPT || event_tag[first] != 8'd0) begin
+      fail("three flipped check bits not taken for a single-bit error by the scrub");
+    end
+    wait_quiet(600, "restore of a miscorrected word");
+    model.acc[16*1 + 2] = model.acc[16*1 + 2] ^ 32'h4000_0000;
+    for (int k = 0; k < 8; k++) begin
+      void'(push_mac(16'h0002, 16'h0004, 1'b0));
+    end
+    drain_and_check(0, 600);
+    if (event_edge.size() != first + 1) begin
+      fail("an event followed the restore of a miscorrected word");
     end
   endtask
 
   task automatic run_checkpoint();
-    int n;
-    int row;
-    int col;
-    int corrections_before [16];
+    int scrub_events;
+    int history_before;
+    int history_count;
     start_up();
 
     // Every tile's scrub, corrector and counters, then a reset that clears the counts
     sweep_checkpoint_flips();
+    flips_against_e6();
+    clear_controls();
+    ring_read_status();
+    expect_status(0, event_count[KIND_CKPT], 0, 0);
+    for (int n = 0; n < 16; n++) begin
+      expect_tile_status(n, 0, sweep_flips(n) + ((flip_group(n) == 2) ? 0 : 1));
+    end
     core_reset(8, 0.15);
     wait_ready(60);
+
+    // Scrub write-back against an E6 write, on the scrub schedule that the reset starts
+    clear_event_record();
+    scrub_against_e6();
+    scrub_events = event_count[KIND_CKPT];
     clear_event_record();
 
-    // Scrub finds a flipped data bit with nothing in flight
+    // Scrub finds a flipped data bit with nothing in flight, with the other arms written 0
     random_macs(20);
     wait_quiet(600, "first operations");
+    clear_controls();
     set_injection(2, 6, 2'd1, 9, 1'b1);
     ring_write_controls();
     wait_events(1, 600);
@@ -1693,26 +1876,38 @@ module mma_tb;
       fail("checkpoint event with nothing in flight must carry tag 0");
     end
     drain_and_check(0, 600);
+    miscorrected_word();
 
     // Flipped check bit found while a stream runs that never writes that cell
+    clear_controls();
     set_injection(11, 12, 2'd1, 35, 1'b1);
     ring_write_controls();
     for (int k = 0; k < 400; k++) begin
       void'(push_mac(16'hF7FF, random_mask(), 1'b0));
     end
     wait_quiet(3000, "stream during a scrub correction");
-    expect_events(0, 0, 2, 0);
+    expect_events(0, 0, 3, 0);
     drain_and_check(0, 600);
-    set_injection(2, 6, 2'd1, 9, 1'b0);
+
+    // The tiles that are free also get a history flip in cell 6, for the burst below
+    for (int n = 0; n < 16; n++) begin
+      if (n != tile_index(11, 12)) begin
+        tile_control_word[n] = tile_control(1'b0, 1'b1, 2'd2, 6, 21);
+      end
+    end
     set_injection(11, 12, 2'd1, 35, 1'b0);
     set_injection(14, 1, 2'd2, 20, 1'b1);
     ring_read_status();
-    expect_status(0, 2, 0, 0);
-    expect_tile_status(tile_index(2, 6), 0, 1);
-    expect_tile_status(tile_index(11, 12), 0, 1);
-    expect_other_tiles_zero(tile_index(2, 6), tile_index(11, 12));
+    expect_status(0, scrub_events + 3, 0, 0);
+    for (int n = 0; n < 16; n++) begin
+      expect_tile_status(n, 0, (n == 0 || n == tile_index(11, 12)) ? 2 : 1);
+    end
+    history_before = int'(tile_status[tile_index(14, 1)][15:8]);
 
-    // History bit flipped in the last MAC before the DRAIN, armed by the read above
+    // History bit flipped in the last MAC before the DRAIN, armed by the read above. In the
+    // other tiles the first MAC of the burst takes the flip in cell 6 and the second writes
+    // that word again at the next edge, which drops the flip, so the drain corrects only
+    // the one in tile 12.
     wait_cycles(20);
     for (int k = 0; k < 10; k++) begin
       void'(push_mac(16'hBFFF, 16'hFFFF, 1'b0));
@@ -1720,65 +1915,44 @@ module mma_tb;
     void'(push_mac(16'hFFFF, 16'hFFFF, 1'b0));
     void'(push_drain());
     wait_quiet(1000, "history injection and DRAIN");
-    set_injection(14, 1, 2'd2, 20, 1'b0);
+    clear_controls();
     ring_read_status();
-    if (int'(top_status[23:16]) + int'(tile_status[tile_index(14, 1)][15:8]) != 1) begin
+    history_count = int'(tile_status[tile_index(14, 1)][15:8]) - history_before;
+    if (int'(top_status[23:16]) + history_count != 1) begin
       fail($sformatf("history bit flip counted %0d times by the drain and %0d by the tile, expected once in all",
-                     top_status[23:16], tile_status[tile_index(14, 1)][15:8]));
-    end
-    for (n = 0; n < 16; n++) begin
-      corrections_before[n] = int'(tile_status[n][15:8]);
-    end
-
-    // Checkpoint flip swept across the E6 write of the same word, that cell masked after
-    for (int point = 0; point < 4; point++) begin
-      row = point;
-      col = 4 * (point % 4) + point / 4;
-      set_injection(row, col, 2'd1, 7 + point, 1'b1);
-      ring_shift_in(control_vector());
-      fork
-        ring_update_pulse();
-        begin
-          wait_cycles(3 * point);
-          void'(push_mac(16'hFFFF << point, 16'hFFFF, 1'b0));
-        end
-      join
-      wait_quiet(1000, "checkpoint flip against E6");
-    end
-    drain_and_check(0, 600);
-    expect_events(0, 0, -1, 0);
-    for (int point = 0; point < 4; point++) begin
-      set_injection(point, 4 * (point % 4) + point / 4, 2'd1, 0, 1'b0);
-    end
-    ring_read_status();
-    expect_status(0, -1, -1, 0);
-    for (n = 0; n < 4; n++) begin
-      if (int'(tile_status[n][15:8]) - corrections_before[n] > 1) begin
-        fail($sformatf("tile %0d counted %0d corrections for one flip", n,
-                       int'(tile_status[n][15:8]) - corrections_before[n]));
-      end
+                     top_status[23:16], history_count));
     end
 
     // Two flips in one word while a held drain has stopped the scrub: the drain corrector
-    // finds it uncorrectable, which is fatal, and the beat carries the data bits as read
+    // finds it uncorrectable, which is fatal, and the beat carries the data bits as read.
+    // Word 13 of tile 0 and word 14 of tile 15 get them, after the reads that the credits
+    // allow have passed. Word 2 of tile 1 gets them after the drain has read it, so only the
+    // scrub finds it.
     rd_policy = 2;
     void'(push_drain());
     while (!drain_waiting) begin
       @(negedge clk);
     end
     clear_controls();
+    set_injection(3, 1, 2'd1, 6, 1'b1);
     set_injection(15, 14, 2'd1, 4, 1'b1);
+    set_injection(0, 6, 2'd1, 20, 1'b1);
 
     // Data bit 11 flipped once in each tile of tile row 2, which every lane corrects
     for (int column = 0; column < 4; column++) begin
       set_injection(8 + column, 4 * column + (column + 1) % 4, 2'd1, 11, 1'b1);
     end
     ring_write_controls();
+    set_injection(3, 1, 2'd1, 6, 1'b0);
     set_injection(15, 14, 2'd1, 4, 1'b0);
+    set_injection(0, 6, 2'd1, 20, 1'b0);
     ring_write_controls();
+    set_injection(3, 1, 2'd1, 10, 1'b1);
     set_injection(15, 14, 2'd1, 9, 1'b1);
+    set_injection(0, 6, 2'd1, 25, 1'b1);
     ring_write_controls();
     wait_cycles(10);
+    drain_expect[0][16*3 + 1] = drain_expect[0][16*3 + 1] ^ 32'h0000_0440;
     drain_expect[0][16*15 + 14] = drain_expect[0][16*15 + 14] ^ 32'h0000_0210;
     rd_policy = 3;
     wait_quiet(2000, "drain with an uncorrectable word");
@@ -1788,6 +1962,14 @@ module mma_tb;
     wait_cycles(50);
     if (op_ready || !err_fatal) begin
       fail("op_ready high or err_fatal low after an uncorrectable drain word");
+    end
+
+    // The fatal count takes the two drain beats and every later scrub read of the three words
+    wait_cycles(SCRUB_BOUND);
+    ring_read_status();
+    if (int'(top_status[31:24]) < 3) begin
+      fail($sformatf("fatal count %0d after two uncorrectable beats and a scrub of an uncorrectable word",
+                     top_status[31:24]));
     end
     core_reset(8, 0.2);
     wait_ready(60);
@@ -1914,10 +2096,13 @@ module mma_tb;
     drain_and_check(0, 600);
     expect_events(0, 0, 0, 0);
 
-    // Ring reset across a clk-to-ring status transfer, from link parity errors
+    // Ring reset across a clk-to-ring status transfer, from link parity errors, after a
+    // parity error timed against the top's status copy
     core_reset(8, 0.2);
     wait_ready(60);
     ring_idle(20);
+    capture_against_copy();
+    wait_quiet(600, "resend after a timed parity error");
     for (int k = 0; k < 4; k += 3) begin
       op_t op;
       int events_before;
@@ -1933,7 +2118,7 @@ module mma_tb;
       ring_settle();
       ring_idle(20);
       ring_read_status();
-      expect_status(k / 3 + 1, 0, 0, 0);
+      expect_status(k / 3 + 2, 0, 0, 0);
       wait_quiet(600, "resend after a parity error");
     end
 
@@ -1953,6 +2138,42 @@ module mma_tb;
     ring_read_status();
     expect_status(0, 0, 0, 0);
     expect_other_tiles_zero(-1, -1);
+  endtask
+
+  // After a ring reset the top copies its counts at ring edges 6, 12, 18 and on, counted
+  // from the first that samples ring_rst_n high. The copy of ring edge r holds the counts as
+  // they were before the third clk edge after ring edge r-3. A parity error is counted 2
+  // edges after its acceptance, here 4 edges after that hold, so the capture that loads the
+  // copy of ring edge r at r+1 must still show no parity error.
+  task automatic capture_against_copy();
+    int copy_edge;
+    int hold_edge;
+    real request_ns;
+    op_t op;
+    ring_reset(8);
+    ring_settle();
+    copy_edge = ring_release_edge + 6;
+    while (copy_edge - 3 < ring_edge_count + 3) begin
+      copy_edge += 6;
+    end
+
+    // Ring edge r-3 lies a whole number of ring periods after the last rising edge
+    request_ns = $realtime - ring_period_ns / 2.0
+                 + ring_period_ns * real'(copy_edge - 3 - ring_edge_count);
+    hold_edge = int'($floor(request_ns / clk_period_ns + 0.5)) + 3;
+    op = new_op(OPCODE_MAC, 1'b0, 16'hFFFF, 16'hFFFF);
+    op.col_par[5] = ~op.col_par[5];
+    op.accept_at = hold_edge + 2;
+    push_op(op);
+    while (ring_edge_count < copy_edge - 3) begin
+      @(negedge ring_clk);
+    end
+    ring_capture_status();
+    if (tag_accept_edge[op_tag(op.word)] != op.accept_at) begin
+      fail($sformatf("timed MAC accepted at edge %0d, expected %0d",
+                     tag_accept_edge[op_tag(op.word)], op.accept_at));
+    end
+    expect_status(0, 0, 0, 0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2048,13 +2269,15 @@ module mma_tb;
     clear_controls();
     set_injection(6, 6, 2'd3, 3, 1'b1);
     set_injection(9, 10, 2'd3, 12, 1'b1);
+    set_injection(2, 0, 2'd3, 5, 1'b1);
     ring_write_controls();
     wait_cycles(20);
     for (int k = 0; k < 4; k++) begin
-      void'(push_mac(16'hFDBF, 16'hFFFF, 1'b0));
+      void'(push_mac(16'hFDBB, 16'hFFFF, 1'b0));
     end
     op = new_op(OPCODE_MAC, 1'b0, 16'hFFFF, 16'hFFFF);
     op.col_data[8*6 +: 8] = 8'hFD;
+    op.col_data[8*0 +: 8] = 8'h09;
     op.row_data[8*9 +: 8] = 8'h03;
     op.row_par = parity16(op.row_data);
     op.col_par = parity16(op.col_data);
@@ -2074,6 +2297,7 @@ module mma_tb;
     residues[tile_index(1, 15)]++;
     residues[tile_index(6, 6)]++;
     residues[tile_index(9, 10)]++;
+    residues[tile_index(2, 0)]++;
 
     // Random traffic can enable cell (9, 0) again before the abort, so that count stays open
     residues[tile_index(9, 0)] = -1;
@@ -2175,6 +2399,7 @@ module mma_tb;
 
     edge_count = 0;
     ring_edge_count = 0;
+    ring_release_edge = 0;
     presenting = 1'b0;
     gap_left = 0;
     gap_percent = 0;
@@ -2197,6 +2422,7 @@ module mma_tb;
     release_edge = 0;
     ready_seen = 1'b1;
     ready_due_edge = -1;
+    retry_end_edge = -1;
     drain_commit_edge = 0;
     drain_delayed = 1'b0;
     x_check_on = 1'b0;

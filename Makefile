@@ -44,18 +44,22 @@ ci-flow: tile-ci
 # freeze on, coverage
 CI_DIR     := build/ci
 CI_CHECKS  := lock,design,bench,mutants,coverage
-CI_THREADS ?= 5
+
+# The top's mutant runs are the longest step, so they get most of the cores.
+CI_TOP_THREADS    ?= 9
+CI_TILE_THREADS   ?= 3
+CI_LAYOUT_THREADS ?= 3
 
 .PHONY: ci-function ci-function-tile ci-function-top
 ci-function: ci-function-tile ci-function-top
 
 ci-function-tile:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF_TOOL) run signoff/mma_tile.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/tile-function
+	$(SIGNOFF_TOOL) run signoff/mma_tile.toml --only $(CI_CHECKS) -j $(CI_TILE_THREADS) --out $(CI_DIR)/tile-function
 
 ci-function-top:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF_TOOL) run signoff/mma_top.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/top-function
+	$(SIGNOFF_TOOL) run signoff/mma_top.toml --only $(CI_CHECKS) -j $(CI_TOP_THREADS) --out $(CI_DIR)/top-function
 
 # Floorplan and scan targets on both placed levels, and the check's own
 # bad input
@@ -80,7 +84,7 @@ ci:
 	  ( if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then status=0; else status=1; fi; \
 	    echo $$status > $(CI_DIR)/$$step.status ) & \
 	done; \
-	$(MAKE) --no-print-directory ci-layout THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS); \
+	$(MAKE) --no-print-directory ci-layout THREADS=$(CI_LAYOUT_THREADS) TOP_THREADS=$(CI_LAYOUT_THREADS); \
 	wait; \
 	passed=0; failed=0; \
 	for step in ci-function-tile ci-function-top ci-flow tile-early top-early ci-floorplan; do \

@@ -163,10 +163,11 @@ FF     fast     0.77 V  0 C          Liberty and SPEF of top and tile
 TT     typical  0.70 V  25 C         Liberty of the tile
 =====  =======  ======  ===========  =================================
 
-The sign-off run of the top (run W2 of the run table) gave a worst setup
-slack of +25.2 ps and a worst hold slack of +2.6 ps over both modes and
-corners. Flat timing across the hierarchy, with the tile netlists and their
-parasitics in place of the tile views, gave +39.5 ps and +13.6 ps.
+The release sign-off run of the top (run R1 of the run table) gave a worst
+setup slack of +45.9 ps and a worst hold slack of +4.2 ps over both modes
+and corners. Flat timing across the hierarchy, with the tile netlists and
+their parasitics in place of the tile views and the clocks propagated
+through both levels' trees, gave +30.3 ps and +3.9 ps.
 
 3 Resets
 ========
@@ -435,13 +436,13 @@ of its 0.70 V supply.
 =======  =====  ===============  ==================
 Level    Share  Measured         Run
 =======  =====  ===============  ==================
-tile     0.5%   0.38% (2.7 mV)   W1
-top      2.5%   1.84% (12.9 mV)  W2
-in all   3%     2.2% (15.5 mV)   W1 and W2 added
+tile     0.5%   0.38% (2.7 mV)   R1
+top      2.5%   1.83% (12.8 mV)  R1
+in all   3%     2.2% (15.5 mV)   R1, both added
 =======  =====  ===============  ==================
 
-In run W2 the block draws 271.0 mW at full load, of which each tile draws
-16.0 mW.
+In run R1 the block draws 269.0 mW at full load over the whole run, of
+which each tile draws 16.0 mW. The power report gives the three workloads.
 
 7 Hand-off views
 ================
@@ -482,23 +483,7 @@ constraints carry the clocks, budgets and exceptions of section 2.
 8 Open items
 ============
 
-The block is not signed off yet. The items that are still open are given in
-the following table with their figures.
-
-================================  ============================================================
-Item                              Figure
-================================  ============================================================
-mutants caught at the top         23 of 30 (76.7%) against a bar of 85%, control mutants passed
-mutants caught in the tile        23 of 30 (76.7%) against a bar of 85%, control mutants passed
-recorded whole runs               the top's ``levels`` and ``record`` items wait for one
-                                  recorded whole run of each level
-top's own logic                   43,760 placed cells from about 15,000 synthesized, 9,600 of
-                                  them hold buffers on scan paths, strip utilization 78.6%
-hold margin of the top at FF      +2.6 ps
-global routing of the top         7 tracks of overflow, which detailed routing clears
-================================  ============================================================
-
-The survivors of the mutant runs are listed with their reasons beside the
-sign-off configuration. Every other check of the sign-off runs of both
-levels passes, and so do the project's own checks of scan, reset, flat
-timing, clock gating, SLVT share and power ratios.
+Release 1.0 is signed off: one ``make signoff`` from a clean checkout gave
+SIGNOFF PASS at both levels, and every project check passed (Tournus-MMA
+release notes, sections 1 and 2). No item is open. The known weaknesses of
+the verification are given in section 4 of the release notes.

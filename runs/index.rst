@@ -34,4 +34,5 @@ T4      tile    ECO         +30.5           0         +6.4    0          0      
 P3      top     ECO         +40.9           0         +5.0    2 tracks   0           4,568.2      top_closure.rst
 W3      tile    whole run   +36.4           0         +5.6    --         0           3,797.9      signoff_closure.rst
 W4      top     whole run   +45.9           0         +4.2    --         0           4,568.2      signoff_closure.rst
+R1      both    release     +45.9 (top)     0         +4.2    --         0           4,568.2      ../doc/release.rst
 ======  ======  ==========  ==============  ========  ======  =========  ==========  ===========  ===========================

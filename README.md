@@ -14,49 +14,50 @@ strip along its north edge.
 ![Routed top](doc/images/mma_top.png)
 
 The picture shows the routed top, 362.394 um x 386.910 um, with the 16 tiles
-under the control strip (run P3 in `runs/index.rst`).
+under the control strip (run P3, whose layout release run R1 rebuilt unchanged; `runs/index.rst`).
 `doc/images/mma_tile.png` shows the routed tile, and
 `doc/images/mma_tile_units.png` and `doc/images/mma_top_strip_units.png` show
 the placement of the tile and of the strip with cells coloured by unit.
 
 ## Targets and results
 
-The unit is **not signed off**. The last whole sign-off runs (W3 of the
-tile, W4 of the top) are OPEN on the mutant score alone, and the top's
-`levels` item takes the tile's OPEN. The improved bench that follows them
-passes both mutant bars in mutant-only runs; the release run R1 repeats
-both levels with it.
+Release 1.0 is **signed off**. One `make signoff` from a clean checkout of
+commit e0e4421 with an empty build folder (release run R1) gave SIGNOFF PASS
+at `mma_tile` and at `mma_top`, and every project check passed; `make
+handoff` then built the hand-off views from the same build
+(`doc/release.rst`).
 
 The targets of the specification are compared with the measured results in
-the following table. Figures come from the runs named in each row
-(`runs/index.rst`), on the layout of commit df0a186.
+the following table. Every figure comes from run R1, unless the row names
+another run (`runs/index.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off timing of the tile | every mode and corner | setup +36.4 ps, hold +5.6 ps | run W3 |
-| Sign-off timing of the top | every mode and corner | setup +45.9 ps, hold +4.2 ps | run W4 |
-| Flat timing across the hierarchy | no negative slack | setup +30.3 ps, hold +3.9 ps (func and shift, SS and FF, propagated clocks) | `make checks` on run P3 |
-| Clock tree across the hierarchy | slew 10% of the period, 60 ps at registers; every register within 5% of the period of the mean | clk slew 75.3 ps (register pins 42.3 ps), spread 28.0 ps, strip and tile means 7.9 ps apart, global skew 50.4 ps at SS and 34.6 ps at FF | `make checks` on run P3 |
-| Accumulate, carry-out and residue update | one cycle | one cycle (E0) | run W3 |
+| Sign-off of both levels | SIGNOFF PASS | PASS at `mma_tile` (27 checks) and `mma_top` (29 checks) | run R1 |
+| Sign-off timing of the tile | every mode and corner | setup +36.4 ps, hold +5.6 ps | run R1 |
+| Sign-off timing of the top | every mode and corner | setup +45.9 ps, hold +4.2 ps | run R1 |
+| Flat timing across the hierarchy | no negative slack | setup +30.3 ps, hold +3.9 ps (func and shift, SS and FF, propagated clocks) | run R1, `make checks` |
+| Clock tree across the hierarchy | slew 10% of the period, 60 ps at registers; every register within 5% of the period of the mean | clk slew 75.3 ps (register pins 42.3 ps), spread 28.0 ps, strip and tile means 7.9 ps apart, global skew 50.4 ps at SS and 34.6 ps at FF | run R1, `make checks` |
+| Accumulate, carry-out and residue update | one cycle | one cycle (E0) | run R1 |
 | Error output after the accumulate edge | at most 5 cycles | 4 cycles, asserted in every bench run | bench |
 | Throughput | 256 MACs a cycle | 256 | bench, `FIGURE macs_per_cycle` |
-| Residue error injected through the ring | retry, bit-exact | passes on the RTL and on both routed netlists together | bench `test=retry`, `make check-top-retry_gate` |
-| Port budgets | 375, 420, 470, 515 ps, ring 1.6 ns | met, port skew 10.3 ps | run W4 |
-| Tile utilization | 62% | 62.0% routed (62.4% with taps) | run W3 |
-| Tile outline | square | 80.5 x 80.5 um | run W3 |
+| Residue error injected through the ring | retry, bit-exact | passes on the RTL, on each netlist and on both routed netlists together (8,703 cycles) | run R1, `check-top-retry_gate` |
+| Port budgets | 375, 420, 470, 515 ps, ring 1.6 ns | met, port skew 10.3 ps | run R1 |
+| Tile utilization | 62% | 62.0% routed (62.4% with taps) | run R1 |
+| Tile outline | square | 80.5 x 80.5 um | run R1 |
 | Channels | at most 10 um | 8.0 to 8.6 um | `make check-floorplan` |
 | Strip utilization | at most 70% | 46.5% | run P3 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | as specified | `make check-floorplan` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.38%, top 1.83%, 2.2% in all | runs W3, W4 |
-| Idle power | at most 15% of full load | 6.5% | `make checks` on run P3 |
-| Partial-load power | at most 35% of full load | 32.3% | same run |
-| Flops behind clock gates | at least 90% | 96.9% (tile and unit) | `make checks` |
-| SLVT cells | at most 28% | tile 2.7%, unit 3.5% | `make checks` |
-| Placed cells | about 364,000 | 389,869 placed (16 x 22,996 + 21,933), 412,477 routed (16 x 24,254 + 24,413); sign-off counts 365,019 synthesized | runs T4, P3, W4 |
-| Top's own cells | hold buffers at most 2,000, routed at most 30,000 | 1,192 hold buffers, 24,413 routed | run P3 |
-| Mutants caught | 85% of 30, 70% of 20 control | W4: top 76.7%, tile 76.7% (bench before its last change) | runs W3, W4 |
-| Line and branch coverage | at least 90% | 99.4% and 98.6% (top), 98.9% and 98.9% (tile) | runs W3, W4 |
-| DRC | no violation | none, in two draws of windows at each level | runs W3, W4 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.38%, top 1.83%, 2.2% in all | run R1 |
+| Idle power | at most 15% of full load | 6.5% (20.6 of 316.2 mW) | run R1, `doc/power.rst` |
+| Partial-load power | at most 35% of full load | 32.3% (102.1 of 316.2 mW) | same |
+| Flops behind clock gates | at least 90% | 96.9% (tile and unit) | run R1 |
+| SLVT cells | at most 28% | tile 2.7%, unit 3.5% | run R1 |
+| Placed cells | about 364,000 | 389,869 placed (16 x 22,996 + 21,933), 412,477 routed (16 x 24,254 + 24,413); sign-off counts 365,019 synthesized | run R1 |
+| Top's own cells | hold buffers at most 2,000, routed at most 30,000 | 1,192 hold buffers, 24,413 routed | run R1 |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 86.7% and 90% | run R1 |
+| Line and branch coverage | at least 90% | tile 100% and 100%, top 99.7% and 98.9% | run R1 |
+| DRC | no violation | none (36 of 81 tile windows, 289 of 1,443 top windows; a second draw each found none) | run R1, `runs/signoff_closure.rst` |
 
 ## Status
 
@@ -82,12 +83,14 @@ Closed:
 - the project's own checks (`signoff/checks/`, `make checks`), each seen to
   fail on a bad input (`make checks-bad`).
 
-Open (each stands in `signoff/pending` where the sign-off command judges it):
-
-- the mutant rows of both levels, until a whole run with the last bench
-  shows the bars met (run R1),
-- the release run R1 (`make signoff` and `make handoff` from a clean
-  checkout) and `doc/release.rst`.
+Open: no check of the sign-off command or of the project, and
+`signoff/pending` is empty. Known weaknesses, each with its reason in
+`doc/release.rst`: one top mutant (6) that a planted scrub error with a
+timed flip could catch has no test yet; the bench may not reference the
+design's inside, so masked cells' held inputs are checked by their effect
+and the repeated initial clear has no test; the scrub error in the drain's
+settling window is covered by the Murphi model; DRC ran on sampled windows;
+power has no glitches.
 
 The tools and the steps they run are listed in `tools/README.rst`. The
 sign-off command `signoff` is a required tool; only its SIGNOFF PASS at both
@@ -118,7 +121,7 @@ named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Rumur (for
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 20 minutes from a clean checkout on 15 cores; ends with a line 'N passed, N failed'): lock, design, bench, mutants and coverage of both levels, beside the tile through global placement with its stage checks and equivalence, early sign-off of both levels, the floorplan check and its bad-input test |
+| `make ci` | the test command (21 minutes from a clean checkout on 15 cores with another run beside it, commit d8240e9; ends with a line 'N passed, N failed'): lock, design, bench, mutants and coverage of both levels, beside the tile through global placement with its stage checks and equivalence, early sign-off of both levels, the floorplan check and its bad-input test |
 | `make model` | the Murphi models (outside CI) |
 | `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |

@@ -206,3 +206,50 @@ which that test exists.
        that delay in one or two cells.
      - run P3, sign-off run W4 (``hold`` at FF)
      - first closure
+   * - ECO-1
+     - Read and clear are two steps. A capture reads a copy up to 11 ring
+       cycles old, and the clear written by the next update lands about 290
+       ring cycles later, so an event counted between the two is in neither
+       interval.
+     - medium
+     - The clear is carried out at the segment's next snapshot edge. The
+       snapshot takes the counts before that edge and the counts restart
+       from that edge's increments. The ring side holds that clear snapshot
+       until a capture loads it and completes no handshake meanwhile, so a
+       second clear waits (section 7.5).
+     - ECO 1 testbench runs ``clear_intervals`` and ``clear_hold``
+     - ECO 1
+   * - ECO-2
+     - A drain beat with corrected words from two tile columns adds 2 to
+       the drain-correction count at the clearing edge, and a count that
+       reads 1 after a clear loses one of them.
+     - low
+     - A count cleared at an edge takes that edge's own increment, up to 4
+       for drain corrections, and saturates at 255 as before.
+     - ECO 1 testbench run ``clear_edges``
+     - ECO 1
+   * - ECO-3
+     - Release 1.0 stores top control bits 10 to 0 only, and the tile's bits
+       15 and 14 have no load, so synthesis removed them. The ECO needs a
+       new ``ring_clk`` flop in each segment, which the scan rule neither
+       scanned nor excepted.
+     - medium
+     - The new control flop and the hold flag are scan flops stitched into
+       the level's ``ring_clk`` chain, the other new flops join the nearest
+       chain of their clock, and the synchronizer flops stay off the chains
+       (section 13). The frozen clock-tree exceptions name the new sinks.
+     - ``make eco1-checks`` (scan shift on the ECO databases), frozen check
+       of each ECO sign-off configuration
+     - ECO 1
+   * - ECO-4
+     - The replaced count cones are swept, fill and decap cells are taken
+       out for the new cells, and the repair can resize and move locked
+       cells. Each is a moved or removed start cell, so a frozen placement
+       check that excepts only the new cells fails at both levels.
+     - medium
+     - The exceptions name the swept gates, the removed fill and decap
+       cells and the resized cells that moved, each group with its reason.
+       The ECO's own goals bound the cells added, removed and moved and the
+       nets rerouted.
+     - frozen check of each ECO sign-off configuration
+     - ECO 1

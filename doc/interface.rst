@@ -434,6 +434,52 @@ ring edge after the third ``clk`` edge after that copy. Neither handshake
 takes more than 11 ring cycles from a count step to the copy that shows it,
 so a capture sampled 16 ring cycles or more after the step always shows it.
 
+5.4 Count clear
+---------------
+
+Release 1.1 lets the ring read and zero the error counts while the unit
+runs, and every event is counted in exactly one interval. Release 1.0 lacks
+this, and there the counts are cleared only by ``rst_n``.
+
+Each segment has a count-clear bit, bit 14 of a tile segment and bit 11 of
+the top segment. A rising edge of the bit, as seen in the ``clk`` domain,
+makes a clear request for that segment alone. The bit must be written 0 and
+then 1 to clear again, and a bit that is already 1 when ``rst_n`` rises does
+not clear. With u and c1 as in section 5.3, the events are given in the
+following table.
+
+=========================  ====================================================
+Edge                       Event
+=========================  ====================================================
+c1+1                       count-clear bit set in the ``clk`` domain
+c1+2                       clear request pending from this edge on
+first snapshot edge        the snapshot takes the counts as they were before
+at c1+3 or later           this edge, and is marked as a clear snapshot. Each
+                           count of the segment restarts from this edge's
+                           own increment (0 to 1, or 0 to 4 for the drain
+                           corrections), saturating at 255.
+the copy of that           the status copy holds the clear snapshot and stops
+snapshot                   refreshing
+ring edge at which a       the shift bits take the clear snapshot, and the
+capture loads the shift    copy refreshes again from the next handshake
+bits (n+2 for a capture
+sampled at n)
+=========================  ====================================================
+
+The snapshot edges are those of section 5.3: the ``clk`` edge K of a tile
+segment and the edge H of the top segment. While the clear snapshot is held,
+the segment completes no handshake, so no snapshot is taken and a second
+clear request waits for the capture. A capture sampled 16 ring cycles or more
+after the update that raised the bit therefore reads exactly the counts up to
+the clear, and the counts that a later capture reads start from the same
+edge. A capture that comes before the clear snapshot is copied reads the
+previous copy, and the next capture reads the clear snapshot.
+
+A ring reset clears the count-clear bit, the hold and the status copy, and
+leaves the counts and a pending request. A clear snapshot held or in flight
+at a ring reset is lost. A core reset clears the counts and a pending
+request, and leaves a held clear snapshot, which the next capture reads.
+
 6 Resets
 ========
 

@@ -458,7 +458,8 @@ Bits     Field             Meaning
 [3:2]    kind              0 residue, 1 checkpoint, 2 history, 3 operand
 [7:4]    cell              target cell w
 [13:8]   bit               target bit, 0 to 38
-[15:14]  reserved          written as 0
+[14]     count clear       a rising edge clears the counts (release 1.1)
+[15]     reserved          written as 0
 =======  ================  ====================================================
 
 The injection kinds act on the target cell as follows.
@@ -493,7 +494,8 @@ meets an E6 write of the same word, a restore or a drain read is applied one
 edge later, and a second E6 write of the word drops it.
 
 The tile's status bits are given in the following table. Both counts
-saturate at 255 and are cleared by ``rst_n``.
+saturate at 255 and are cleared by ``rst_n`` and by a count clear
+(section 7.5).
 
 =======  ======================================================================
 Bits     Count
@@ -515,13 +517,14 @@ Bits     Field             Meaning
 [1]      parity arm        parity injection fires once per rising edge
 [9:2]    parity tag        tag of the MAC to poison
 [10]     replay only       fire only on a replayed issue
-[31:11]  reserved          written as 0
+[11]     count clear       a rising edge clears the counts (release 1.1)
+[31:12]  reserved          written as 0
 =======  ================  ====================================================
 
 The parity injection poisons the first MAC at I1 whose tag equals the
 parity tag, and that is a replayed issue when bit 10 is set. The top's status
 bits are given in the following table. Every count saturates at 255 and is
-cleared by ``rst_n``.
+cleared by ``rst_n`` and by a count clear (section 7.5).
 
 =======  ======================================================================
 Bits     Count
@@ -544,6 +547,36 @@ that is refreshed continuously, and capture loads that copy. The core side
 leaves reset with its request low and starts a transfer only when the
 acknowledge is low, so the handshake recovers from a reset of either side
 in any phase.
+
+7.5 Count clear (release 1.1)
+-----------------------------
+
+Release 1.1 adds a count clear to each segment, and release 1.0 lacks it.
+The service processor samples the error rates per interval, so it must read
+and zero the counts while the unit runs, with every event in exactly one
+interval. Reading and clearing in two ring operations would lose the events
+between them, so the clear is carried out at the segment's own snapshot
+edge, and the snapshot taken there is the interval's reading.
+
+The count-clear bit (tile bit 14, top bit 11) is a new ``ring_clk`` control
+flop. It crosses to ``clk`` through one more ``mma_sync``, as the arm bits
+do, and an edge flop beside it turns a rising edge into a clear request. The
+edge flop follows the synchronizer in reset too, so a bit that is already 1
+at release does not clear. At the next snapshot edge the request loads every
+count of the segment with that edge's own increment instead of the sum, and
+opens the counts' clock gate, and the snapshot register stores a clear mark
+beside the counts. When the ring side copies a marked snapshot it sets a hold
+flag. While the hold is set a tile segment keeps its acknowledge high and the
+top segment starts no request, so the copy keeps the clear snapshot and no
+new snapshot is taken. The ring edge at which a capture loads the shift bits
+clears the hold. The timing at the ports is given in the Tournus-MMA
+interface, section 5.4.
+
+A ring reset clears the control bit, the hold and the copy, and not the
+counts. A core reset clears the counts and a pending request as in 1.0. No
+port, pin, mode, clock or budget changes. The change is built as a
+functional ECO on the signed-off routed databases of both levels
+(section 15).
 
 8 Clocks and modes
 ==================
@@ -921,3 +954,39 @@ strobe comes only after every checkpoint event that a scrub read in flight
 can cause has been decided, and ``op_ready`` falls at the edge that accepts
 a DRAIN. The pipeline model gives the scrub one cycle more latency than the
 tile has, so its window (6 cycles) is one longer than the RTL's (5 cycles).
+
+15 ECO 1
+========
+
+The count clear of section 7.5 is built as a functional ECO on the
+signed-off routed databases of release 1.0. The 1.0 RTL, scripts and
+sign-off configurations stay as they are, so ``make signoff`` rebuilds and
+signs off 1.0 first. The RTL and testbench change is the patch
+``eco/eco1.patch``, which make applies to a copy of the sources in
+``build/eco1/src``.
+
+Each level takes the change in the same steps, the tile first:
+
+1. The patched RTL is synthesized with the 1.0 settings.
+2. The registers that are new, or whose fan-in cone differs between the
+   1.0 and the patched netlists, are listed, and their cones are copied
+   from the patched netlist into the routed database. Registers match by
+   name, and the copied gates and nets get new names. Gates of the 1.0
+   cones that no longer drive anything are removed.
+3. The new cells are placed near the pins that they connect, with every
+   other cell locked. Only the fill and decap cells where they go are taken
+   out.
+4. The new scan flops are stitched into the nearest chain of their clock,
+   the control flop and the hold flag into the level's ``ring_clk`` chain.
+   The synchronizer flops stay off the chains.
+5. The changed nets are routed incrementally, the ECO stage's timing repair
+   runs on extracted parasitics, and the free rows are filled again.
+
+The top then reads the ECO tile's timing views, whose abstract must equal
+the 1.0 one, and takes its own patch the same way. Each level has an ECO
+sign-off configuration with the same locked limits, a frozen table that
+starts at the 1.0 routed database and keeps ports, pins, pin order,
+outline, placement and clock tree, and exceptions for the new, removed
+and moved cells with their reasons. Its own goals bound the cells added,
+removed and moved and the nets rerouted. Release 1.1 is the ECO 1 layout
+with its hand-off views.

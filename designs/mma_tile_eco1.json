@@ -1,0 +1,92 @@
+{
+  "top": "mma_tile",
+  "files": [
+    "build/eco1/src/rtl/mma_pkg.sv",
+    "build/eco1/src/rtl/mma_clock_gate.sv",
+    "build/eco1/src/rtl/mma_sync.sv",
+    "build/eco1/src/rtl/mma_cell.sv",
+    "build/eco1/src/rtl/mma_tile_ckpt.sv",
+    "build/eco1/src/rtl/mma_ring_tile.sv",
+    "build/eco1/src/rtl/mma_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "mma_tb",
+    "files": [
+      "build/eco1/src/rtl/mma_reset_sync.sv",
+      "build/eco1/src/rtl/mma_reset_distribution.sv",
+      "build/eco1/src/rtl/mma_input_stage.sv",
+      "build/eco1/src/rtl/mma_replay_buffer.sv",
+      "build/eco1/src/rtl/mma_issue_stage.sv",
+      "build/eco1/src/rtl/mma_distribution.sv",
+      "build/eco1/src/rtl/mma_error_collector.sv",
+      "build/eco1/src/rtl/mma_retry_sequencer.sv",
+      "build/eco1/src/rtl/mma_drain_control.sv",
+      "build/eco1/src/rtl/mma_readout.sv",
+      "build/eco1/src/rtl/mma_ring_top.sv",
+      "build/eco1/src/rtl/mma_top.sv",
+      "build/eco1/src/tb/mma_model_pkg.sv",
+      "build/eco1/src/tb/mma_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_tile_0_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=retry",
+      "+test=parity",
+      "+test=checkpoint",
+      "+test=drain",
+      "+test=reset",
+      "+test=masks",
+      "+test=init",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco1/src/tb/mma_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mma_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1839,6 +1839,153 @@ module mma_tb;
     end
   endtask
 
+  // First clk edge after an update set at the falling edge of ring_clk at set_ns (c1 of the
+  // interface's ring timing), or -1 when the update lands within 0.2 periods of a clk edge
+  function automatic int update_c1(input real set_ns);
+    real position;
+    position = (set_ns + 2.5 * ring_period_ns) / clk_period_ns + 0.5;
+    if (position - $floor(position) < 0.2 || position - $floor(position) > 0.8) begin
+      return -1;
+    end
+    return int'($floor(position)) + 1;
+  endfunction
+
+  // A checkpoint flip held one edge by a scrub write-back and then met by an E6 write of its
+  // word, in tile (2,2). The flip must still land, on the new word.
+  //
+  // The word of cell 6 gets a planted flip after its first scrub read, so the second round
+  // reads it at R with a single-bit error and writes it back at R+2. A second flip of the same
+  // word is timed to c1 = R-2, so its write (c1+4) is held by that write-back, and a MAC
+  // writes the word at c1+5. The flip is then applied at c1+6 to the new word, which the
+  // restore of the scrub's retry finds, so the tile counts two corrections.
+  //
+  // Tile (2,2) needs its arm at 1, 0 and 1 on three updates with only one 16-bit ring step
+  // between them. Every other tile that the steps pass holds the same armed control, set while
+  // the core is in reset so that it never fires. The second update gives tile (2,1) a rising
+  // arm, and its flip of the same word is found by the same scrub slot.
+  task automatic held_flip_against_e6();
+    localparam int CELL = 6;
+    localparam int TILE = 10;
+    logic [15:0] armed;
+    logic [7:0]  mac_tag;
+    real first_ns;
+    int  first_edge;
+    int  release_at;
+    int  read_edge;
+    int  target;
+    int  set_1;
+    int  set_2;
+    int  set_3;
+    int  edge_1;
+    int  edge_2;
+    int  found;
+    op_t op;
+
+    clear_event_record();
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_lost();
+
+    // Arms set in reset, which never fire
+    armed = tile_control(1'b0, 1'b1, 2'd1, CELL, 20);
+    for (int n = 0; n < 16; n++) begin
+      tile_control_word[n] = (n == TILE) ? (armed & ~16'h0002) : armed;
+    end
+    top_control_word = 32'd0;
+    ring_write_controls();
+
+    // Shift bits for the first update
+    tile_control_word[TILE - 1] = armed & ~16'h0002;
+    tile_control_word[TILE] = armed;
+    ring_shift_in(control_vector());
+    first_ns = $realtime;
+    first_edge = edge_count;
+
+    // Release edge and the three falling edges of ring_clk that set the updates, counted from
+    // the present one. No flip write may fall on a scrub slot, which would move the schedule.
+    found = 0;
+    for (int release_try = first_edge + 3; release_try < first_edge + 67 && found == 0;
+         release_try++) begin
+      read_edge = release_try + 36 + 16 * CELL + 256;
+      for (int k3 = 41; k3 < 200 && found == 0; k3++) begin
+        if (update_c1(first_ns + ring_period_ns * k3) == read_edge - 2) begin
+          set_3 = k3;
+          set_2 = -1;
+          for (int k2 = k3 - 20; k2 > 20 && set_2 < 0; k2--) begin
+            edge_2 = update_c1(first_ns + ring_period_ns * k2) + 4;
+            if (edge_2 > 3 && (edge_2 - release_try - 36) % 16 != 0) begin
+              set_2 = k2;
+            end
+          end
+          set_1 = -1;
+          for (int k1 = set_2 - 20; k1 > 0 && set_1 < 0; k1--) begin
+            edge_1 = update_c1(first_ns + ring_period_ns * k1) + 4;
+            if (edge_1 > read_edge - 256 && (edge_1 - release_try - 36) % 16 != 0) begin
+              set_1 = k1;
+            end
+          end
+          if (set_2 > 0 && set_1 > 0) begin
+            found = 1;
+            release_at = release_try;
+          end
+        end
+      end
+    end
+    if (found == 0) begin
+      fail("no ring edges found for the held flip against E6");
+    end
+    read_edge = release_at + 36 + 16 * CELL + 256;
+    target = read_edge - 2;
+
+    // MAC that writes the word at c1+5
+    op = new_op(OPCODE_MAC, 1'b0, 16'h0100 << (CELL / 4), 16'h0100 << (CELL % 4));
+    op.accept_at = target - 7;
+    mac_tag = op_tag(op.word);
+    push_op(op);
+
+    fork
+      begin
+        while (edge_count != release_at - 1) begin
+          @(negedge clk);
+        end
+        rst_n = 1'b1;
+      end
+      begin
+        ring_idle(set_1 - 1);
+        ring_update_pulse();
+        ring_shift_word(16'd0);
+        ring_idle(set_2 - set_1 - 20);
+        ring_update_pulse();
+        ring_shift_word(16'd0);
+        ring_idle(set_3 - set_2 - 20);
+        ring_update_pulse();
+      end
+    join
+    if (release_edge != release_at) begin
+      fail($sformatf("core reset released at edge %0d, expected %0d", release_edge, release_at));
+    end
+
+    // One checkpoint event, from the second round's read of the word
+    wait_events(1, 600);
+    if (tag_accept_edge[mac_tag] != target - 7) begin
+      fail($sformatf("timed MAC accepted at edge %0d, expected %0d", tag_accept_edge[mac_tag],
+                     target - 7));
+    end
+    if (event_kind[0] != KIND_CKPT || event_tag[0] != 8'd0 || event_edge[0] != read_edge + 4) begin
+      fail($sformatf("scrub event at edge %0d with kind %0d and tag %0d, expected edge %0d, kind 2, tag 0",
+                     event_edge[0], event_kind[0], event_tag[0], read_edge + 4));
+    end
+    wait_quiet(600, "restore after the held flip");
+    drain_and_check(0, 600);
+    clear_controls();
+    ring_read_status();
+    expect_events(0, 0, 1, 0);
+    expect_status(0, 1, 0, 0);
+    expect_tile_status(TILE, 0, 2);
+    expect_tile_status(TILE - 1, 0, 1);
+    expect_other_tiles_zero(TILE - 1, TILE);
+  endtask
+
   task automatic run_checkpoint();
     int scrub_events;
     int history_before;
@@ -1975,6 +2122,9 @@ module mma_tb;
     wait_ready(60);
     drain_and_check(0, 600);
     $display("checkpoint events while a drain waited: %0d", window_hits);
+
+    // Flip held by a scrub write-back, then met by an E6 write
+    held_flip_against_e6();
   endtask
 
   // ---------------------------------------------------------------------------

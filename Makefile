@@ -28,6 +28,14 @@ ifneq ($(wildcard flow/mma_top/mma_top.mk),)
 include flow/mma_top/mma_top.mk
 endif
 
+# ECO 1 on the released databases of both levels. The checks of the ECO
+# databases run in a second make that points the level folders at them, and
+# leaves these rules out.
+ifndef ECO1_CHECKING
+include flow/mma_tile/eco1.mk
+include flow/mma_top/eco1.mk
+endif
+
 # Tool commands and the equivalence jobs, after the levels that they serve
 include tools/tools.mk
 include tools/checks.mk
@@ -125,8 +133,17 @@ model:
 # ----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command, then the own checks
 # ----------------------------------------------------------------------------
-.PHONY: signoff
-signoff: tile-gds tile-views top-gds
+# Release 1.0 first, then ECO 1 on its routed databases. The checks of both
+# run at the end, so that a miss in one does not hide the other.
+.PHONY: signoff signoff-1.0 signoff-eco1
+signoff: signoff-1.0 signoff-eco1
+	$(MAKE) -k checks
+	$(MAKE) -k eco1-checks
+
+signoff-1.0: tile-gds tile-views top-gds
 	$(SIGNOFF_TOOL) run signoff/mma_tile.toml -j $(THREADS)
 	$(SIGNOFF_TOOL) run signoff/mma_top.toml -j $(THREADS)
-	$(MAKE) -k checks
+
+signoff-eco1: signoff-1.0 eco1 eco1-frozen
+	$(SIGNOFF_TOOL) run signoff/mma_tile_eco1.toml -j $(THREADS)
+	$(SIGNOFF_TOOL) run signoff/mma_top_eco1.toml -j $(THREADS)

@@ -3,7 +3,7 @@
 # Sign-off configuration of the tile after ECO 1
 # ============================================================================
 
-include = "signoff/mma_tile.limits.toml"
+include = ["signoff/mma_tile.limits.toml", "signoff/mma_tile_eco1_frozen.toml"]
 design  = "designs/mma_tile_eco1.json"
 
 [files]
@@ -108,3 +108,30 @@ scheme = "qualified"
 from   = ["u_ring.snapshot_clear"]
 to     = ["u_ring.copy_hold"]
 reason = "the clear mark is held with the snapshot while the synchronized acknowledge is high, and sets the hold on it"
+
+# ---------------------------------------------------------------------------
+# Frozen since release 1.0; the exception names stand in the included list
+# ---------------------------------------------------------------------------
+[frozen]
+start  = "build/tile/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 adds the count clear: its new flops are new clock sinks, the gates of the replaced count and handshake cones are swept once they drive nothing, decap cells make room for the new cells, and legalization or the repair may move a cell beside them"
+
+# ---------------------------------------------------------------------------
+# Size of the change, from the synthesized patch of 60 cells
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max    = 120
+
+[[goal]]
+figure = "cells_removed"
+max    = 60
+
+[[goal]]
+figure = "cells_moved"
+max    = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 360

@@ -59,13 +59,13 @@
       "+test=workload",
       "+test=idle",
       "+test=partial",
-      "+test=retry",
-      "+test=parity",
+      "+test=retry,clear_cases",
+      "+test=parity,clear_edges",
       "+test=checkpoint",
-      "+test=drain",
+      "+test=drain,clear_intervals",
       "+test=reset",
-      "+test=masks",
-      "+test=init",
+      "+test=masks,clear_hold",
+      "+test=init,clear_resets",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -843,6 +843,24 @@ in bands of 5 ps, so that a shift path sees almost no skew and needs no
 hold buffer. The first and last flop of each chain keep their places. The longest chain runs down a tile column, about 4 x 1,300 flops,
 and shifts in about 52 us at 100 MHz.
 
+ECO 1 (release 1.1) adds five scan flops to each segment's chains and
+leaves the count-clear synchronizer off them. The chain lengths of both
+releases are given in the following table.
+
+===========================  ==============  ==============
+Chain                        Release 1.0     Release 1.1
+===========================  ==============  ==============
+tile ``clk`` chains 0 to 3   1,332, 1,332,   1,332, 1,335,
+                             1,332, 1,333    1,332, 1,333
+tile ``ring_clk`` chain      51              53
+top chain 4·c + 1            5,328           5,340
+top chains 16 to 19          204             212
+top's own chain 21           1,774           1,777
+top's own chain 24           94              96
+===========================  ==============  ==============
+
+The other chains keep their 1.0 lengths.
+
 14 Verification
 ===============
 

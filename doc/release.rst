@@ -112,12 +112,13 @@ No check of the sign-off command or of the project is open, and
 ``signoff/pending`` is empty. The following weaknesses are known and listed
 here.
 
-* Top mutant 6 survives. It changes the tile's flip deferral only when a
-  checkpoint flip, held one cycle by a scrub's corrected write-back, meets
-  an E6 write of its word. A test can reach it with a planted scrub error
-  and a timed flip in one tile; it was not written, since the bar is met.
-  The other survivors (7, 22, 27 and control 94, 110) change nothing that
-  the ports show, or are equivalent.
+* Top mutant 6 survived run R1. It changes the tile's flip deferral only
+  when a checkpoint flip, held one cycle by a scrub's corrected write-back,
+  meets an E6 write of its word. The checkpoint run now plants that case in
+  tile (2,2), and the mutant fails it. The mutant check of the 1.0 top on
+  the current bench caught 27 of 30 and 18 of 20 control mutants (run M2,
+  17 minutes). The other survivors (7, 22, 27 and control 94, 110) change
+  nothing that the ports show, or are equivalent.
 * The sign-off command forbids references into the design from the bench,
   so masked cells holding their multiplier inputs (requirement 7) are
   checked by their effect on power and results, not register by register,
@@ -133,3 +134,17 @@ here.
   counted.
 * The unit's size is about 390,000 placed cells against the 364,000 of the
   requirements, for the reasons given in section 2 of the specification.
+
+5 Release 1.1
+=============
+
+Release 1.1 adds the count clear through the ring (Tournus-MMA
+specification, section 7.5, and interface, section 5.4) as ECO 1 on the
+routed databases of release 1.0. It is not released yet. The ECO stages,
+the patch with its bench tests and both ECO sign-off configurations are in
+place, and development run E1 (``runs/eco1.rst``) ran them on the release
+R1 databases. The clean ``make signoff`` that builds and signs off 1.0 and
+then ECO 1 in one run, and ``make handoff`` of the 1.1 views, are still to
+be run.
+
+@E1_SUMMARY@

@@ -126,10 +126,16 @@ HANDOFF_TABLES := $(foreach corner,ss ff,$(corner) $(HANDOFF_WORK)/model_$(corne
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-views handoff-bad
+
+# Release 1.0 from the levels' own databases, then release 1.1 from the
+# ECO 1 databases into a folder of its own
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-views ECO1_CHECKING=1 TILE_DIR=build/eco1/tile TOP_DIR=build/eco1/top \
+	    HANDOFF_DIR=build/handoff-1.1
 
 # Every view present, the abstract's pins, then the model against flat timing
-handoff: $(HANDOFF_VIEWS) $(filter %.txt,$(HANDOFF_TABLES)) flow/handoff/check_abstract.tcl flow/handoff/compare.tcl
+handoff-views: $(HANDOFF_VIEWS) $(filter %.txt,$(HANDOFF_TABLES)) flow/handoff/check_abstract.tcl flow/handoff/compare.tcl
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done
 	@tclsh flow/handoff/check_abstract.tcl $(HANDOFF_DIR)/mma_top.lef
 	@tclsh flow/handoff/compare.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_DIR)/compare.rpt $(HANDOFF_TABLES)

@@ -1,0 +1,167 @@
+.. ===========================================================================
+.. eco1.rst
+.. ECO 1 on the routed 1.0 databases, run E1
+.. ===========================================================================
+
+ECO 1: count clear through the ring
+===================================
+
+Run E1 took the count clear of the specification, section 7.5, into the
+routed databases of release 1.0 by the ECO stages ``flow/mma_tile/eco1.tcl``
+and ``flow/mma_top/eco1.tcl`` (``make eco1``), and then ran both ECO sign-off
+configurations whole and ``make eco1-checks``. It started from the 1.0
+databases of release run R1 in the project's build folder, at commit
+f92c8e7 for the sign-off runs. It is a development run. The clean
+``make signoff`` that builds 1.0 and ECO 1 in one go has not been run yet.
+
+1 Cause and method
+------------------
+
+The 1.0 counts clear only with ``rst_n``. The change is a few tens of gates
+a segment, so it is made on the signed-off layouts rather than by a new
+layout. A first attempt that counted a register as changed when its fan-in
+cone differed in structure between the 1.0 and the patched synthesis found
+2,030 tile cones and 1,007 top cones changed, because synthesis restructures
+logic far from the patch. The ECO stage therefore compares each cone by value
+over 8,192 biased random patterns and by the registers and ports that it
+reads, and copies only the cones that differ. Copied cones stop at gates of
+the routed database that compute the same value, matched in the database's
+own netlist, since the 1.0 repair renamed some gates that synthesis had
+named. Equivalence of the result is proved by the sign-off command.
+
+A synchronizer's two flops were first placed apart, which left one hold
+path at 5.9 ps against the repair's 6 ps margin and made the repair add 306
+hold buffers. The two flops are now placed together on one clock leaf, and
+no hold buffer is needed.
+
+The repair runs twice, first with every start cell and untouched net held,
+then as in the 1.0 ECO stage. Run without the first round, it resized 1,961
+top cells and moved 173.
+
+2 Cells and nets
+----------------
+
+The changes by level are given in the following table, with the sign-off
+command's frozen-check figures where it gives them.
+
+===========================  ===========  ===========
+Figure                       ``mma_tile``  ``mma_top``
+===========================  ===========  ===========
+new registers                7            7
+changed cones                17           35
+gates copied                 53           201
+cells added (frozen check)   60           255
+cells removed (swept)        43           96
+cells resized                0            0
+cells moved                  0            4
+fill and decap taken out     79           198
+nets rerouted (frozen)       185          742
+ECO stage time               0.3 min      1.3 min
+===========================  ===========  ===========
+
+The changed cones at the tile are the two counts, the correction count and
+``u_ring.acknowledge``. At the top they are the four counts of
+``u_collector``, the enable of its count clock gate, ``u_ring.request`` and
+``u_sequencer.init_state[1]``, which one netlist reads through a redundant
+input and whose copy is harmless. The four moved top cells were moved by
+the repair's legalization although they were held (``hold62808``,
+``u_collector/_0557_``, ``u_distribution/load_slew47717`` and
+``u_replay_buffer/_06691_``). They are listed in the exceptions.
+
+The ECO goals were set from the synthesized patch before run E1: cells added
+at most twice the patch (the copied cells and as many repair buffers), cells
+removed at most the patch (the 1.0 cones are about as large), at most 10
+moved cells, and nets rerouted at most six times the patch (each copied cell
+touches about three nets, and the router reroutes about as many of its
+neighbours). The tile's patch is 60 cells. The top's bounds were set from
+144 cells, the size of the top patch in the first trial, and were kept
+although the final top patch copies 208 cells, which makes them tighter.
+
+3 Frozen check
+--------------
+
+The frozen check compares each ECO layout with the 1.0 routed DEF and keeps
+ports, pins, pin order, outline, placement and clock tree. Its exceptions are
+generated from the ECO stage's lists by ``flow/common/eco_frozen.py`` and
+committed as ``signoff/mma_tile_eco1_frozen.toml`` and
+``signoff/mma_top_eco1_frozen.toml``. New cells and fill are not start cells
+of the check, so only the new clock sinks, the swept gates and the moved
+cells are named. The check printed these lines at both levels::
+
+    PASS  frozen       7 of 7 items passed
+          note: placement: frozen.except allows 43 changes      (top: 100)
+          note: clock_tree: frozen.except allows 7 changes      (top: 7)
+
+4 Timing before and after
+-------------------------
+
+The sign-off slacks of release run R1 and of run E1 are given in the
+following table, worst over modes, at SS for setup and FF for hold.
+
+==========================  ==============  ==============
+Figure                      1.0 (run R1)    ECO 1 (run E1)
+==========================  ==============  ==============
+tile setup                  +36.4 ps        +36.4 ps
+tile hold                   +5.6 ps         +5.5 ps
+top setup                   +45.9 ps        running
+top hold                    +4.2 ps         running
+flat setup, both levels     +30.3 ps        +1.6 ps
+flat hold, both levels      +3.9 ps         +2.9 ps
+==========================  ==============  ==============
+
+Flat setup fell to +1.6 ps on a new path from the issue stage's operand
+register through the copied parity cone into ``u_collector/parity_count``.
+The top's sign-off timing, which reads its own extraction and the tile's
+views, gives more. The margin is small, and the path is listed as a
+weakness in the release notes.
+
+5 Project checks on the ECO databases
+-------------------------------------
+
+``make eco1-checks`` ran every project check on the ECO databases and the
+patched sources in 11 minutes, and all passed::
+
+    CHECK scan_shift PASS 25 chains of 96 to 5340 flops, mma_top
+    CHECK reset_x PASS 0 unknown samples of control outputs in 426 cycles after reset, mma_top
+    CHECK flat_timing PASS worst setup slack 1.6 ps, worst hold slack 2.9 ps over 4 runs (top routed)
+    CHECK clock_tree PASS spread 27.8 ps (max 46.9, func_ss clk), ... register slew 48.4 ps (max 60.0, func_ss clk)
+    CHECK retry_gate PASS test=retry passes in 8703 cycles on build/checks-eco1/tile/final.v build/checks-eco1/top/final.v
+    CHECK power_ratios PASS idle 6.6% (max 15%), partial 32.3% (max 35%) of full load (routed top and tiles)
+    CHECK gated_share PASS 96.8% (90540 of 93526 flops, min 90%) mma_top
+    CHECK slvt_share PASS 3.5% (14569 of 412908 cells, max 28%) mma_top
+
+The tile's checks passed as well (five chains of 53 to 1,335 flops, 96.8%
+gated, 2.7% SLVT, no unknown control output).
+
+6 Sign-off verdicts
+-------------------
+
+The verdicts of run E1 are given in the following table.
+
+=================  =====================  =============================================
+Configuration      Verdict                Checks
+=================  =====================  =============================================
+``mma_tile_eco1``  SIGNOFF FAIL           28 passed, ``record`` failed, 5 not
+                                          applicable (macros, antenna, rebuilt,
+                                          levels, faults); 35 minutes at 5 threads
+``mma_top_eco1``   running                --
+=================  =====================  =============================================
+
+The tile's only failure is the record check, which needs a row of figures in
+``runs/signoff.csv`` for each configuration and had none for the new one::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mma_tile_eco1: run once with --record, and commit it
+
+Every other check passed, among them frozen (7 of 7), equiv (5 of 5), rtl
+(6 of 6), slack (30 of 30), drc (3 of 3), lvs (7 of 7), bench (16 of 16,
+with the five count-clear tests), coverage, gatesim (24 of 24), mutants and
+the goals (5 of 5: 60 cells added against 120, 43 removed against 60, none
+moved, 185 nets rerouted against 360).
+
+7 Not run
+---------
+
+The clean ``make signoff`` from an empty build folder, which rebuilds 1.0,
+signs it off and then builds and signs off ECO 1, has not been run. The
+hand-off views of release 1.1 have not been built.

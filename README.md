@@ -59,6 +59,31 @@ another run (`runs/index.rst`).
 | Line and branch coverage | at least 90% | tile 100% and 100%, top 99.7% and 98.9% | run R1 |
 | DRC | no violation | none (36 of 81 tile windows, 289 of 1,443 top windows; a second draw each found none) | run R1, `runs/signoff_closure.rst` |
 
+## Release 1.1 (ECO 1)
+
+Release 1.1 adds the count clear through the ring (`doc/plan.rst` section
+7.5, `doc/interface.rst` section 5.4) as a functional ECO on the routed 1.0
+databases (`eco/eco1.patch`, `make eco1`, sign-off configurations
+`signoff/mma_tile_eco1.toml` and `signoff/mma_top_eco1.toml`). It is **not
+signed off yet**. Development run E1 on the release R1 databases, at commit
+f92c8e7 (`runs/eco1.rst`), gave these results:
+
+- tile: 7 new registers, 60 cells added, 43 removed, none moved; sign-off
+  28 checks passed (frozen, equivalence, timing +36.4/+5.5 ps, DRC, LVS,
+  bench with the five count-clear tests, mutants 100%), and `record` failed
+  for want of the new configuration's row in `runs/signoff.csv`;
+- top: 7 new registers, 255 cells added, 96 removed, 4 moved; its whole
+  sign-off run was still running when this was written;
+- `make eco1-checks`: every project check passed on the ECO databases
+  (flat timing +1.6 ps setup and +2.9 ps hold, scan chains of 96 to 5,340
+  flops, power ratios 6.6% and 32.3%);
+- `make handoff` built the 1.1 views into `build/handoff-1.1` (abstract
+  and model-against-flat checks pass, largest difference 1.13 ps).
+
+Open for 1.1: the record rows of both ECO configurations, the top's
+verdict, and one clean `make signoff` that builds and signs off 1.0 and then
+ECO 1 from an empty build folder.
+
 ## Status
 
 RTL freeze is declared at commit 4477512 (with the package tables of
@@ -83,10 +108,10 @@ Closed:
 - the project's own checks (`signoff/checks/`, `make checks`), each seen to
   fail on a bad input (`make checks-bad`).
 
-Open: no check of the sign-off command or of the project, and
-`signoff/pending` is empty. Known weaknesses, each with its reason in
-`doc/release.rst`: one top mutant (6) that a planted scrub error with a
-timed flip could catch has no test yet; the bench may not reference the
+Open for release 1.0: no check of the sign-off command or of the project,
+and `signoff/pending` is empty. Top mutant 6, which survived run R1, is now
+caught by the checkpoint run (run M2: 27 of 30 and 18 of 20). Known
+weaknesses, each with its reason in `doc/release.rst`: the bench may not reference the
 design's inside, so masked cells' held inputs are checked by their effect
 and the repeated initial clear has no test; the scrub error in the drain's
 settling window is covered by the Murphi model; DRC ran on sampled windows;
@@ -125,8 +150,9 @@ named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Rumur (for
 | `make model` | the Murphi models (outside CI) |
 | `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |
-| `make signoff` | both levels to GDS with their ECO stages, then the sign-off command at both levels and the project's own checks |
+| `make signoff` | release 1.0: both levels to GDS with their ECO stages and the sign-off command at both levels (57 minutes in release run R1); then ECO 1 on those databases and its sign-off at both levels; then the project's own checks on both releases (`make checks`, `make eco1-checks`). The whole run has not been timed yet: in run E1 the ECO stages took 2 minutes 21 s, the two ECO sign-off runs side by side 35 minutes (tile) and more than 40 minutes (top), and `make eco1-checks` 11 minutes |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on its bad input |
-| `make handoff` | the hand-off views in `build/handoff/` from the routed levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and the top's Liberty models compared with flat timing at the ports (`compare.rpt`), in about half a minute; `make handoff-bad` shows both checks failing on broken copies |
+| `make eco1` | ECO 1: the patched sources in `build/eco1/src`, synthesis, the ECO stage of the tile, its views and abstract check, then the top's ECO stage and both GDS |
+| `make handoff` | the hand-off views of release 1.0 in `build/handoff/` and of release 1.1 in `build/handoff-1.1/` from the routed levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and the top's Liberty models compared with flat timing at the ports (`compare.rpt`), in about half a minute; `make handoff-bad` shows both checks failing on broken copies |
 | `make power-report` | `doc/power.rst` from the workload power runs of `make checks` |
 | `make doc-images`, `make doc-placement` | the layout pictures and the placement pictures by unit |

@@ -27,10 +27,11 @@ sdc  = ["constraints/mma_top_shift.sdc"]
 # Hardened tile, placed 16 times
 # ---------------------------------------------------------------------------
 [[macro]]
-name = "mma_tile"
-lef  = "build/eco1/tile/views/mma_tile.lef"
-gds  = "build/eco1/tile/final.gds"
-lib  = { slow = "build/eco1/tile/views/mma_tile_ss.lib", typical = "build/eco1/tile/views/mma_tile_tt.lib", fast = "build/eco1/tile/views/mma_tile_ff.lib" }
+name   = "mma_tile"
+report = "build/signoff/mma_tile_eco1/report.json"
+lef    = "build/eco1/tile/views/mma_tile.lef"
+gds    = "build/eco1/tile/final.gds"
+lib    = { slow = "build/eco1/tile/views/mma_tile_ss.lib", typical = "build/eco1/tile/views/mma_tile_tt.lib", fast = "build/eco1/tile/views/mma_tile_ff.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan ports in the functional mode, where scan_en holds them idle;

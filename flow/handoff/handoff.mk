@@ -130,9 +130,16 @@ HANDOFF_TABLES := $(foreach corner,ss ff,$(corner) $(HANDOFF_WORK)/model_$(corne
 
 # Release 1.0 from the levels' own databases, then release 1.1 from the
 # ECO 1 databases into a folder of its own
+# The second make may not remake the ECO layouts or views: with the level
+# folders pointed at build/eco1 the 1.0 stage rules would build 1.0 there.
+ECO1_BUILT := $(addprefix build/eco1/tile/,final.odb final.def final.spef final.gds views/mma_tile.lef \
+                views/mma_tile_ss.lib views/mma_tile_tt.lib views/mma_tile_ff.lib) \
+              $(addprefix build/eco1/top/,final.odb final.def final.spef final.gds)
+
 handoff: handoff-views
+	@for file in $(ECO1_BUILT); do test -s $$file || { echo "handoff: $$file is missing, run make eco1"; exit 1; }; done
 	$(MAKE) --no-print-directory handoff-views ECO1_CHECKING=1 TILE_DIR=build/eco1/tile TOP_DIR=build/eco1/top \
-	    HANDOFF_DIR=build/handoff-1.1
+	    HANDOFF_DIR=build/handoff-1.1 $(addprefix -o ,$(ECO1_BUILT))
 
 # Every view present, the abstract's pins, then the model against flat timing
 handoff-views: $(HANDOFF_VIEWS) $(filter %.txt,$(HANDOFF_TABLES)) flow/handoff/check_abstract.tcl flow/handoff/compare.tcl

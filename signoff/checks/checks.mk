@@ -300,4 +300,5 @@ ECO1_CHECK_VARS  = ECO1_CHECKING=1 TILE_DIR=build/eco1/tile TOP_DIR=build/eco1/t
 .PHONY: eco1-checks
 eco1-checks:
 	@test -f $(ECO1_CHECK_SRC)/rtl/mma_ring_tile.sv || { echo "checks: the patched sources are missing"; exit 1; }
-	$(MAKE) --no-print-directory -k checks $(ECO1_CHECK_VARS)
+	$(MAKE) --no-print-directory -k checks $(ECO1_CHECK_VARS) \
+	    $(addprefix -o ,$(wildcard build/eco1/tile/*.odb build/eco1/top/*.odb build/eco1/*/synth.v))

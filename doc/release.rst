@@ -147,10 +147,9 @@ R1 databases. The clean ``make signoff`` that builds and signs off 1.0 and
 then ECO 1 in one run, and ``make handoff`` of the 1.1 views, are still to
 be run.
 
-In run E1 the tile's ECO sign-off passed every check but the record check,
-which has no row yet for the new configuration, and the top's was still
-running. Every project check passed on the ECO databases, and ``make
-handoff`` built the 1.1 views into ``build/handoff-1.1``. Flat setup slack
-across both levels fell from +30.3 ps to +1.6 ps, on a path through the
-copied parity cone into the top's parity count, which is met but leaves
-little margin.
+Every project check passed on the ECO databases in run E1. Its sign-off
+runs are void from their last checks on, because a hand-off make rebuilt
+the 1.0 layout over the ECO databases while they ran, and run E2 repeats
+them. Flat setup slack across both levels fell from +30.3 ps to +1.6 ps,
+on a path through the copied parity cone into the top's parity count,
+which is met but leaves little margin.

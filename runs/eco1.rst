@@ -95,7 +95,8 @@ cells are named. The check printed these lines at both levels::
 4 Timing before and after
 -------------------------
 
-The sign-off slacks of release run R1 and of run E1 are given in the
+The sign-off slacks of release run R1 and of run E1 (whose slack checks
+ended before the rebuild, section 6) are given in the
 following table, worst over modes, at SS for setup and FF for hold.
 
 ==========================  ==============  ==============
@@ -103,8 +104,8 @@ Figure                      1.0 (run R1)    ECO 1 (run E1)
 ==========================  ==============  ==============
 tile setup                  +36.4 ps        +36.4 ps
 tile hold                   +5.6 ps         +5.5 ps
-top setup                   +45.9 ps        running
-top hold                    +4.2 ps         running
+top setup                   +45.9 ps        +35.3 ps
+top hold                    +4.2 ps         +4.2 ps
 flat setup, both levels     +30.3 ps        +1.6 ps
 flat hold, both levels      +3.9 ps         +2.9 ps
 ==========================  ==============  ==============
@@ -119,7 +120,8 @@ weakness in the release notes.
 -------------------------------------
 
 ``make eco1-checks`` ran every project check on the ECO databases and the
-patched sources in 11 minutes, and all passed::
+patched sources in 11 minutes, before the rebuild of section 6, and all
+passed::
 
     CHECK scan_shift PASS 25 chains of 96 to 5340 flops, mma_top
     CHECK reset_x PASS 0 unknown samples of control outputs in 426 cycles after reset, mma_top
@@ -136,32 +138,23 @@ gated, 2.7% SLVT, no unknown control output).
 6 Sign-off verdicts
 -------------------
 
-The verdicts of run E1 are given in the following table.
+Run E1 is void as a sign-off. While its two sign-off runs were in their
+last checks, ``make handoff`` built the 1.1 views in a second make that
+pointed the level folders at ``build/eco1``, and the 1.0 stage rules there
+rebuilt the 1.0 layout over the ECO databases from about 16:32 on. The
+checks that had ended before that are valid, and they all passed: at the
+tile lock, design, structure, frozen, crossings, LVS, electrical,
+parasitics, corners, slack, routing, equiv, rtl and the timing-constraint
+checks, at the top the same and bench, power, coverage, IR drop and
+gatesim. The later checks (the tile's bench, coverage, DRC, gatesim and
+mutants, the top's DRC and mutants), the 1.1 hand-off views and a record
+run made then read the 1.0 layout and are discarded. The top failed
+``levels`` as well, because its tile macro pointed at the 1.0 tile's run.
+The second make now takes the ECO databases as given, the top's macro
+names the ECO tile's report, and the ECO databases were rebuilt (the same
+DEF, byte for byte, as the first trial's) for run E2.
 
-=================  =====================  =============================================
-Configuration      Verdict                Checks
-=================  =====================  =============================================
-``mma_tile_eco1``  SIGNOFF FAIL           28 passed, ``record`` failed, 5 not
-                                          applicable (macros, antenna, rebuilt,
-                                          levels, faults); 35 minutes at 5 threads
-``mma_top_eco1``   running                --
-=================  =====================  =============================================
+Run E2 runs both configurations whole with ``--record`` on the rebuilt
+databases, at commit 1394eaf.
 
-The tile's only failure is the record check, which needs a row of figures in
-``runs/signoff.csv`` for each configuration and had none for the new one::
-
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for mma_tile_eco1: run once with --record, and commit it
-
-Every other check passed, among them frozen (7 of 7), equiv (5 of 5), rtl
-(6 of 6), slack (30 of 30), drc (3 of 3), lvs (7 of 7), bench (16 of 16,
-with the five count-clear tests), coverage, gatesim (24 of 24), mutants and
-the goals (5 of 5: 60 cells added against 120, 43 removed against 60, none
-moved, 185 nets rerouted against 360).
-
-7 Not run
----------
-
-The clean ``make signoff`` from an empty build folder, which rebuilds 1.0,
-signs it off and then builds and signs off ECO 1, has not been run. The
-hand-off views of release 1.1 have not been built.
+@E2@

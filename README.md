@@ -65,24 +65,25 @@ Release 1.1 adds the count clear through the ring (`doc/plan.rst` section
 7.5, `doc/interface.rst` section 5.4) as a functional ECO on the routed 1.0
 databases (`eco/eco1.patch`, `make eco1`, sign-off configurations
 `signoff/mma_tile_eco1.toml` and `signoff/mma_top_eco1.toml`). It is **not
-signed off yet**. Development run E1 on the release R1 databases, at commit
-f92c8e7 (`runs/eco1.rst`), gave these results:
+signed off yet** (`runs/eco1.rst`):
 
-- tile: 7 new registers, 60 cells added, 43 removed, none moved; sign-off
-  28 checks passed (frozen, equivalence, timing +36.4/+5.5 ps, DRC, LVS,
-  bench with the five count-clear tests, mutants 100%), and `record` failed
-  for want of the new configuration's row in `runs/signoff.csv`;
-- top: 7 new registers, 255 cells added, 96 removed, 4 moved; its whole
-  sign-off run was still running when this was written;
-- `make eco1-checks`: every project check passed on the ECO databases
-  (flat timing +1.6 ps setup and +2.9 ps hold, scan chains of 96 to 5,340
-  flops, power ratios 6.6% and 32.3%);
-- `make handoff` built the 1.1 views into `build/handoff-1.1` (abstract
-  and model-against-flat checks pass, largest difference 1.13 ps).
+- `make eco1` takes both levels from the patch to GDS in 2 minutes 21 s,
+  byte for byte repeatably. Tile: 7 new registers, 60 cells added, 43
+  removed, none moved. Top: 7 new registers, 255 added, 96 removed, 4
+  moved.
+- `make eco1-checks` passed every project check on the ECO databases in
+  run E1: flat timing +1.6 ps setup and +2.9 ps hold, 25 scan chains of 96
+  to 5,340 flops, power ratios 6.6% and 32.3%, retry on the routed
+  netlists, no unknown control output after reset.
+- Run E1's sign-off runs are void from their last checks on, because a
+  hand-off make rebuilt the 1.0 layout over the ECO databases while they
+  ran. Every check that had ended before then passed, frozen, equivalence
+  and timing among them (tile +36.4/+5.5 ps, top +35.3/+4.2 ps). Run E2
+  repeats both whole runs on the rebuilt databases.
 
-Open for 1.1: the record rows of both ECO configurations, the top's
-verdict, and one clean `make signoff` that builds and signs off 1.0 and then
-ECO 1 from an empty build folder.
+Open for 1.1: the verdicts of run E2 with the record rows of both ECO
+configurations, the 1.1 hand-off views, and one clean `make signoff` that
+builds and signs off 1.0 and then ECO 1 from an empty build folder.
 
 ## Status
 

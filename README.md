@@ -128,6 +128,7 @@ levels counts as signed off.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
+| `eco/` | ECO patches of the RTL and testbench, applied by make to a copy of the sources |
 | `model/` | Murphi models of the commit and replay rules |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level, shared flow scripts, hand-off views, floorplan check |

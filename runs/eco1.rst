@@ -157,4 +157,47 @@ DEF, byte for byte, as the first trial's) for run E2.
 Run E2 runs both configurations whole with ``--record`` on the rebuilt
 databases, at commit 1394eaf.
 
-@E2@
+The verdicts of run E2 are given in the following table.
+
+=================  =====================  =============================================
+Configuration      Verdict                Checks
+=================  =====================  =============================================
+``mma_tile_eco1``  SIGNOFF PASS           28 passed, 6 not applicable (macros,
+                                          antenna, rebuilt, levels, faults, and
+                                          record, whose figures this run wrote);
+                                          26 minutes at 6 threads
+``mma_top_eco1``   @TOPVERDICT@
+=================  =====================  =============================================
+
+The tile's run gave setup +36.4 ps, hold +5.5 ps, DRC clean on 36 of 81
+windows, mutants and coverage passing, and goals of 5 of 5 (60 cells added
+against 120, 43 removed against 60, none moved, 185 nets rerouted against
+360)::
+
+    PASS  frozen       7 of 7 items passed, 103 s
+            note: placement: frozen.except allows 43 changes
+            note: clock_tree: frozen.except allows 7 changes
+    SIGNOFF PASS mma_tile_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The first top run of E2 ran beside the tile's and failed power and IR drop
+at 745 s, because the tile's report, which the top reads for the tile's
+power, did not exist yet (``macro.report: there is no file``). It was
+stopped, and the top was run again once the tile's run had passed.
+
+7 Weaknesses of the tests
+-------------------------
+
+The count-clear tests were written from the specification. Exactly timed
+clears (a clear whose snapshot edge carries an event, and a clear on a
+drain beat with two corrections) use only the top segment, whose snapshot
+schedule is fixed after a ring reset, and the reset cases also clear only
+the top segment. The ring-reset sweep accepts either legal outcome at each
+phase without checking which one each phase gives. The sign-off command
+takes twelve runs, so the new tests run behind five 1.0 runs, and the
+twelve runs now take about 70 s against the bench's budget of 40 s, which
+the command notes as slowing gate simulation and mutants.
+
+The mutant check on the patched sources caught 90% of the top's mutants
+and 95% of its control mutants, and all of the tile's. The top's survivors
+(7, 22, 27 and control 95) are in 1.0 logic, as in release 1.0.
+

@@ -38,4 +38,5 @@ R1      both    release     +45.9 (top)     0         +4.2    --         0      
 M2      top     mutants     --              --        --      --         --          --           ../doc/release.rst (27 of 30, 18 of 20)
 E1      tile    ECO 1       +36.4           0         +5.5    --         void        3,801.0      eco1.rst
 E1      top     ECO 1       +35.3           0         +4.2    --         void        4,582.6      eco1.rst
+E2      tile    ECO 1       +36.4           0         +5.5    --         0           3,801.0      eco1.rst (SIGNOFF PASS)
 ======  ======  ==========  ==============  ========  ======  =========  ==========  ===========  ===========================

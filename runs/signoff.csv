@@ -21,6 +21,28 @@ mma_tile,setup_slack_ns,0.036434
 mma_tile,synth_cells,21875
 mma_tile,timed_endpoints,21942
 mma_tile,wire_length_um,117773
+mma_tile_eco1,bench_cycles,1412
+mma_tile_eco1,bench_idle_end_ns,1260
+mma_tile_eco1,bench_idle_start_ns,135
+mma_tile_eco1,bench_macs_per_cycle,256
+mma_tile_eco1,bench_partial_end_ns,1226.72
+mma_tile_eco1,bench_partial_macs_per_cycle,64
+mma_tile_eco1,bench_partial_start_ns,102.656
+mma_tile_eco1,bench_steady_end_ns,1226.72
+mma_tile_eco1,bench_steady_start_ns,102.656
+mma_tile_eco1,cell_area_um2,3800.99
+mma_tile_eco1,core_area_um2,6130.89
+mma_tile_eco1,die_area_um2,6480.25
+mma_tile_eco1,excepted_endpoints,136
+mma_tile_eco1,exceptions,10
+mma_tile_eco1,hold_slack_ns,0.005541
+mma_tile_eco1,max_delays_ns,0.9375
+mma_tile_eco1,period_ns,0.9375
+mma_tile_eco1,power_mw,16.0029
+mma_tile_eco1,setup_slack_ns,0.036434
+mma_tile_eco1,synth_cells,21912
+mma_tile_eco1,timed_endpoints,21966
+mma_tile_eco1,wire_length_um,118885
 mma_top,bench_cycles,1412
 mma_top,bench_idle_end_ns,1260
 mma_top,bench_idle_start_ns,135

@@ -147,7 +147,11 @@ R1 databases. The clean ``make signoff`` that builds and signs off 1.0 and
 then ECO 1 in one run, and ``make handoff`` of the 1.1 views, are still to
 be run.
 
-Every project check passed on the ECO databases in run E1. Its sign-off
+In run E2 the tile's ECO configuration gave SIGNOFF PASS (28 checks), and
+the top's whole run was repeated after it (run E3). ``make handoff`` built
+the 1.1 views into ``build/handoff-1.1`` from the ECO databases, and their
+abstract and model checks pass. Every project check passed on the ECO
+databases in run E1. Its sign-off
 runs are void from their last checks on, because a hand-off make rebuilt
 the 1.0 layout over the ECO databases while they ran, and run E2 repeats
 them. Flat setup slack across both levels fell from +30.3 ps to +1.6 ps,

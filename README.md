@@ -77,13 +77,20 @@ signed off yet** (`runs/eco1.rst`):
   netlists, no unknown control output after reset.
 - Run E1's sign-off runs are void from their last checks on, because a
   hand-off make rebuilt the 1.0 layout over the ECO databases while they
-  ran. Every check that had ended before then passed, frozen, equivalence
-  and timing among them (tile +36.4/+5.5 ps, top +35.3/+4.2 ps). Run E2
-  repeats both whole runs on the rebuilt databases.
+  ran (since fixed). Every check that had ended before then passed.
+- Run E2 on the rebuilt databases: `mma_tile_eco1` **SIGNOFF PASS** (28
+  checks; setup +36.4 ps, hold +5.5 ps; frozen, equivalence, DRC, LVS,
+  bench with the five count-clear tests, mutants 100%), figures recorded.
+  `mma_top_eco1`: its whole run (E3, after the tile's pass) was running when this was
+  written; in run E1 its frozen, equivalence and timing checks had passed
+  (setup +35.3 ps, hold +4.2 ps).
+- `make handoff` built the 1.1 views into `build/handoff-1.1` from the ECO
+  databases (abstract check passes; the top's Liberty models are within
+  1.13 ps of flat timing at the ports).
 
-Open for 1.1: the verdicts of run E2 with the record rows of both ECO
-configurations, the 1.1 hand-off views, and one clean `make signoff` that
-builds and signs off 1.0 and then ECO 1 from an empty build folder.
+Open for 1.1: the top's ECO verdict and its record row, one clean `make signoff` that builds and signs off
+1.0 and then ECO 1 from an empty build folder, whose run time the build
+table must then give.
 
 ## Status
 

@@ -148,7 +148,9 @@ then ECO 1 in one run, and ``make handoff`` of the 1.1 views, are still to
 be run.
 
 In run E2 the tile's ECO configuration gave SIGNOFF PASS (28 checks), and
-the top's whole run was repeated after it (run E3). ``make handoff`` built
+in run E3, after it, the top's gave SIGNOFF PASS (30 checks). Release 1.1
+still needs the one clean ``make signoff`` that builds and signs off both
+releases in one run. ``make handoff`` built
 the 1.1 views into ``build/handoff-1.1`` from the ECO databases, and their
 abstract and model checks pass. Every project check passed on the ECO
 databases in run E1. Its sign-off

@@ -166,7 +166,10 @@ Configuration      Verdict                Checks
                                           antenna, rebuilt, levels, faults, and
                                           record, whose figures this run wrote);
                                           26 minutes at 6 threads
-``mma_top_eco1``   @TOPVERDICT@
+``mma_top_eco1``   SIGNOFF PASS (run E3)  30 passed, 4 not applicable (antenna,
+                                          rebuilt, faults, and record, whose
+                                          figures this run wrote); 31 minutes at
+                                          14 threads
 =================  =====================  =============================================
 
 The tile's run gave setup +36.4 ps, hold +5.5 ps, DRC clean on 36 of 81
@@ -182,7 +185,18 @@ against 120, 43 removed against 60, none moved, 185 nets rerouted against
 The first top run of E2 ran beside the tile's and failed power and IR drop
 at 745 s, because the tile's report, which the top reads for the tile's
 power, did not exist yet (``macro.report: there is no file``). It was
-stopped, and the top was run again once the tile's run had passed.
+stopped, and the top was run again once the tile's run had passed (run E3,
+at commit e2e067b). Run E3 gave setup +35.3 ps, hold +4.2 ps, IR drop
+1.84%, DRC clean on 289 of 1,443 windows, mutants 90% and 95% of control,
+levels passing on the ECO tile's run, and goals of 6 of 6 (255 cells added
+against 288, 96 removed against 144, 4 moved against 10, 742 nets
+rerouted against 864)::
+
+    PASS  frozen       7 of 7 items passed, 189 s
+            note: placement: frozen.except allows 100 changes
+            note: clock_tree: frozen.except allows 7 changes
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS mma_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 7 Weaknesses of the tests
 -------------------------
@@ -198,6 +212,6 @@ twelve runs now take about 70 s against the bench's budget of 40 s, which
 the command notes as slowing gate simulation and mutants.
 
 The mutant check on the patched sources caught 90% of the top's mutants
-and 95% of its control mutants, and all of the tile's. The top's survivors
+and 95% of its control mutants (run E3), and all of the tile's (run E2). The top's survivors
 (7, 22, 27 and control 95) are in 1.0 logic, as in release 1.0.
 

@@ -65,3 +65,25 @@ mma_top,setup_slack_ns,0.045943
 mma_top,synth_cells,15122
 mma_top,timed_endpoints,32660
 mma_top,wire_length_um,594322
+mma_top_eco1,bench_cycles,1412
+mma_top_eco1,bench_idle_end_ns,1260
+mma_top_eco1,bench_idle_start_ns,135
+mma_top_eco1,bench_macs_per_cycle,256
+mma_top_eco1,bench_partial_end_ns,1226.72
+mma_top_eco1,bench_partial_macs_per_cycle,64
+mma_top_eco1,bench_partial_start_ns,102.656
+mma_top_eco1,bench_steady_end_ns,1226.72
+mma_top_eco1,bench_steady_start_ns,102.656
+mma_top_eco1,cell_area_um2,4582.63
+mma_top_eco1,core_area_um2,140214
+mma_top_eco1,die_area_um2,140214
+mma_top_eco1,excepted_endpoints,1944
+mma_top_eco1,exceptions,14
+mma_top_eco1,hold_slack_ns,0.0042
+mma_top_eco1,max_delays_ns,0.9375
+mma_top_eco1,period_ns,0.9375
+mma_top_eco1,power_mw,269.174
+mma_top_eco1,setup_slack_ns,0.035301
+mma_top_eco1,synth_cells,15403
+mma_top_eco1,timed_endpoints,32684
+mma_top_eco1,wire_length_um,596246

@@ -64,8 +64,10 @@ another run (`runs/index.rst`).
 Release 1.1 adds the count clear through the ring (`doc/plan.rst` section
 7.5, `doc/interface.rst` section 5.4) as a functional ECO on the routed 1.0
 databases (`eco/eco1.patch`, `make eco1`, sign-off configurations
-`signoff/mma_tile_eco1.toml` and `signoff/mma_top_eco1.toml`). It is **not
-signed off yet** (`runs/eco1.rst`):
+`signoff/mma_tile_eco1.toml` and `signoff/mma_top_eco1.toml`). Both ECO
+configurations pass on the ECO databases built from commit f92c8e7 and
+later, but release 1.1 is **not signed off yet**, because the one clean
+`make signoff` through 1.0 and ECO 1 has not been run (`runs/eco1.rst`):
 
 - `make eco1` takes both levels from the patch to GDS in 2 minutes 21 s,
   byte for byte repeatably. Tile: 7 new registers, 60 cells added, 43
@@ -81,14 +83,14 @@ signed off yet** (`runs/eco1.rst`):
 - Run E2 on the rebuilt databases: `mma_tile_eco1` **SIGNOFF PASS** (28
   checks; setup +36.4 ps, hold +5.5 ps; frozen, equivalence, DRC, LVS,
   bench with the five count-clear tests, mutants 100%), figures recorded.
-  `mma_top_eco1`: its whole run (E3, after the tile's pass) was running when this was
-  written; in run E1 its frozen, equivalence and timing checks had passed
-  (setup +35.3 ps, hold +4.2 ps).
+  `mma_top_eco1` **SIGNOFF PASS** in run E3 after the tile's pass (30
+  checks; setup +35.3 ps, hold +4.2 ps, IR 1.84%, DRC clean, levels on the
+  ECO tile, mutants 90% and 95%), figures recorded.
 - `make handoff` built the 1.1 views into `build/handoff-1.1` from the ECO
   databases (abstract check passes; the top's Liberty models are within
   1.13 ps of flat timing at the ports).
 
-Open for 1.1: the top's ECO verdict and its record row, one clean `make signoff` that builds and signs off
+Open for 1.1: one clean `make signoff` that builds and signs off
 1.0 and then ECO 1 from an empty build folder, whose run time the build
 table must then give.
 

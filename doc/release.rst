@@ -138,24 +138,62 @@ here.
 5 Release 1.1
 =============
 
-Release 1.1 adds the count clear through the ring (Tournus-MMA
-specification, section 7.5, and interface, section 5.4) as ECO 1 on the
-routed databases of release 1.0. It is not released yet. The ECO stages,
-the patch with its bench tests and both ECO sign-off configurations are in
-place, and development run E1 (``runs/eco1.rst``) ran them on the release
-R1 databases. The clean ``make signoff`` that builds and signs off 1.0 and
-then ECO 1 in one run, and ``make handoff`` of the 1.1 views, are still to
-be run.
+Release 1.1 is the unit of commit 9dd75df with the count clear through the
+ring (Tournus-MMA specification, section 7.5, and interface, section 5.4),
+built as ECO 1 on the routed databases of release 1.0. One ``make signoff``
+from a clean checkout of that commit, with an empty build folder and the
+specification's limits beside it, rebuilt release 1.0, signed it off, built
+ECO 1 on its databases, signed that off and ran the project checks on both
+releases (release run R2, ``runs/release_r2.rst``). It took 2 hours 20
+minutes on 15 cores, with up to 4 threads of a testbench job beside it, and
+``make handoff`` took 72 s after it. The routed databases of both releases
+were byte-identical to those of runs R1, E2 and E3.
 
-In run E2 the tile's ECO configuration gave SIGNOFF PASS (28 checks), and
-in run E3, after it, the top's gave SIGNOFF PASS (30 checks). Release 1.1
-still needs the one clean ``make signoff`` that builds and signs off both
-releases in one run. ``make handoff`` built
-the 1.1 views into ``build/handoff-1.1`` from the ECO databases, and their
-abstract and model checks pass. Every project check passed on the ECO
-databases in run E1. Its sign-off
-runs are void from their last checks on, because a hand-off make rebuilt
-the 1.0 layout over the ECO databases while they ran, and run E2 repeats
-them. Flat setup slack across both levels fell from +30.3 ps to +1.6 ps,
+The verdicts of run R2 are given in the following table.
+
+=================  ============  ===========================================
+Configuration      Verdict       Checks
+=================  ============  ===========================================
+``mma_tile``       SIGNOFF PASS  28 passed, 6 not applicable
+``mma_top``        SIGNOFF PASS  30 passed, 4 not applicable
+``mma_tile_eco1``  SIGNOFF PASS  29 passed, 5 not applicable
+``mma_top_eco1``   SIGNOFF PASS  31 passed, 3 not applicable
+=================  ============  ===========================================
+
+The lock check passed in every configuration, and the record check matched
+every figure with ``runs/signoff.csv``. The main figures of release 1.1 are
+given in the following table.
+
+=============================  ====================  ====================
+Figure                         ``mma_tile_eco1``     ``mma_top_eco1``
+=============================  ====================  ====================
+setup slack (SS)               +36.4 ps              +35.3 ps
+hold slack (FF)                +5.5 ps               +4.2 ps
+static IR drop                 0.38%                 1.84%
+lines and branches covered     100% and 100%         99.8% and 99.0%
+mutants caught, all            100% (30 of 30)       90% (27 of 30)
+mutants caught, control        100% (20 of 20)       95% (19 of 20)
+cells added, removed, moved    60, 43, 0             255, 96, 4
+own placed cells               24,271                24,572
+cell area                      3,801.0 um²           4,582.6 um²
+DRC violations                 0                     0
+=============================  ====================  ====================
+
+The project checks on the ECO databases (``make eco1-checks``) all passed
+in run R2: flat timing +1.6 ps setup and +2.9 ps hold, 25 scan chains of 96
+to 5,340 flops at the top and 5 of 53 to 1,335 in the tile, the clock tree
+within its limits (register slew 48.4 ps, spread 27.8 ps), retry on both
+routed netlists, no unknown control output after reset, and power ratios of
+6.6% (idle) and 32.3% (partial load). Release 1.0's checks gave the figures
+of section 2 again. The 1.0 top on the current bench caught 27 of 30
+mutants and 18 of 20 control mutants.
+
+``make handoff`` wrote the 1.1 views into ``build/handoff-1.1`` with the
+files of section 3. The abstract check passed with the 575 signal pins of
+1.0, and the top's Liberty models were within 1.13 ps of flat timing at the
+ports.
+
+Flat setup slack across both levels fell from +30.3 ps in 1.0 to +1.6 ps,
 on a path through the copied parity cone into the top's parity count,
-which is met but leaves little margin.
+which is met but leaves little margin. The weaknesses of the count-clear
+tests are listed in ``runs/eco1.rst``, section 7.

@@ -11,8 +11,9 @@ routed databases of release 1.0 by the ECO stages ``flow/mma_tile/eco1.tcl``
 and ``flow/mma_top/eco1.tcl`` (``make eco1``), and then ran both ECO sign-off
 configurations whole and ``make eco1-checks``. It started from the 1.0
 databases of release run R1 in the project's build folder, at commit
-f92c8e7 for the sign-off runs. It is a development run. The clean
-``make signoff`` that builds 1.0 and ECO 1 in one go has not been run yet.
+f92c8e7 for the sign-off runs. It is a development run. Release run R2
+then built 1.0 and ECO 1 in one clean ``make signoff`` with the same
+databases and verdicts (``runs/release_r2.rst``).
 
 1 Cause and method
 ------------------

@@ -40,4 +40,5 @@ E1      tile    ECO 1       +36.4           0         +5.5    --         void   
 E1      top     ECO 1       +35.3           0         +4.2    --         void        4,582.6      eco1.rst
 E2      tile    ECO 1       +36.4           0         +5.5    --         0           3,801.0      eco1.rst (SIGNOFF PASS)
 E3      top     ECO 1       +35.3           0         +4.2    --         0           4,582.6      eco1.rst (SIGNOFF PASS)
+R2      both    release     +35.3 (top)     0         +4.2    --         0           4,582.6      release_r2.rst (1.0 and 1.1)
 ======  ======  ==========  ==============  ========  ======  =========  ==========  ===========  ===========================

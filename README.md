@@ -61,38 +61,31 @@ another run (`runs/index.rst`).
 
 ## Release 1.1 (ECO 1)
 
-Release 1.1 adds the count clear through the ring (`doc/plan.rst` section
-7.5, `doc/interface.rst` section 5.4) as a functional ECO on the routed 1.0
-databases (`eco/eco1.patch`, `make eco1`, sign-off configurations
-`signoff/mma_tile_eco1.toml` and `signoff/mma_top_eco1.toml`). Both ECO
-configurations pass on the ECO databases built from commit f92c8e7 and
-later, but release 1.1 is **not signed off yet**, because the one clean
-`make signoff` through 1.0 and ECO 1 has not been run (`runs/eco1.rst`):
+Release 1.1 is **signed off**. It adds the count clear through the ring
+(`doc/plan.rst` section 7.5, `doc/interface.rst` section 5.4) as a
+functional ECO on the routed 1.0 databases (`eco/eco1.patch`, `make eco1`,
+sign-off configurations `signoff/mma_tile_eco1.toml` and
+`signoff/mma_top_eco1.toml`). One `make signoff` from a clean checkout of
+commit 9dd75df with an empty build folder (release run R2,
+`runs/release_r2.rst`) rebuilt 1.0 and signed it off again, built ECO 1 and
+gave SIGNOFF PASS at all four configurations, and every project check of
+both releases passed; `make handoff` then built the 1.1 views
+(`doc/release.rst` section 5). The figures below come from run R2.
 
-- `make eco1` takes both levels from the patch to GDS in 2 minutes 21 s,
-  byte for byte repeatably. Tile: 7 new registers, 60 cells added, 43
-  removed, none moved. Top: 7 new registers, 255 added, 96 removed, 4
-  moved.
-- `make eco1-checks` passed every project check on the ECO databases in
-  run E1: flat timing +1.6 ps setup and +2.9 ps hold, 25 scan chains of 96
-  to 5,340 flops, power ratios 6.6% and 32.3%, retry on the routed
-  netlists, no unknown control output after reset.
-- Run E1's sign-off runs are void from their last checks on, because a
-  hand-off make rebuilt the 1.0 layout over the ECO databases while they
-  ran (since fixed). Every check that had ended before then passed.
-- Run E2 on the rebuilt databases: `mma_tile_eco1` **SIGNOFF PASS** (28
-  checks; setup +36.4 ps, hold +5.5 ps; frozen, equivalence, DRC, LVS,
-  bench with the five count-clear tests, mutants 100%), figures recorded.
-  `mma_top_eco1` **SIGNOFF PASS** in run E3 after the tile's pass (30
-  checks; setup +35.3 ps, hold +4.2 ps, IR 1.84%, DRC clean, levels on the
-  ECO tile, mutants 90% and 95%), figures recorded.
-- `make handoff` built the 1.1 views into `build/handoff-1.1` from the ECO
-  databases (abstract check passes; the top's Liberty models are within
-  1.13 ps of flat timing at the ports).
+| Target | Specification | Measured, release 1.1 |
+|---|---|---|
+| Sign-off of both levels | SIGNOFF PASS | PASS at `mma_tile_eco1` (29 checks) and `mma_top_eco1` (31 checks) |
+| Sign-off timing | every mode and corner | tile setup +36.4 ps, hold +5.5 ps; top setup +35.3 ps, hold +4.2 ps |
+| Flat timing across the hierarchy | no negative slack | setup +1.6 ps, hold +2.9 ps |
+| ECO size (own goals) | tile 120/60/10, top 288/144/10 cells added/removed/moved | tile 60/43/0, top 255/96/4 |
+| Frozen ports, pins, outline, placement, clock tree | unchanged but for the listed exceptions | 7 of 7 items at both levels |
+| Static IR drop | 0.5% tile, 2.5% top | 0.38%, 1.84% |
+| Idle and partial-load power | 15%, 35% of full load | 6.6%, 32.3% |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 90% and 95% |
+| Line and branch coverage | at least 90% | tile 100% and 100%, top 99.8% and 99.0% |
 
-Open for 1.1: one clean `make signoff` that builds and signs off
-1.0 and then ECO 1 from an empty build folder, whose run time the build
-table must then give.
+The flat setup margin after the ECO is small (+1.6 ps, on a path through
+the copied parity cone into the top's parity count).
 
 ## Status
 
@@ -161,7 +154,7 @@ named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Rumur (for
 | `make model` | the Murphi models (outside CI) |
 | `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |
-| `make signoff` | release 1.0: both levels to GDS with their ECO stages and the sign-off command at both levels (57 minutes in release run R1); then ECO 1 on those databases and its sign-off at both levels; then the project's own checks on both releases (`make checks`, `make eco1-checks`). The whole run has not been timed yet: in run E1 the ECO stages took 2 minutes 21 s, the two ECO sign-off runs side by side 35 minutes (tile) and more than 40 minutes (top), and `make eco1-checks` 11 minutes |
+| `make signoff` | release 1.0: both levels to GDS with their ECO stages and the sign-off command at both levels; then ECO 1 on those databases and its sign-off at both levels; then the project's own checks on both releases (`make checks`, `make eco1-checks`). 2 hours 20 minutes from a clean checkout on 15 cores in release run R2 (1.0 to its sign-off 65 minutes, ECO 1 stages 2 minutes, ECO sign-off 14 minutes (tile) and 46 minutes (top), checks 13 minutes) |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on its bad input |
 | `make eco1` | ECO 1: the patched sources in `build/eco1/src`, synthesis, the ECO stage of the tile, its views and abstract check, then the top's ECO stage and both GDS |
 | `make handoff` | the hand-off views of release 1.0 in `build/handoff/` and of release 1.1 in `build/handoff-1.1/` from the routed levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and the top's Liberty models compared with flat timing at the ports (`compare.rpt`), in about half a minute; `make handoff-bad` shows both checks failing on broken copies |

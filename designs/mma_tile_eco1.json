@@ -58,7 +58,7 @@
     "instance": "dut.u_tile_0_0",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle,clear_tiles",
       "+test=partial",
       "+test=retry,clear_cases",
       "+test=parity,clear_edges",

@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle,clear_tiles",
       "+test=partial",
       "+test=retry,clear_cases",
       "+test=parity,clear_edges",

@@ -217,7 +217,8 @@ which that test exists.
        from that edge's increments. The ring side holds that clear snapshot
        until a capture loads it and completes no handshake meanwhile, so a
        second clear waits (section 7.5).
-     - ECO 1 testbench runs ``clear_intervals`` and ``clear_hold``
+     - ECO 1 testbench runs ``clear_intervals``, ``clear_hold``,
+       ``clear_tiles`` and ``clear_resets``
      - ECO 1
    * - ECO-2
      - A drain beat with corrected words from two tile columns adds 2 to
@@ -226,7 +227,8 @@ which that test exists.
      - low
      - A count cleared at an edge takes that edge's own increment, up to 4
        for drain corrections, and saturates at 255 as before.
-     - ECO 1 testbench run ``clear_edges``
+     - ECO 1 testbench runs ``clear_edges`` (top segment) and
+       ``clear_tiles`` (tile (3,3))
      - ECO 1
    * - ECO-3
      - Release 1.0 stores top control bits 10 to 0 only, and the tile's bits

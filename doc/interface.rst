@@ -477,7 +477,11 @@ previous copy, and the next capture reads the clear snapshot.
 
 A ring reset clears the count-clear bit, the hold and the status copy, and
 leaves the counts and a pending request. A clear snapshot held or in flight
-at a ring reset is lost. A core reset clears the counts and a pending
+at a ring reset is lost. The reset acts on the top segment's ring side from
+the first ring edge after ``ring_rst_n`` falls, and on a tile segment's ring
+side from the fourth, behind the two distribution stages and the tile's own
+register (Tournus-MMA specification, section 9). A tile's clear snapshot
+taken before that edge is still copied, and is lost with the copy. A core reset clears the counts and a pending
 request, and leaves a held clear snapshot, which the next capture reads.
 
 6 Resets

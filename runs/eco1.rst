@@ -202,17 +202,73 @@ rerouted against 864)::
 7 Weaknesses of the tests
 -------------------------
 
-The count-clear tests were written from the specification. Exactly timed
-clears (a clear whose snapshot edge carries an event, and a clear on a
-drain beat with two corrections) use only the top segment, whose snapshot
-schedule is fixed after a ring reset, and the reset cases also clear only
-the top segment. The ring-reset sweep accepts either legal outcome at each
-phase without checking which one each phase gives. The sign-off command
-takes twelve runs, so the new tests run behind five 1.0 runs, and the
-twelve runs now take about 70 s against the bench's budget of 40 s, which
-the command notes as slowing gate simulation and mutants.
+The count-clear tests were written from the specification. In release 1.1
+(runs E2, E3 and R2) the exactly timed clears (a clear whose snapshot edge
+carries an event, and a clear on a drain beat with two corrections) used
+only the top segment, whose snapshot schedule is fixed after a ring reset,
+the reset cases cleared only the top segment, and the ring-reset sweep
+accepted either legal outcome at each delay without checking which one
+the specification gives there.
+
+A later bench change (section 8) adds the run ``clear_tiles`` and a
+phase-exact sweep. What remains weak after it:
+
+* The tile cases use tile (3,3) alone, with the ring phase of one seed.
+  The tile has no ring-reset sweep, since every ring reset makes its
+  snapshot phase unknown again and each probe for it costs about 2 us of
+  simulated time.
+* No tile case has a clear snapshot in flight at a ring reset, and a core
+  reset that clears a pending tile request is not tested.
+* At offset 1 of the top's sweep, where the snapshot edge falls after
+  ``ring_rst_n`` falls and before the first ring edge that samples it,
+  both readings pass.
+* The sign-off command takes twelve runs, so the count-clear tests run
+  behind six 1.0 runs. The twelve runs simulate 181 us, and take 60 to
+  80 s against the bench's budget of 40 s, which the command notes as
+  slowing gate simulation and mutants.
 
 The mutant check on the patched sources caught 90% of the top's mutants
-and 95% of its control mutants (run E3), and all of the tile's (run E2). The top's survivors
-(7, 22, 27 and control 95) are in 1.0 logic, as in release 1.0.
+and 95% of its control mutants (runs E3 and R2), and all of the tile's
+(runs E2 and R2). The top's survivors (7, 22, 27 and control 95) are in 1.0
+logic, as in release 1.0.
 
+8 Count-clear tests of the tile segment
+---------------------------------------
+
+Three ``clk`` periods (2.81 ns) are shorter than one ring period (4 ns), so
+by the handshake of the interface, section 5.3, a tile segment copies its
+counts every 6 ring edges, and the snapshot for its copy at ring edge r is
+the third ``clk`` edge after ring edge r-3. Only the phase of that schedule
+is hidden from the ports. The run ``clear_tiles`` finds it with two or three
+probes, each a residue error in tile (3,3) timed to step its count between
+two candidate snapshot edges and a capture that shows on which side the
+snapshot fell. It fails when no phase fits. It then raises the tile's
+clear with a residue error stepping exactly at the clear's snapshot edge K,
+so the clear snapshot must hold the probes' errors alone and the next read
+exactly 1. A second request raised while that snapshot is held must survive
+a ring reset that loses the held snapshot, and a core reset must keep the
+snapshot of the surviving request.
+
+The sweep of ``clear_resets`` now starts each case with a ring reset, so
+the top's schedule is known, and places the next ring reset at offsets -1
+to 4 and 10 from the ring edge j that starts the handshake carrying out
+the clear. Up to j the request is pending and survives, so the capture
+reads every count before the clear. From j+1 on the clear snapshot is lost
+and the capture reads only the counts since the clear.
+
+Each new check was seen to fail on a copy of the patched RTL with one
+change, and to pass on the patched RTL, as the following table gives.
+
+=============================================  ====================================
+Change in the copy                             Failing check
+=============================================  ====================================
+tile counts restart from 0 at the clear        exact tile clear (count 0, expected 1)
+ring reset drops a tile's pending request      tile reset case
+ring reset keeps a tile's hold and copy        tile reset case
+ring reset drops the top's pending request     sweep at offset -1 (3, expected 2)
+=============================================  ====================================
+
+Reading the RTL for these tests showed that the ring reset reaches a tile
+segment's ring side four ring edges after ``ring_rst_n`` falls, so a tile
+clear snapshot taken in between is still copied, then lost. The interface,
+section 5.4, now states this. No test sets up that window.

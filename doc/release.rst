@@ -197,3 +197,11 @@ Flat setup slack across both levels fell from +30.3 ps in 1.0 to +1.6 ps,
 on a path through the copied parity cone into the top's parity count,
 which is met but leaves little margin. The weaknesses of the count-clear
 tests are listed in ``runs/eco1.rst``, section 7.
+
+Commit a0fa17c, after the release, strengthens the count-clear tests with
+an exactly timed clear and reset cases in a tile segment and a ring-reset
+sweep that expects the outcome of each handshake phase. It leaves the RTL
+part of the patch as it was, so the ECO databases are those of run R2. Both
+ECO configurations gave SIGNOFF PASS with it (runs E4 and E5,
+``runs/eco1.rst`` section 8). A clean ``make signoff`` at that commit has
+not been run.

@@ -45,20 +45,20 @@ top cells and moved 173.
 The changes by level are given in the following table, with the sign-off
 command's frozen-check figures where it gives them.
 
-===========================  ===========  ===========
+===========================  ============  ===========
 Figure                       ``mma_tile``  ``mma_top``
-===========================  ===========  ===========
-new registers                7            7
-changed cones                17           35
-gates copied                 53           201
-cells added (frozen check)   60           255
-cells removed (swept)        43           96
-cells resized                0            0
-cells moved                  0            4
-fill and decap taken out     79           198
-nets rerouted (frozen)       185          742
-ECO stage time               0.3 min      1.3 min
-===========================  ===========  ===========
+===========================  ============  ===========
+new registers                7             7
+changed cones                17            35
+gates copied                 53            201
+cells added (frozen check)   60            255
+cells removed (swept)        43            96
+cells resized                0             0
+cells moved                  0             4
+fill and decap taken out     79            198
+nets rerouted (frozen)       185           742
+ECO stage time               0.3 min       1.3 min
+===========================  ============  ===========
 
 The changed cones at the tile are the two counts, the correction count and
 ``u_ring.acknowledge``. At the top they are the four counts of
@@ -272,3 +272,22 @@ Reading the RTL for these tests showed that the ring reset reaches a tile
 segment's ring side four ring edges after ``ring_rst_n`` falls, so a tile
 clear snapshot taken in between is still copied, then lost. The interface,
 section 5.4, now states this. No test sets up that window.
+
+The RTL part of the patch did not change, so ``make eco1`` gave the same
+ECO databases (tile DEF a8a88f99, top d64ded81). Both ECO configurations
+were run whole on them with the new bench at commit a0fa17c, with
+``--record`` at 14 threads, as the following table gives.
+
+===  =================  ============  ================  ==================  ==================
+Run  Configuration      Verdict       Bench             Lines, branches     Mutants, control
+===  =================  ============  ================  ==================  ==================
+E4   ``mma_tile_eco1``  SIGNOFF PASS  16 of 16 items    100%, 100%          100%, 100%
+E5   ``mma_top_eco1``   SIGNOFF PASS  16 of 16 items    99.8%, 99.0%        90%, 95%
+===  =================  ============  ================  ==================  ==================
+
+The tile passed 28 checks and the top 30, with ``record`` not applicable
+under ``--record``.
+
+Slack, IR drop and every other figure equalled run R2's, so the record
+rows stand unchanged. The bench check noted 78 s (tile) and 86 s (top) for
+the twelve runs against its 40 s.

@@ -11,34 +11,36 @@ Slack is at SS in the functional mode with 5% OCV and 28 ps of setup
 uncertainty; hold is the worse of SS and FF. Area is the standard-cell
 area without taps. A dash means the stage did not give the figure.
 
-======  ======  ==========  ==============  ========  ======  =========  ==========  ===========  ===========================
-Run     Level   Stage       WNS (ps)        TNS (ps)  Hold    Overflow   DRC         Area (um2)   Record
-======  ======  ==========  ==============  ========  ======  =========  ==========  ===========  ===========================
-T1      tile    placed      +76.3           0         --      --         --          3,635.1      tile_trial.rst
-T2      tile    routed      +30.5           0         +6.4    0          0           3,797.9      tile_trial.rst
-T3      tile    synthesis   --              --        --      --         --          2,420.1      tile_cols.rst (TILE_COLS 3)
-P1      top     placed      +42.7           0         --      --         --          --           top_trial.rst
-P2      top     routed      +13.2           0         +2.3    7 tracks   0          --           top_trial.rst
-S1      top     sign-off    +25.2           0         +2.6    --         --          --           top_trial.rst
-W1      tile    whole run   +36.4           0         +5.6    --         0          3,797.9      signoff_tile.rst
-W2      top     whole run   +25.2           0         +2.6    --         0          6,093.8      signoff_top.rst
-X1      top     tree        -140.5          -15,718   +3.0    --         --          --           top_closure.rst
-X2      top     tree        -100.7          -1,155    +2.3    --         --          --           top_closure.rst
-X3      top     routed      +38.9           0         +7.6    --         --          --           top_closure.rst
-X4      top     routed      +57.6           0         +8.2    --         --          --           top_closure.rst
-X5      top     routed      +45.9           0         +6.6    --         --          --           top_closure.rst
-X6      top     routed      +33.9           0         +5.1    --         --          --           top_closure.rst
-X7      top     routed      +40.1           0         +3.9    --         --          --           top_closure.rst
-X8      top     ECO         +0.8            0         +2.6    --         --          --           top_closure.rst
-T4      tile    ECO         +30.5           0         +6.4    0          0           3,797.9      signoff_closure.rst
-P3      top     ECO         +40.9           0         +5.0    2 tracks   0           4,568.2      top_closure.rst
-W3      tile    whole run   +36.4           0         +5.6    --         0           3,797.9      signoff_closure.rst
-W4      top     whole run   +45.9           0         +4.2    --         0           4,568.2      signoff_closure.rst
-R1      both    release     +45.9 (top)     0         +4.2    --         0           4,568.2      ../doc/release.rst
-M2      top     mutants     --              --        --      --         --          --           ../doc/release.rst (27 of 30, 18 of 20)
-E1      tile    ECO 1       +36.4           0         +5.5    --         void        3,801.0      eco1.rst
-E1      top     ECO 1       +35.3           0         +4.2    --         void        4,582.6      eco1.rst
-E2      tile    ECO 1       +36.4           0         +5.5    --         0           3,801.0      eco1.rst (SIGNOFF PASS)
-E3      top     ECO 1       +35.3           0         +4.2    --         0           4,582.6      eco1.rst (SIGNOFF PASS)
-R2      both    release     +35.3 (top)     0         +4.2    --         0           4,582.6      release_r2.rst (1.0 and 1.1)
-======  ======  ==========  ==============  ========  ======  =========  ==========  ===========  ===========================
+======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================
+Run     Level   Stage      WNS (ps)     TNS (ps)  Hold    Overflow  DRC     Area (um2)  Record
+======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================
+T1      tile    placed     +76.3        0         --      --        --      3,635.1     tile_trial.rst
+T2      tile    routed     +30.5        0         +6.4    0         0       3,797.9     tile_trial.rst
+T3      tile    synthesis  --           --        --      --        --      2,420.1     tile_cols.rst (TILE_COLS 3)
+P1      top     placed     +42.7        0         --      --        --      --          top_trial.rst
+P2      top     routed     +13.2        0         +2.3    7 tracks  0       --          top_trial.rst
+S1      top     sign-off   +25.2        0         +2.6    --        --      --          top_trial.rst
+W1      tile    whole run  +36.4        0         +5.6    --        0       3,797.9     signoff_tile.rst
+W2      top     whole run  +25.2        0         +2.6    --        0       6,093.8     signoff_top.rst
+X1      top     tree       -140.5       -15,718   +3.0    --        --      --          top_closure.rst
+X2      top     tree       -100.7       -1,155    +2.3    --        --      --          top_closure.rst
+X3      top     routed     +38.9        0         +7.6    --        --      --          top_closure.rst
+X4      top     routed     +57.6        0         +8.2    --        --      --          top_closure.rst
+X5      top     routed     +45.9        0         +6.6    --        --      --          top_closure.rst
+X6      top     routed     +33.9        0         +5.1    --        --      --          top_closure.rst
+X7      top     routed     +40.1        0         +3.9    --        --      --          top_closure.rst
+X8      top     ECO        +0.8         0         +2.6    --        --      --          top_closure.rst
+T4      tile    ECO        +30.5        0         +6.4    0         0       3,797.9     signoff_closure.rst
+P3      top     ECO        +40.9        0         +5.0    2 tracks  0       4,568.2     top_closure.rst
+W3      tile    whole run  +36.4        0         +5.6    --        0       3,797.9     signoff_closure.rst
+W4      top     whole run  +45.9        0         +4.2    --        0       4,568.2     signoff_closure.rst
+R1      both    release    +45.9 (top)  0         +4.2    --        0       4,568.2     ../doc/release.rst
+M2      top     mutants    --           --        --      --        --      --          ../doc/release.rst (27 of 30, 18 of 20)
+E1      tile    ECO 1      +36.4        0         +5.5    --        void    3,801.0     eco1.rst
+E1      top     ECO 1      +35.3        0         +4.2    --        void    4,582.6     eco1.rst
+E2      tile    ECO 1      +36.4        0         +5.5    --        0       3,801.0     eco1.rst (SIGNOFF PASS)
+E3      top     ECO 1      +35.3        0         +4.2    --        0       4,582.6     eco1.rst (SIGNOFF PASS)
+R2      both    release    +35.3 (top)  0         +4.2    --        0       4,582.6     release_r2.rst (1.0 and 1.1)
+E4      tile    ECO bench  +36.4        0         +5.5    --        0       3,801.0     eco1.rst section 8 (SIGNOFF PASS)
+E5      top     ECO bench  +35.3        0         +4.2    --        0       4,582.6     eco1.rst section 8 (SIGNOFF PASS)
+======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

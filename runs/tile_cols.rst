@@ -23,13 +23,13 @@ own logic shrinks by about 5% (column operands, parities and masks of the
 replay buffer, the I0 and I1 registers and the distribution), to about
 19,900. The unit would hold about 316,600 cells.
 
-==========  ================  ===========  =============  =================
-TILE_COLS   Tile cells        Top cells    Unit cells     From 364,000
-==========  ================  ===========  =============  =================
+==========  ================  =============  ==============  =================
+TILE_COLS   Tile cells        Top cells      Unit cells      From 364,000
+==========  ================  =============  ==============  =================
 3           18,546 (est.)     19,900 (est.)  316,600 (est.)  -47,400
-4           23,944            20,957       404,061        +40,061
-5           not run           not run      over 480,000   over +116,000
-==========  ================  ===========  =============  =================
+4           23,944            20,957         404,061         +40,061
+5           not run           not run        over 480,000    over +116,000
+==========  ================  =============  ==============  =================
 
 TILE_COLS stays at 4, with a throughput of 256 MACs a cycle. The planned
 sizes are corrected to about 24,000 cells a tile and about 16,000

@@ -87,6 +87,15 @@ both releases passed; `make handoff` then built the 1.1 views
 The flat setup margin after the ECO is small (+1.6 ps, on a path through
 the copied parity cone into the top's parity count).
 
+Commit a0fa17c adds count-clear tests of a tile segment and a phase-exact
+ring-reset sweep to the patch's bench, with its RTL unchanged. On the
+databases of run R2 both ECO configurations gave SIGNOFF PASS with it (runs
+E4 and E5, `runs/eco1.rst` section 8), but no clean `make signoff` has run
+at that commit. The weaknesses still left in the count-clear tests are
+listed in `runs/eco1.rst` section 7: one tile and one ring phase, no tile
+ring-reset sweep, and twelve bench runs of 78 to 86 s against the bench's
+40 s.
+
 ## Status
 
 RTL freeze is declared at commit 4477512 (with the package tables of

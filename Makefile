@@ -31,9 +31,10 @@ endif
 # ECO 1 on the released databases of both levels. The checks of the ECO
 # databases run in a second make that points the level folders at them, and
 # leaves these rules out.
-ifndef ECO1_CHECKING
+ifeq ($(ECO1_CHECKING)$(GRADE),)
 include flow/mma_tile/eco1.mk
 include flow/mma_top/eco1.mk
+include flow/g1200/g1200.mk
 endif
 
 # Tool commands and the equivalence jobs, after the levels that they serve
@@ -133,12 +134,17 @@ model:
 # ----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command, then the own checks
 # ----------------------------------------------------------------------------
-# Release 1.0 first, then ECO 1 on its routed databases. The checks of both
-# run at the end, so that a miss in one does not hide the other.
-.PHONY: signoff signoff-1.0 signoff-eco1
-signoff: signoff-1.0 signoff-eco1
+# Release 1.0 first, then ECO 1 on its routed databases, and beside them the
+# speed grade 1200. The checks of all three run at the end, so that a miss in
+# one does not hide another.
+.PHONY: signoff signoff-chains signoff-1.0 signoff-eco1
+signoff:
+	$(MAKE) -j 2 signoff-chains
 	$(MAKE) -k checks
 	$(MAKE) -k eco1-checks
+	$(MAKE) -k g1200-checks
+
+signoff-chains: signoff-eco1 signoff-g1200-levels
 
 signoff-1.0: tile-gds tile-views top-gds
 	$(SIGNOFF_TOOL) run signoff/mma_tile.toml -j $(THREADS)

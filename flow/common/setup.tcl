@@ -39,6 +39,12 @@ proc read_constraints {sdc_file} {
     read_sdc $sdc_file
     source $::env(KIT_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE)
+
+    # Scan flops are barred so that synthesis maps every flop to DFFHQNx1.
+    # A level may free them again for the repairs once the scan swap is done.
+    if {[info exists ::repair_flop_cells]} {
+        unset_dont_use $::repair_flop_cells
+    }
 }
 
 # ----------------------------------------------------------------------------

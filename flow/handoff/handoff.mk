@@ -70,7 +70,7 @@ $(HANDOFF_DIR)/mma_tile_ss_ff.spef: $(HANDOFF_TILE_DB) $(HANDOFF_TILE_SPEF)
 
 # Each mode's SDC with its reference registers written out, then read back
 # alone on the routed top.
-$(HANDOFF_DIR)/mma_top_%.sdc: constraints/mma_top_%.sdc $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) \
+$(HANDOFF_DIR)/mma_top_%.sdc: $(dir $(TOP_SDC))mma_top_%.sdc $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) \
                               $(TILE_VIEWS)/mma_tile.lef $(TILE_VIEWS)/mma_tile_ss.lib \
                               flow/handoff/sdc.tcl flow/handoff/sdc_check.tcl
 	@mkdir -p $(HANDOFF_WORK)
@@ -129,17 +129,21 @@ HANDOFF_TABLES := $(foreach corner,ss ff,$(corner) $(HANDOFF_WORK)/model_$(corne
 .PHONY: handoff handoff-views handoff-bad
 
 # Release 1.0 from the levels' own databases, then release 1.1 from the
-# ECO 1 databases into a folder of its own
+# ECO 1 databases and release 1.2 from the grade's, each into a folder of its
+# own
 # The second make may not remake the ECO layouts or views: with the level
 # folders pointed at build/eco1 the 1.0 stage rules would build 1.0 there.
 ECO1_BUILT := $(addprefix build/eco1/tile/,final.odb final.def final.spef final.gds views/mma_tile.lef \
                 views/mma_tile_ss.lib views/mma_tile_tt.lib views/mma_tile_ff.lib) \
               $(addprefix build/eco1/top/,final.odb final.def final.spef final.gds)
+G1200_BUILT := $(subst build/eco1/,build/g1200/,$(ECO1_BUILT))
 
 handoff: handoff-views
 	@for file in $(ECO1_BUILT); do test -s $$file || { echo "handoff: $$file is missing, run make eco1"; exit 1; }; done
 	$(MAKE) --no-print-directory handoff-views ECO1_CHECKING=1 TILE_DIR=build/eco1/tile TOP_DIR=build/eco1/top \
 	    HANDOFF_DIR=build/handoff-1.1 $(addprefix -o ,$(ECO1_BUILT))
+	@for file in $(G1200_BUILT); do test -s $$file || { echo "handoff: $$file is missing, run make g1200-layout"; exit 1; }; done
+	$(MAKE) --no-print-directory handoff-views $(G1200_VARS) HANDOFF_DIR=build/handoff-1.2 $(addprefix -o ,$(G1200_BUILT))
 
 # Every view present, the abstract's pins, then the model against flat timing
 handoff-views: $(HANDOFF_VIEWS) $(filter %.txt,$(HANDOFF_TABLES)) flow/handoff/check_abstract.tcl flow/handoff/compare.tcl

@@ -17,7 +17,8 @@ TILE_RTL := rtl/mma_pkg.sv \
             rtl/mma_tile.sv
 
 TILE_SDC       := constraints/mma_tile_func.sdc
-TILE_SETUP     := flow/common/setup.tcl flow/mma_tile/setup.tcl
+TILE_GRADE_SETTINGS ?=
+TILE_SETUP     := flow/common/setup.tcl flow/mma_tile/setup.tcl $(TILE_GRADE_SETTINGS)
 
 # Cells stay in their own modules where a module holds at least this many
 # gates, and the synchronisers always, so that the scan swap can find them.
@@ -26,7 +27,8 @@ TILE_KEEP_MODULES  := mma_sync
 
 TILE_DONT_USE := $(DONT_USE) $(ASYNC_FLOPS)
 
-tile_env = BUILD_DIR=$(TILE_DIR) DIE_SIDE=$(TILE_DIE_SIDE) TILE_SDC=$(TILE_SDC) DONT_USE="$(TILE_DONT_USE)"
+tile_env = BUILD_DIR=$(TILE_DIR) DIE_SIDE=$(TILE_DIE_SIDE) TILE_SDC=$(TILE_SDC) DONT_USE="$(TILE_DONT_USE)" \
+    GRADE_SETTINGS=$(TILE_GRADE_SETTINGS)
 
 # Settings that every layout stage reads, beside its files
 TILE_LAYOUT_SETTINGS = $(TILE_DIE_SIDE) $(THREADS) $(SS_LIBS) $(FF_LIBS) $(TILE_DONT_USE)
@@ -112,6 +114,11 @@ $(TILE_DIR)/routed.odb:
 # The ECO stage: last repairs on the routed database
 $(TILE_DIR)/final.odb:
 	$(call tile_stage,eco)
+
+# Worst setup path of each endpoint of a stage, for the run records
+$(TILE_DIR)/%.paths: $(TILE_DIR)/%.odb flow/common/path_classes.tcl
+	$(tile_env) LEVEL_SETUP=flow/mma_tile/setup.tcl CLASS_STAGE=$* CLASS_SDC=$(TILE_SDC) CLASS_REPORT=$@ \
+	    $(call run_layout,flow/common/path_classes.tcl,$(TILE_DIR)/$*.paths.log)
 
 # ----------------------------------------------------------------------------
 # Layout stream

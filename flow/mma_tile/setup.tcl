@@ -87,3 +87,12 @@ set routed_hold_margin     6
 # ----------------------------------------------------------------------------
 set route_bottom_layer     M2
 set route_top_layer        M6
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade other than the released one sets its own values over these.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

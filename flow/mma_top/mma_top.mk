@@ -23,7 +23,12 @@ TOP_RTL := $(TOP_SHARED_RTL) \
 
 TOP_SDC       := constraints/mma_top_func.sdc
 TOP_SHIFT_SDC := constraints/mma_top_shift.sdc
-TOP_SETUP     := flow/common/setup.tcl flow/mma_top/setup.tcl
+TOP_SIGNOFF   ?= signoff/mma_top.toml
+
+# The level scripts read the functional constraints by this name.
+export TOP_SDC
+TOP_GRADE_SETTINGS ?=
+TOP_SETUP     := flow/common/setup.tcl flow/mma_top/setup.tcl $(TOP_GRADE_SETTINGS)
 
 # The reset synchronisers take the kit's flop with asynchronous reset.
 TOP_DONT_USE := $(DONT_USE)
@@ -32,7 +37,7 @@ TOP_KEEP_MIN_SIZE := 1000
 TOP_KEEP_MODULES  := mma_sync
 
 top_env = BUILD_DIR=$(TOP_DIR) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
-    DONT_USE="$(TOP_DONT_USE)"
+    DONT_USE="$(TOP_DONT_USE)" GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)
 
 $(TOP_DIR)/synth.v $(TOP_DIR)/floorplan.odb $(TOP_DIR)/global.odb $(TOP_DIR)/placed.odb \
 $(TOP_DIR)/cts.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/final.odb: THREADS = $(TOP_THREADS)
@@ -119,6 +124,11 @@ $(TOP_DIR)/routed.odb:
 $(TOP_DIR)/final.odb:
 	$(call top_stage,eco)
 
+# Worst setup path of each endpoint of a stage, for the run records
+$(TOP_DIR)/%.paths: $(TOP_DIR)/%.odb flow/common/path_classes.tcl
+	$(top_env) LEVEL_SETUP=flow/mma_top/setup.tcl CLASS_STAGE=$* CLASS_SDC=$(TOP_SDC) CLASS_REPORT=$@ \
+	    $(call run_layout,flow/common/path_classes.tcl,$(TOP_DIR)/$*.paths.log)
+
 # ----------------------------------------------------------------------------
 # Layout stream, the tiles from their own GDS
 # ----------------------------------------------------------------------------
@@ -162,7 +172,7 @@ top-gds: $(TOP_DIR)/final.gds
 top-picture: $(TOP_DIR)/top.png
 
 top-early: $(TOP_DIR)/placed.odb tile-views
-	$(SIGNOFF_TOOL) run signoff/mma_top.toml --early $(TOP_DIR)/placed.def
+	$(SIGNOFF_TOOL) run $(TOP_SIGNOFF) --early $(TOP_DIR)/placed.def
 
 check-floorplan: $(TILE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	$(call check_floorplan_levels,$(TILE_DIR)/placed.def,$(TOP_DIR)/placed.def)

@@ -9,7 +9,7 @@ source flow/common/setup.tcl
 # Design
 # ----------------------------------------------------------------------------
 set design_name    mma_top
-set design_sdc     constraints/mma_top_func.sdc
+set design_sdc     $::env(TOP_SDC)
 set design_netlist $::env(BUILD_DIR)/synth.v
 
 # Hardened tile views, from make
@@ -267,4 +267,13 @@ proc report_corner_slacks {name} {
     with_output_to_variable text { report_tns -min -digits 1 }
     puts $report [string trim $text]
     close $report
+}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade other than the released one sets its own values over these.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
 }

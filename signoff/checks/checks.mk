@@ -25,9 +25,13 @@ CHECK_TOP_RTL       = $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_RTL))
 TILE_CONTROL_OUTPUTS := rd_valid err_residue err_ckpt err_ckpt_fatal err_busy ring_out
 TOP_CONTROL_OUTPUTS  := op_ready rd_valid rd_last err_valid err_tag err_kind err_retry err_resend err_fatal ring_out
 
+# Core clock period in ns, and the bench options that run it
+CLK_PERIOD_NS  ?= 0.9375
+BENCH_PLUSARGS ?=
+
 # Shift with both clocks at 100 MHz and the resets released
 SCAN_ARGS  := --clock clk --clock ring_clk --high rst_n --high ring_rst_n --period 10
-RESET_ARGS := --clock clk:0.9375 --clock ring_clk:4.0 --reset rst_n --reset ring_rst_n
+RESET_ARGS := --clock clk:$(CLK_PERIOD_NS) --clock ring_clk:4.0 --reset rst_n --reset ring_rst_n
 
 # A check's verdict line decides; a check that cannot run fails too.
 judge_status = status=$$?; $(CHECK_PY)/$(1) --status $$status
@@ -182,19 +186,20 @@ endif
 $(CHECKS_DIR)/power/rtl-%/sim.log: $(CHECK_TOP_RTL) $(BENCH_FILES)
 	@$(CHECK_PY)/power_ratios.py reference --source $(CHECK_TOP_RTL) --bench $(BENCH_FILES) $(CHECK_LIBS) \
 	    --out $(dir $@)
-	@($(call run_check_sim,$(dir $@),mma_tb,+test=$*)) || \
+	@($(call run_check_sim,$(dir $@),mma_tb,+test=$* $(BENCH_PLUSARGS))) || \
 	    { echo "CHECK power_ratios FAIL cannot run: the bench fails on the RTL ($*)"; exit 1; }
 
 $(CHECKS_DIR)/power/array.v:
-	@$(CHECK_PY)/power_ratios.py array --out $(CHECKS_DIR)/power
+	@$(CHECK_PY)/power_ratios.py array --period $(CLK_PERIOD_NS) --out $(CHECKS_DIR)/power
 
 # The tiles' flops start from random values: from X the scan chains drive
 # unknown values on scan_out, which the bench refuses.
 $(CHECKS_DIR)/power/%/instances.json: $(CHECKS_DIR)/power/rtl-%/sim.log $(POWER_SIM_NETLISTS) \
                                       $(CHECKS_DIR)/power/array.v signoff/checks/power.tcl
 	@$(CHECK_PY)/power_ratios.py bench --reference $< --source $(POWER_SIM_SOURCE) \
-	    --netlist $(POWER_SIM_NETLISTS) --bench $(BENCH_FILES) $(CHECK_LIBS) --out $(CHECKS_DIR)/power/$*
-	@($(call run_check_sim,$(CHECKS_DIR)/power/$*,mma_tb,+test=$* $(call check_sim_second_top,power_dump) \
+	    --netlist $(POWER_SIM_NETLISTS) --bench $(BENCH_FILES) $(CHECK_LIBS) --period $(CLK_PERIOD_NS) \
+	    --out $(CHECKS_DIR)/power/$*
+	@($(call run_check_sim,$(CHECKS_DIR)/power/$*,mma_tb,+test=$* $(BENCH_PLUSARGS) $(call check_sim_second_top,power_dump) \
 	    $(call check_sim_random_start,$(POWER_RANDOM_START)))); \
 	    $(call judge_status,power_ratios.py activity --out $(CHECKS_DIR)/power/$*)
 	@$(POWER_DESIGN) POWER_LIBS="$(TT_LIBS)" POWER_BLOCK_SPEFS="u_tile_* $(TILE_DIR)/final.spef" \
@@ -222,7 +227,7 @@ check-top-retry_gate: $(ROUTED_NETLISTS)
 	@$(CHECK_PY)/power_ratios.py reference --source $(ROUTED_NETLISTS) --bench $(BENCH_FILES) $(CHECK_LIBS) \
 	    --out $(RETRY_DIR)
 	@rm -f $(RETRY_DIR)/sim.log $(RETRY_DIR)/result.json
-	@($(call run_check_sim,$(RETRY_DIR),mma_tb,+test=retry $(call check_sim_random_start,mma_top mma_tile))); \
+	@($(call run_check_sim,$(RETRY_DIR),mma_tb,+test=retry $(BENCH_PLUSARGS) $(call check_sim_random_start,mma_top mma_tile))); \
 	    $(call judge_status,power_report.py retry --out $(RETRY_DIR) --netlist $(ROUTED_NETLISTS))
 
 # ----------------------------------------------------------------------------
@@ -231,6 +236,7 @@ check-top-retry_gate: $(ROUTED_NETLISTS)
 
 # The report reads what checks-power and check-top-retry_gate left, and
 # refuses outputs older than the netlists.
+POWER_REPORT        ?= doc/power.rst
 SIGNOFF_TOP_REPORT  ?= build/signoff/mma_top/report.json
 SIGNOFF_TILE_REPORT ?= build/signoff/mma_tile/report.json
 
@@ -244,7 +250,7 @@ power-report: $(CHECKS_DIR)/power/gated_share.log $(CHECKS_DIR)/power/slvt_share
 	@$(CHECK_PY)/power_report.py write --top mma_top --netlist $(ROUTED_NETLISTS) $(CHECK_LIBS) \
 	    --power-lib $(TT_LIBS) --spef $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef --sdc $(TOP_SDC) \
 	    --power $(CHECKS_DIR)/power --retry $(RETRY_DIR) --gated $(word 1,$^) --slvt $(word 2,$^) \
-	    --signoff-top $(SIGNOFF_TOP_REPORT) --signoff-tile $(SIGNOFF_TILE_REPORT) --out doc/power.rst
+	    --signoff-top $(SIGNOFF_TOP_REPORT) --signoff-tile $(SIGNOFF_TILE_REPORT) --out $(POWER_REPORT)
 
 # ----------------------------------------------------------------------------
 # Each check on its bad input must fail, and not for want of running

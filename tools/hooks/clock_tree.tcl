@@ -6,9 +6,3 @@
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
 # it; the bound comes from the level's clock_max_skew setting.
 set clock_tree_options [list -max_skew $clock_max_skew]
-
-# A level may let the builder skew registers on purpose, up to this many ps,
-# where a path has slack on its other side.
-if {[info exists ::clock_useful_skew]} {
-    lappend clock_tree_options -useful_skew $::clock_useful_skew
-}

@@ -27,7 +27,3 @@ foreach size {1 2 3 4} {
 # 40 um take one level out under each gate.
 set clock_cluster_size     32
 set clock_cluster_diameter 40
-
-# Skew on purpose, where the path on the register's other side has slack:
-# at most 20 ps, half of the spread that the clock rules leave.
-set clock_useful_skew 20

@@ -50,7 +50,7 @@ G1200_VARS = GRADE=g1200 \
     TOP_TILE_LIB=$(G1200_DIR)/tile/views/mma_tile_ss.lib \
     TOP_TILE_FAST_LIB=$(G1200_DIR)/tile/views/mma_tile_ff.lib \
     TILE_SIGNOFF=signoff/mma_tile_g1200.toml TOP_SIGNOFF=signoff/mma_top_g1200.toml \
-    CLK_PERIOD_NS=0.8333 BENCH_PLUSARGS=+period_ns=0.8333 \
+    CLK_PERIOD_NS=0.8333 BENCH_PLUSARGS=+period_ns=0.8333 FLAT_NAMED_PINS="u_tile_*/ctl_enable" \
     SIGNOFF_TOP_REPORT=build/signoff/mma_top_g1200/report.json \
     SIGNOFF_TILE_REPORT=build/signoff/mma_tile_g1200/report.json \
     POWER_REPORT=doc/power_g1200.rst

@@ -118,6 +118,9 @@ check-top-reset_x:
 # Flat timing across the hierarchy, both modes at SS and FF
 # ----------------------------------------------------------------------------
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+
+# Pins whose worst path the flat runs name, where a level asks for them
+FLAT_NAMED_PINS ?=
 flat_sdc   = $(if $(filter func_%,$(1)),$(TOP_SDC),$(TOP_SHIFT_SDC))
 flat_libs  = $(if $(filter %_ss,$(1)),$(SS_LIBS),$(FF_LIBS))
 
@@ -127,7 +130,7 @@ $(CHECKS_DIR)/top/flat/%.rpt: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(TOP_S
 	@FLAT_LIBS="$(call flat_libs,$*)" FLAT_TOP=mma_top \
 	FLAT_NETLISTS="$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)" FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
 	FLAT_BLOCK_SPEFS="u_tile_* $(TILE_DIR)/final.spef" FLAT_SDC=$(call flat_sdc,$*) \
-	FLAT_LABEL=$* FLAT_REPORT=$@ \
+	FLAT_LABEL=$* FLAT_REPORT=$@ FLAT_NAMED="$(FLAT_NAMED_PINS)" \
 	    $(call run_check_layout,signoff/checks/flat_timing.tcl,$(CHECKS_DIR)/top/flat/$*.log)
 
 FLAT_NOTE := $(if $(filter placed,$(CHECK_TOP_STAGE)),top placed with estimated wires and an ideal clock,top routed)

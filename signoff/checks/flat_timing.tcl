@@ -52,10 +52,29 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 check_setup -unconstrained_endpoints
 
+# Paths that the level names, each through its pins, with the worst slack
+set named {}
+if {[info exists ::env(FLAT_NAMED)]} {
+    foreach pattern $::env(FLAT_NAMED) {
+        set pins [get_pins $pattern]
+        if {[llength $pins] == 0} {
+            error "Flat timing: no pin matches $pattern"
+        }
+        report_checks -path_delay max -through $pins -format full_clock_expanded -digits 1
+        set path [lindex [find_timing_paths -path_delay max -through $pins] 0]
+        lappend named [format "NAMED %s start %s end %s slack %s" $pattern \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+            [get_property $path slack]]
+    }
+}
+
 set report [open $::env(FLAT_REPORT) w]
 puts $report [format "RESULT %s setup_wns %.2f setup_tns %.2f hold_wns %.2f hold_tns %.2f units_s %g" \
     $::env(FLAT_LABEL) \
     [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::worst_slack -min] [sta::total_negative_slack -min] \
     [sta::unit_scale time]]
+foreach line $named {
+    puts $report $line
+}
 close $report

@@ -10,9 +10,10 @@ Design review
 The plan was reviewed against the requirements alone and then fixed. A
 second review worked further cases through the corrected plan, and those
 were fixed in the Tournus-MMA specification. Findings of the first closure
-of the layout carry the prefix CR. The findings are listed in the
-following table with the test or run that covers each one and the stage by
-which that test exists.
+of the layout carry the prefix CR, and those of the review of speed grade
+1200 (Tournus-MMA specification, section 16) the prefix SG. The findings
+are listed in the following table with the test or run that covers each
+one and the stage by which that test exists.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,71 @@ which that test exists.
        nets rerouted.
      - frozen check of each ECO sign-off configuration
      - ECO 1
+   * - SG-1
+     - The tile decodes its T0 clock-gate enable from ``ctl_valid``,
+       ``ctl_drain`` and the masks at its ports. The strip's registers reach
+       the gate's enable over up to 450 um and must meet its setup against
+       the gate's clock pin, which arrives before the tile's registers that
+       the 60/40 split counts from. At 0.9375 ns the path was met only after
+       the top was placed again, and the grade's period is 104 ps shorter.
+       The specification also called every tile port registered, which
+       these ports are not.
+     - high
+     - The strip decodes each tile's enable one register ahead, beside the
+       distribution register of its masks, and sends it on the tile pin
+       ``ctl_enable``, which drives the gate with no logic. The tile's
+       constraints budget that pin against the gate's clock pin, and the
+       interface lists the tile ports that are not registered (section
+       16.2, interface section 8.1).
+     - Flat timing of the grade at SS, which times every path from a
+       ``tile_enable`` register through ``ctl_enable`` to its tile's gate
+       (``make check-top-flat_timing`` in ``make g1200-checks``). The
+       testbench's ``+test=masks`` and ``+test=partial`` on the grade's
+       netlists (gate-level runs of the sign-off command), and
+       ``make g1200-proof`` for the function.
+     - release 1.2
+   * - SG-2
+     - Placing the cells in the array's order helps none of the tile's
+       worst paths. The E0 prediction starts at ``clear_t2``, which feeds all
+       16 cells, the T1 to T2 multiplier lies inside one cell, and the
+       syndrome path lies in the corrector. Moving the corrector east would
+       stretch the read and restore paths of the west cells from about
+       40 um to 60 or 70 um.
+     - medium
+     - No array order. The checkpoint store stays in the middle of the tile,
+       and a tile-wide register with a fanout of 16 cells is copied for each
+       cell row where timing needs it (section 16.3).
+     - ``runs/g1200.rst``, the worst paths of each tile path class in the
+       trial and the final layout
+     - release 1.2
+   * - SG-3
+     - A restructure of the E0 loop that keeps the product as a carry-save
+       pair breaks the residue prediction. The pair can wrap at 2^32 when
+       the product does not. With an accumulator of 0, a = b = 1 and the
+       pair 0xFFFFFFFF and 2, the prediction gives residue 0 for the result
+       1, so every such MAC raises a false residue error, retries and ends
+       in a fatal error.
+     - medium
+     - The restructure comes last, only where placed timing needs it. It
+       must re-derive the prediction with the carry terms, repeat the
+       exhaustive operand-pair check of the predictor, and be proven equal
+       to the release 1.1 RTL by a sequential proof with the T2 invariant on
+       smtbmc z3 (section 16.3).
+     - None needed. No restructure was made, because placed and routed
+       timing met without it, so neither the proof nor the exhaustive check
+       had anything to cover.
+     - release 1.2
+   * - SG-4
+     - Figures of the plan were rounded the wrong way or taken from the
+       wrong release. A tile port budget of 0.500 ns exceeds 60% of
+       0.8333 ns, a register spread of 42 ps is looser than the check's
+       41.67 ps, the power baseline came from release 1.0, and the leakage
+       estimate read as if power limited the SLVT cells, when the cap of
+       28% adds only about 2 mW.
+     - low
+     - The plan gives 0.49998 ns, 41.67 ps, the ratios of release 1.1 (run
+       R2) and the leakage estimate with the cap as the limit that binds
+       (sections 16.1 and 16.4).
+     - The grade's clock-tree check (``make check-top-clock_tree`` in
+       ``make g1200-checks``) and power report (``doc/power_g1200.rst``)
+     - release 1.2

@@ -480,7 +480,91 @@ the top and the tile's on each tile instance, as the flat timing of section
 2.3 does. The netlists carry the scan chains of section 5, and the
 constraints carry the clocks, budgets and exceptions of section 2.
 
-8 Open items
+8 Speed grade 1200 (release 1.2)
+================================
+
+Release 1.2 is the block at 1.2 GHz, for cores whose memory interface runs
+DDR5-7200. It has the function, the ports and the cycle timing of release
+1.1, and it is a layout of its own, built by the same flow at the shorter
+period. Sections 1 to 7 hold for it except where this section differs. The
+views of releases 1.0 and 1.1 stay valid for cores at 1.0667 GHz.
+
+8.1 Clocks
+----------
+
+The clocks of the grade are given in the following table. The corner, the
+uncertainties and the on-chip variation are those of section 2.1.
+
+============  =========  ==========  ===============================================
+Clock         func mode  shift mode  Source
+============  =========  ==========  ===============================================
+``clk``       0.8333 ns  10 ns       one third of the 3.6 GHz memory interface clock
+``ring_clk``  4.0 ns     10 ns       asynchronous to ``clk``
+============  =========  ==========  ===============================================
+
+Inside the block the paths from ``rst_n`` and ``ring_rst_n`` to their
+synchronizers, and every crossing between the two clocks, are held within
+0.8333 ns.
+
+8.2 Port budgets
+----------------
+
+The core's units next to the block are closed at the same grade, so each
+budget of section 2.2 is scaled by 8/9, the ratio of the two periods, and
+rounded up to the ps. The ring ports and the shift mode keep their budgets.
+The budgets of the func mode are given in the following table.
+
+===================  =================================================  ============  ======
+Group                Ports                                              Clock         Budget
+===================  =================================================  ============  ======
+operation link       ``op_valid``, ``op_data``, ``op_ready``            ``clk``       374 ps
+operand vectors      ``opnd_row_data``, ``opnd_row_par``,               ``clk``       334 ps
+                     ``opnd_col_data``, ``opnd_col_par``
+readout              ``rd_valid``, ``rd_data``, ``rd_ecc``,             ``clk``       418 ps
+                     ``rd_last``, ``rd_ready``
+error and retry      ``err_*``                                          ``clk``       458 ps
+ring                 ``ring_in``, ``ring_shift``, ``ring_update``,      ``ring_clk``  1.6 ns
+                     ``ring_capture``, ``ring_out``
+scan, ``clk``        ``scan_in`` and ``scan_out`` 0 to 15, 20 to 23     ``clk``       334 ps
+scan, ``ring_clk``   ``scan_in`` and ``scan_out`` 16 to 19, 24          ``ring_clk``  1.6 ns
+===================  =================================================  ============  ======
+
+As in section 2.2, each budget counts from the mean arrival of its clock at
+the block's registers, and the minimum external delay is 0. The grade's
+clock trees are its own, and its Liberty views carry the arcs from the
+clock pins.
+
+8.3 Tile enable pin
+-------------------
+
+The grade's tile has one more input than the tile of release 1.1,
+``ctl_enable``, among its control pins on the west edge. The strip drives it
+from a register, and it enables the tile's input clock gate with no logic
+between (Tournus-MMA interface, sections 8.1 and 8.4). The pin lies inside
+the block, so the chip sees no change at the block's pins. In flat analysis
+with the hand-off netlists the path from the strip's ``tile_enable``
+register to the gate is timed against the gate's own clock pin, as every
+clock-gate enable is.
+
+8.4 Outline, pins and hand-off
+------------------------------
+
+The outline, the tile grid and the supply pins are those of release 1.1,
+and the figures of sections 1.1 and 6.1 hold unchanged. The tile stays an
+80.5 um square. The pin plan is that of release 1.1 as well, with the same
+groups, edges, layers, counts and order as in section 1.2. The flow places
+the pins again for the grade, so the positions of the pins and the spans of
+some groups can differ from those of release 1.1. The chip takes every
+position from the grade's abstract. Dynamic power rises by the ratio of the
+clocks, 1.125, in every workload, and the grade's power report gives its
+three workloads.
+
+``make handoff`` writes the grade's views into ``build/handoff-1.2``, with
+the files of section 7, from the grade's routed databases in
+``build/g1200/tile`` and ``build/g1200/top``. The views of releases 1.0 and
+1.1 go to ``build/handoff`` and ``build/handoff-1.1``.
+
+9 Open items
 ============
 
 Release 1.0 is signed off: one ``make signoff`` from a clean checkout gave

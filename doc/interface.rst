@@ -622,45 +622,70 @@ accept both outcomes.
 8.1 Ports
 ---------
 
-Every port of ``mma_tile`` is registered inside the tile. The ports are
-given in the following table. Budgets are external delays in the func mode
-(Tournus-MMA specification, section 12.1), and scan ports take 4.0 ns in the
-shift mode.
+The ports of ``mma_tile`` are given in the following table. Budgets are
+external delays in the func mode (Tournus-MMA specification, section 12.1),
+and scan ports take 4.0 ns in the shift mode. At speed grade 1200 each
+budget of 0.5625 ns is 0.49998 ns (Tournus-MMA specification, section 16.1).
 
-==================  ===  =====  =====  ============  =========  ==================================
-Port                Dir  Width  Side   Clock         Budget     Meaning
-==================  ===  =====  =====  ============  =========  ==================================
-``clk``             in   1      west                            core clock
-``rst_n``           in   1      west   ``clk``       0.5625 ns  synchronous reset, active low
-``ctl_valid``       in   1      west   ``clk``       0.5625 ns  operation or read strobe
-``ctl_clear``       in   1      west   ``clk``       0.5625 ns  MAC clear
-``ctl_commit``      in   1      west   ``clk``       0.5625 ns  commit of the operation at E5
-``ctl_abort``       in   1      west   ``clk``       0.5625 ns  abort pulse
-``ctl_restore``     in   1      west   ``clk``       0.5625 ns  restore pulse
-``ctl_drain``       in   1      west   ``clk``       0.5625 ns  drain window
-``row_mask``        in   4      west   ``clk``       0.5625 ns  local row enables
-``col_mask``        in   4      west   ``clk``       0.5625 ns  local column enables
-``row_data``        in   32     west   ``clk``       0.5625 ns  byte i for local row i
-``row_res``         in   8      west   ``clk``       0.5625 ns  2-bit residue of each row byte
-``col_data``        in   32     north  ``clk``       0.5625 ns  byte j for local column j
-``col_res``         in   8      north  ``clk``       0.5625 ns  2-bit residue of each column byte
-``rd_valid``        out  1      east   ``clk``       0.5625 ns  checkpoint word valid
-``rd_word``         out  39     east   ``clk``       0.5625 ns  raw checkpoint codeword
-``err_residue``     out  1      east   ``clk``       0.5625 ns  residue error pulse (E2)
-``err_ckpt``        out  1      east   ``clk``       0.5625 ns  scrub found a single-bit error
-``err_ckpt_fatal``  out  1      east   ``clk``       0.5625 ns  uncorrectable checkpoint word
-``err_busy``        out  1      east   ``clk``       0.5625 ns  restore in progress
-``ring_clk``        in   1      south                           ring clock
-``ring_rst_n``      in   1      south  ``ring_clk``  1.6 ns     synchronous ring reset
-``ring_in``         in   1      south  ``ring_clk``  1.6 ns     ring input, from the previous segment
-``ring_shift``      in   1      south  ``ring_clk``  1.6 ns     broadcast shift
-``ring_update``     in   1      south  ``ring_clk``  1.6 ns     broadcast update
-``ring_capture``    in   1      south  ``ring_clk``  1.6 ns     broadcast capture
-``ring_out``        out  1      south  ``ring_clk``  1.6 ns     ring output, to the next segment
-``scan_en``         in   1      south                           scan enable
-``scan_in``         in   5      south                           [3:0] ``clk`` chains, [4] ring chain
-``scan_out``        out  5      south                           tied low in the RTL
-==================  ===  =====  =====  ============  =========  ==================================
+==================  ===  =====  =====  ============  ==========  ==================================
+Port                Dir  Width  Side   Clock         Budget      Meaning
+==================  ===  =====  =====  ============  ==========  ==================================
+``clk``             in   1      west                             core clock
+``rst_n``           in   1      west   ``clk``       0.5625 ns   synchronous reset, active low
+``ctl_valid``       in   1      west   ``clk``       0.5625 ns   operation or read strobe
+``ctl_enable``      in   1      west   ``clk``       0.49998 ns  T0 gate enable, release 1.2 only
+``ctl_clear``       in   1      west   ``clk``       0.5625 ns   MAC clear
+``ctl_commit``      in   1      west   ``clk``       0.5625 ns   commit of the operation at E5
+``ctl_abort``       in   1      west   ``clk``       0.5625 ns   abort pulse
+``ctl_restore``     in   1      west   ``clk``       0.5625 ns   restore pulse
+``ctl_drain``       in   1      west   ``clk``       0.5625 ns   drain window
+``row_mask``        in   4      west   ``clk``       0.5625 ns   local row enables
+``col_mask``        in   4      west   ``clk``       0.5625 ns   local column enables
+``row_data``        in   32     west   ``clk``       0.5625 ns   byte i for local row i
+``row_res``         in   8      west   ``clk``       0.5625 ns   2-bit residue of each row byte
+``col_data``        in   32     north  ``clk``       0.5625 ns   byte j for local column j
+``col_res``         in   8      north  ``clk``       0.5625 ns   2-bit residue of each column byte
+``rd_valid``        out  1      east   ``clk``       0.5625 ns   checkpoint word valid
+``rd_word``         out  39     east   ``clk``       0.5625 ns   raw checkpoint codeword
+``err_residue``     out  1      east   ``clk``       0.5625 ns   residue error pulse (E2)
+``err_ckpt``        out  1      east   ``clk``       0.5625 ns   scrub found a single-bit error
+``err_ckpt_fatal``  out  1      east   ``clk``       0.5625 ns   uncorrectable checkpoint word
+``err_busy``        out  1      east   ``clk``       0.5625 ns   restore in progress
+``ring_clk``        in   1      south                            ring clock
+``ring_rst_n``      in   1      south  ``ring_clk``  1.6 ns      synchronous ring reset
+``ring_in``         in   1      south  ``ring_clk``  1.6 ns      ring input, from the previous segment
+``ring_shift``      in   1      south  ``ring_clk``  1.6 ns      broadcast shift
+``ring_update``     in   1      south  ``ring_clk``  1.6 ns      broadcast update
+``ring_capture``    in   1      south  ``ring_clk``  1.6 ns      broadcast capture
+``ring_out``        out  1      south  ``ring_clk``  1.6 ns      ring output, to the next segment
+``scan_en``         in   1      south                            scan enable
+``scan_in``         in   5      south                            [3:0] ``clk`` chains, [4] ring chain
+``scan_out``        out  5      south                            tied low in the RTL
+==================  ===  =====  =====  ============  ==========  ==================================
+
+``ctl_enable`` exists only in the tile of release 1.2 (speed grade 1200).
+The tiles of releases 1.0 and 1.1 do not have it. Its budget counts from the
+clock pin of the T0 clock gate, not from the mean arrival at the tile's
+registers (section 8.4).
+
+Every output of the tile is driven by a register. Every input is sampled by
+a register at the tile's edge and reaches no other load, except the inputs
+given in the following table.
+
+==============================================  ========  ==========================================
+Ports                                           Releases  Load inside the tile
+==============================================  ========  ==========================================
+``clk``, ``ring_clk``                           all       clock trees
+``scan_en``                                     all       scan multiplexers and the test input of
+                                                          every clock gate
+``ctl_valid``, ``ctl_drain``, ``row_mask``,     1.0, 1.1  port registers, and the enable of the T0
+``col_mask``                                              clock gate through the tile's decode
+``ctl_enable``                                  1.2       enable of the T0 clock gate, no logic
+                                                          between
+==============================================  ========  ==========================================
+
+In release 1.2 ``ctl_valid``, ``ctl_drain`` and the masks reach only their
+port registers.
 
 8.2 Control encoding
 --------------------
@@ -678,7 +703,8 @@ encodings are given in the following table.
 ===============  ===============  ==============================================
 
 The tile is enabled by a MAC with at least one bit set in each mask, and
-its T0 data registers load only then. Cell (i, j) is enabled when the MAC is
+its T0 data registers load only then. In release 1.2 the top signals this on
+``ctl_enable`` (section 8.4). Cell (i, j) is enabled when the MAC is
 valid and ``row_mask[i]`` and ``col_mask[j]`` are both set.
 
 ``ctl_commit``, ``ctl_abort`` and ``ctl_restore`` act as follows:
@@ -731,3 +757,35 @@ word was written since the read. At the top ports Y is edge 4, counted from
 the first edge that samples ``rst_n`` high as edge 0. The first read after
 the initial clear is then at edge 36 and takes word 0, and the error that a
 read at R finds is reported at R+4.
+
+8.4 Tile enable
+---------------
+
+In release 1.2 ``ctl_enable`` is the enable of the tile's T0 clock gate
+``u_gate_t0``, which clocks the operand port registers (``row_data``,
+``row_res``, ``col_data`` and ``col_res``). The gate takes the enable while
+``clk`` is low, so these registers load at edge X exactly when ``ctl_enable``
+is 1 in the cycle before X, with X as in section 8.3. The top drives
+``ctl_enable`` from a register at the same edge as ``ctl_valid``,
+``ctl_drain`` and the masks (A+2 for a MAC accepted at A, section 2.2).
+While ``scan_en`` is 0, from the first ``clk`` edge after power-up on, every
+cycle of every tile satisfies
+
+   ``ctl_enable = ctl_valid & ~ctl_drain & (|row_mask) & (|col_mask)``
+
+This is the decode that releases 1.0 and 1.1 make inside the tile. A read
+strobe therefore never raises ``ctl_enable``, and neither does a MAC with
+an empty mask slice for the tile. In the first functional cycle after a scan
+shift the relation may not hold, because the shift loads the strip's mask
+registers without the decode.
+
+The tile's results need only that ``ctl_enable`` is 1 whenever the decode
+is 1. A 1 in any other cycle loads operand registers that no valid
+operation reads, which costs power and changes no result, as the gate
+override does. The ring's gate override (tile bit 0) and ``scan_en`` open
+the gate through its test input, and ``ctl_enable`` does not carry them.
+
+The input delay of ``ctl_enable`` is at most 0.49998 ns after the edge at
+the clock pin of the gate (``u_gate_t0.u_icg/CLK``), which the tile's tree
+clocks ahead of its registers. Its minimum of 0 counts from the edge at the
+``clk`` port, ahead of every arrival in the tile.

@@ -776,7 +776,9 @@ the two levels add, the limit is shared as 0.5% (3.2 mV) for the tile and
 12.1 Tile ports
 ---------------
 
-Every tile port is registered inside the tile. At each tile port 60% of the
+Every tile port is registered inside the tile, except the clocks,
+``scan_en`` and the ports that reach the T0 clock gate, which the
+Tournus-MMA interface, section 8.1, lists. At each tile port 60% of the
 period (0.5625 ns) is given to the top's wires and 40% (0.375 ns) to the
 tile, so the tile's constraints put 0.5625 ns of input and output delay on
 its clock-domain ports. The ring ports of the tile take 1.6 ns against
@@ -1008,3 +1010,241 @@ outline, placement and clock tree, and exceptions for the new, removed
 and moved cells with their reasons. Its own goals bound the cells added,
 removed and moved and the nets rerouted. Release 1.1 is the ECO 1 layout
 with its hand-off views.
+
+16 Speed grade 1200 (release 1.2)
+=================================
+
+Speed grade 1200 clocks the unit at 1.2 GHz (0.8333 ns), one third of the
+3.6 GHz interface clock of cores with DDR5-7200 memory, at the same SS corner
+(0.63 V, 100 C). Release 1.2 is the unit at this grade with the function of
+release 1.1, that is ``rtl/`` with ``eco/eco1.patch``. It is synthesized
+afresh at the new period and laid out through the whole flow, so it is a new
+layout and not an ECO. The 1.0667 GHz grade of releases 1.0 and 1.1 keeps
+its sources, scripts and configurations, and rebuilds unchanged.
+
+The grade needs one RTL change, ``eco/g1200.patch``, which make applies after
+``eco/eco1.patch`` to a copy of the sources in ``build/g1200/src``. It moves
+the decode of each tile's input clock-gate enable into the strip (section
+16.2). No stage is added to the accumulate loop, to the error path or to any
+operation, so every port keeps the cycle timing of the Tournus-MMA interface.
+Clock, mode, module and port names are those of release 1.1. The grade has
+its own constraints in ``constraints/g1200/``, its own build folders
+``build/g1200/tile`` and ``build/g1200/top``, and its own sign-off
+configurations ``signoff/mma_tile_g1200.toml`` and
+``signoff/mma_top_g1200.toml``. Each of these includes the grade's own
+locked limits and none of the 1.0667 GHz ones, whose clock would bind first.
+
+16.1 Clocks and budgets
+-----------------------
+
+The vector register file, the issue stage and the recovery unit next to the
+unit are closed at the same grade, and each keeps its share of the cycle.
+The external delays of the top therefore scale by 0.8333/0.9375 = 8/9, and
+are rounded up to the ps. Each tile port still gives 60% of the period to
+the top's wires, 0.6 x 0.8333 ns = 0.49998 ns, and 40% to the tile. The
+clock-tree limits of section 14.3 follow the period, which gives a slew
+limit of 83.3 ps and a register spread of 41.67 ps. The uncertainties stay
+at 28 ps and 10 ps, because jitter and margin do not shrink with the
+period. The ring clock and the shift mode are unchanged. The figures of
+both grades are given in the following table.
+
+====================================  ==================  ==================
+Figure                                1.0667 GHz          Speed grade 1200
+====================================  ==================  ==================
+``clk`` period, func mode             0.9375 ns           0.8333 ns
+``ring_clk`` period, func mode        4.0 ns              4.0 ns
+both clocks, shift mode               10 ns               10 ns
+setup and hold uncertainty            28 ps, 10 ps        28 ps, 10 ps
+crossings and reset paths             0.9375 ns           0.8333 ns
+operand vectors                       375 ps              334 ps
+operation link                        420 ps              374 ps
+readout                               470 ps              418 ps
+error and retry                       515 ps              458 ps
+ring ports                            1.6 ns              1.6 ns
+tile ports on ``clk`` (60%)           0.5625 ns           0.49998 ns
+clock slew (10% of the period)        93.8 ps             83.3 ps
+clock slew at register pins           60 ps               60 ps
+register spread (5% of the period)    46.9 ps             41.67 ps
+====================================  ==================  ==================
+
+The top's scan ports on ``clk`` take the operand budget in the func mode,
+334 ps at the grade, as they take 375 ps at 1.0667 GHz.
+
+16.2 Tile enable pin
+--------------------
+
+In releases 1.0 and 1.1 the tile decodes the enable of its T0 clock gate
+``u_gate_t0`` from ``ctl_valid``, ``ctl_drain`` and the masks, straight from
+its ports. The strip's registers of these signals reach the gate's enable
+over up to 450 um of channel, and must meet its setup against the gate's
+clock pin. The tree clocks that pin earlier than the tile's registers, so the
+path does not fit the 60/40 split of section 12.1. At 0.9375 ns it gave
+the worst slack of an early placement of the top (-16.5 ps) and was met
+only after the strip's cells were placed again (run P1, worst slack
++42.7 ps). The grade's period is 104 ps shorter, and neither sizing nor a
+faster threshold shortens a 450 um wire.
+
+The grade decodes each tile's enable in ``mma_distribution`` and sends it on
+a new tile input, ``ctl_enable``, on the west edge with the other control
+pins. For tile n = 4·r + c the register ``tile_enable[n]`` is reset to 0 and
+loads at the edge at which the distribution register loads the tile's valid
+and masks. It takes the AND of the following:
+
+* the valid bit of the MAC being issued (``mac_valid``),
+* the inverse of ``drain_next``, the value that the drain control's
+  ``tile_drain`` register takes at the same edge,
+* the OR of the row mask bits 4·r to 4·r+3,
+* the OR of the column mask bits 4·c to 4·c+3.
+
+A read strobe never enables a tile, because the drain window is open
+whenever a strobe is issued. At the tile's pins ``ctl_enable`` therefore
+equals in every cycle the decode that release 1.1 makes inside the tile from
+the same pins, and no stage or latency is added (Tournus-MMA interface,
+section 8.4). The pin drives the gate's enable with no logic between, so
+the channel wire is the whole path. The ring's gate override of the tile
+enters through the gate's test input together with ``scan_en``. This gate
+is therefore the exception to the rule of section 1 that an override is
+ORed into the enable.
+
+The tile's constraints give ``ctl_enable`` the usual 0.49998 ns, counted
+from the gate's own clock pin (``u_gate_t0.u_icg/CLK``) once the tree is
+built. Its minimum of 0 counts from the clock port's edge, which comes
+before every arrival in the tile, so hold is not relaxed. The tile's sign-off
+configuration budgets the pin against that clock pin as well.
+
+16.3 Timing closure
+-------------------
+
+In the released tile the worst paths of the E0 residue prediction (from
+``clear_t2`` and ``acc``), of the checkpoint syndrome with its uncorrectable
+flag and of the T1 to T2 multiplier ended at +30.5 ps, +32.5 ps and
++38.9 ps (run T2). At 0.8333 ns each must gain 65 to 74 ps, and the top's
+paths into the tiles lose as much. The levers, in the order in which they
+are tried, are given in the following table with their use at the grade.
+
+=====  ==========================================================  ==========================
+Order  Lever                                                       Use at the grade
+=====  ==========================================================  ==========================
+1      tile enable pin (section 16.2)                              RTL patch
+2      SLVT cells on the critical cones, within the cap            tile and top
+       (section 16.4)
+3      sizing, with the scan flops ``SDFHx1`` to ``SDFHx4`` at     tile and top, the scan
+       the L, R and SL thresholds free for the top's repairs       flops at the top only
+4      clock gates of the DC family barred at the top              top
+5      tree leaves of up to 32 registers within 40 um at the top   top
+6      skew on purpose, where the path on the register's other     tried, none spent
+       side has slack
+7      a copy of each tile-wide register with a fanout of 16       not needed
+       cells (such as ``clear_t2``) for each cell row
+8      restructure of the E0 loop                                  not made
+=====  ==========================================================  ==========================
+
+The tile uses the released settings unchanged with the grade's constraints,
+and its synthesis and repair pick SLVT where a path needs it. It met timing
+without the copies of ``clear_t2``. The top's settings for the grade are
+sourced over the released ones (``flow/g1200/mma_top.tcl``). Synthesis still
+maps every flop to ``DFFHQNx1``, because the scan swap replaces each flop
+one for one, and the repairs then size the scan flops and change their
+threshold. The strip's worst paths end at clock-gate enables. The kit's
+gates of the DC family (``ICGx*DC``) need 58 to 72 ps of enable setup at SS,
+against 34 to 41 ps for the others, so the top does not use them. The
+strip's gates drive 130 to 340 registers through two or three levels of the
+tree, and a gate's clock pin arrives up to 215 ps ahead of the registers
+that feed its enable. Leaves of up to 32 registers within 40 um, against 16
+within 20 um in release 1.0, take one level out of each gate's subtree. The
+tree builder was allowed up to 20 ps of skew on purpose and spent none, so
+the grade does not ask for it.
+
+A restructure of the E0 loop comes last, and only where placed timing shows
+that the other levers are not enough. Merging the product's partial products
+into the accumulator addition changes what T2 holds. A carry-save pair that
+wraps at 2^32 adds carry terms to the residue prediction of section 4, whose
+present formula then fails. Such a change must re-derive the prediction,
+repeat the exhaustive check of the predictor over every operand pair, and be
+proven equal to the release 1.1 RTL by a sequential proof with the T2
+invariant, on smtbmc z3. Placed and routed timing met without it at the
+grade. The worst paths of each path class in the trial and final layouts are
+kept in ``runs/g1200.rst``.
+
+16.4 SLVT cells
+---------------
+
+Synthesis and repair may pick SLVT for any logic cell at both levels, and
+the top's repairs may also give its scan flops the SL threshold. The limit
+of section 10.3 applies, at most 28% of the cells of the unit. Release 1.1
+uses 3.5%.
+
+Power does not bind before that limit. Dynamic power rises by
+1.2/1.0667 = 1.125 in every workload, so the ratios of release 1.1
+(run R2, idle 6.6%, partial load 32.3%) hold at the grade. An SLVT cell of
+the kit leaks about 20 nW at TT against about 2 nW for LVT. At the cap,
+28% of about 413,000 cells, the added leakage is about 2.1 mW. Leakage added
+alike to every workload lifts the partial-load ratio from 32.3% to 35% only
+when it reaches 4.7% of full-load power, about 15 mW at the grade.
+
+16.5 Floorplan and outline
+--------------------------
+
+The tile stays an 80.5 um square, which the grade's routed tile fills to
+62.1%. The top keeps its outline of 362.394 um x 386.910 um, with the 4 x 4
+grid, the 24 um strip along the north edge and channels of 8 um. The pin groups
+and their edges are those of release 1.1 at both levels, with
+``ctl_enable`` among the tile's control pins at the middle of the west edge. The checkpoint store
+stays in the middle of the tile, where it reaches all 16 cells. The layers
+and the power grid are those of section 11.
+
+The static IR drop rises with the current. From release 1.1's 0.38% at the
+tile and 1.84% at the top, the factor of 1.125 gives estimates of about
+0.43% and 2.1%, within the shares of 0.5% and 2.5% (section 11.3).
+
+16.6 Verification at the grade
+------------------------------
+
+The testbench of release 1.1 (``tb/`` with the bench part of
+``eco/eco1.patch``) runs unchanged on the grade with ``+period_ns=0.8333``,
+on the RTL and, in the sign-off run, on the grade's netlists. The grade's
+RTL is proven to have the function of the release 1.1 RTL by the four
+checks given in the following table (``tests/formal/g1200/``).
+
+==============  ==================================================  ==============================
+Check           Claim                                               Method
+==============  ==================================================  ==============================
+strip_enable    each ``tile_enable`` register of the strip equals   k-induction, smtbmc z3
+                the decode of that tile's valid, drain and masks
+top_enable      every tile's ``ctl_enable`` equals the release 1.1  k-induction, smtbmc z3
+                decode of that tile's own pins
+tile            the release 1.1 tile equals the grade tile with     equivalence checker, register
+                ``ctl_enable`` decoded from its pins                by register
+top             the release 1.1 top equals the grade top at every   equivalence checker, register
+                output and tile pin, tiles as boxes                 by register
+==============  ==================================================  ==============================
+
+``make g1200-proof`` passes only when all four end in a proof.
+``make g1200-proof-bad`` applies ``tests/cases/g1200_proof/drain_state.patch``,
+which takes ``drain_next`` from the present drain state instead of the next
+one, and passes only when a check ends in a counterexample. Both induction
+checks find one there. Two conditions are not covered. The induction checks
+hold ``scan_en`` at 0, while the tile and top checks leave it free. The
+first ``clk`` edge after power-up is not covered either, because the T0
+operand registers have no reset and can load in one design and hold in the
+other.
+
+The project's checks of section 14.3 run on the grade with its period and
+clock rules (``make g1200-checks``). They are flat timing across the
+hierarchy, the clock tree, scan shift, unknown control outputs after reset,
+the gated and SLVT shares, the retry on the routed netlists and the three
+power ratios at 1.2 GHz, which the grade's power report gives.
+
+The make targets of the grade are given in the following table.
+
+=====================  ===================================================================
+Target                 Content
+=====================  ===================================================================
+``signoff-g1200``      the grade alone: layout, sign-off of both levels and its checks
+``signoff``            releases 1.0 and 1.1 and the grade, the grade's chain beside the
+                       chain of 1.0 and ECO 1, then the checks of all three
+``handoff``            the views of every release, those of the grade in
+                       ``build/handoff-1.2``
+``g1200-proof``        the four checks of the grade's RTL
+``g1200-proof-bad``    the same checks on the faulty copy, which must fail
+=====================  ===================================================================

@@ -43,6 +43,28 @@ mma_tile_eco1,setup_slack_ns,0.036434
 mma_tile_eco1,synth_cells,21912
 mma_tile_eco1,timed_endpoints,21966
 mma_tile_eco1,wire_length_um,118885
+mma_tile_g1200,bench_cycles,1424
+mma_tile_g1200,bench_idle_end_ns,1129.95
+mma_tile_g1200,bench_idle_start_ns,129.995
+mma_tile_g1200,bench_macs_per_cycle,256
+mma_tile_g1200,bench_partial_end_ns,1100.37
+mma_tile_g1200,bench_partial_macs_per_cycle,64
+mma_tile_g1200,bench_partial_start_ns,101.246
+mma_tile_g1200,bench_steady_end_ns,1100.37
+mma_tile_g1200,bench_steady_start_ns,101.246
+mma_tile_g1200,cell_area_um2,3809
+mma_tile_g1200,core_area_um2,6130.89
+mma_tile_g1200,die_area_um2,6480.25
+mma_tile_g1200,excepted_endpoints,136
+mma_tile_g1200,exceptions,10
+mma_tile_g1200,hold_slack_ns,0.007276
+mma_tile_g1200,max_delays_ns,0.8333
+mma_tile_g1200,period_ns,0.8333
+mma_tile_g1200,power_mw,17.5978
+mma_tile_g1200,setup_slack_ns,0.021954
+mma_tile_g1200,synth_cells,22445
+mma_tile_g1200,timed_endpoints,21967
+mma_tile_g1200,wire_length_um,120003
 mma_top,bench_cycles,1412
 mma_top,bench_idle_end_ns,1260
 mma_top,bench_idle_start_ns,135

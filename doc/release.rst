@@ -205,3 +205,73 @@ part of the patch as it was, so the ECO databases are those of run R2. Both
 ECO configurations gave SIGNOFF PASS with it (runs E4 and E5,
 ``runs/eco1.rst`` section 8). A clean ``make signoff`` at that commit has
 not been run.
+
+6 Release 1.2
+=============
+
+Release 1.2 is the unit at speed grade 1200, 1.2 GHz at the SS corner, with
+the function of release 1.1 (Tournus-MMA specification, section 16). It is
+not signed off. Both levels were laid out afresh from the 1.1 sources with
+``eco/g1200.patch``, which decodes each tile's T0 gate enable in the strip
+and drives it on the tile pin ``ctl_enable``, and which ``make g1200-proof``
+proves equal to the 1.1 RTL. The runs and their causes are recorded in
+``runs/g1200.rst``. No clean ``make signoff`` has run with the grade in it,
+so the figures below come from development runs in the project's build
+folder.
+
+The sign-off verdicts are given in the following table.
+
+==================  =============  ===============================================
+Configuration       Verdict        Run and checks
+==================  =============  ===============================================
+``mma_tile_g1200``  SIGNOFF PASS   GW1, 26 passed, 8 not applicable
+``mma_top_g1200``   SIGNOFF FAIL   GW2, 28 passed, ``levels`` failed
+==================  =============  ===============================================
+
+The top's ``levels`` check failed because the tile's GDS was written again
+after run GW1, from the same layout, so no tile run had judged that file.
+Every other check of the top passed. The main figures are given in the
+following table.
+
+=============================  ====================  ====================
+Figure                         ``mma_tile_g1200``    ``mma_top_g1200``
+=============================  ====================  ====================
+setup slack (SS)               +22.0 ps              +20.6 ps
+hold slack (FF)                +7.3 ps               +3.7 ps
+static IR drop                 0.33%                 0.56%
+lines and branches covered     100% and 100%         99.8% and 99.0%
+mutants caught, all            96.7% (29 of 30)      90% (27 of 30)
+mutants caught, control        100% (20 of 20)       95% (19 of 20)
+own placed cells               24,533                24,010
+cell area                      3,809.0 um²           4,585.2 um²
+utilization                    62.6%                 --
+DRC violations                 0                     0
+=============================  ====================  ====================
+
+The project checks at the grade (``make g1200-checks``) passed the gated
+share (96.8%), the SLVT share (tile 3.7%, unit 4.9%), scan shift through the
+5 tile chains of 53 to 1,333 flops and the 25 top chains of 96 to 5,332,
+the four-state reset check, the retry on both routed netlists (9,697
+cycles) and the power ratios (idle 5.6%, partial load 31.6% of a full load
+of 352.3 mW at TT, ``doc/power_g1200.rst``). Two failed:
+
+* flat timing, -6.1 ps at SS from ``rd_ready`` to the clock gate of skid
+  entry 5. The tiles' registers arrive 28.3 ps after the strip's, and flat
+  timing counts the port budget from the mean over all registers, while the
+  top's own constraints count from the strip's. Every tile enable path met
+  by +147.3 ps.
+* the clock tree, 96.2 ps of slew at ``clkbuf_1_1_0_clk/A`` against
+  83.3 ps, on a branch of 211 um under the root buffer.
+
+Both stand in ``signoff/pending`` after runs G8 to G10 and G13 to G15
+(``runs/g1200.rst``, section 3). Tile mutant 15, a stuck test input of the
+tile's T0 gate, survives in logic that only the grade has, and stands there
+too, since the locked bench cannot take a test and no port shows the
+fault. The top's survivors are those of release 1.1 (section 4).
+
+``make handoff`` wrote the 1.2 views into ``build/handoff-1.2`` from these
+databases. The abstract check passed with 575 signal pins, and the top's
+Liberty models were within 1.43 ps of flat timing at the ports.
+
+The static IR drop of the top read 0.56% at the grade against 1.84% in
+release 1.1. The cause of the difference was not studied.

@@ -177,7 +177,45 @@ the top alone ended at +2.3 ps, and flat timing at -22.3 ps on the
 tiles' mean. Runs G13 to G15 ran in folders of their own and changed nothing
 that is committed.
 
-4 Open items and the best layout
+4 Sign-off runs
+---------------
+
+Run GW1 was a whole sign-off of the grade's tile with ``--record``, on the
+tile of runs G1 to G15 (its ``ctl_enable`` minimum counted from the port's
+edge). Run GW2 was a whole sign-off of the top of run G7 with ``--record``.
+Their verdict lines::
+
+    SIGNOFF PASS mma_tile_g1200: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL mma_top_g1200 (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's one failure reads::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail mma_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+The tile's stages had run again between GW1 and GW2, after a hook changed,
+and wrote a GDS of the same layout (final DEF SHA-256 36d3b6f3 both times)
+whose file differs. The main figures are given in the following table.
+
+===============================  ================  ================
+Figure                           GW1 (tile)        GW2 (top)
+===============================  ================  ================
+setup slack, SS                  +22.0 ps          +20.6 ps
+hold slack, FF                   +7.3 ps           +3.7 ps
+static IR drop                   0.33%             0.56%
+mutants, all and control         96.7%, 100%       90%, 95%
+lines and branches               100%, 100%        99.8%, 99.0%
+bench runs                       16 of 16, 83 s    16 of 16, 67 s
+DRC violations                   0                 0
+===============================  ================  ================
+
+The surviving tile mutant is 15 (``u_gate_t0.test_enable`` stuck at 0). At
+the grade the tile's gate override reaches the T0 gate through that input,
+and a T0 gate that opens while the tile is masked loads bytes that the
+cells' own gates then hold, so no port shows it. The top's survivors, 7, 22
+and 27 and control mutant 95, are those of release 1.1.
+
+5 Open items and the best layout
 --------------------------------
 
 Run G7 (rebuilt as G11) is the grade's layout. The two misses above stand in

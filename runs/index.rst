@@ -43,4 +43,21 @@ E3      top     ECO 1      +35.3        0         +4.2    --        0       4,58
 R2      both    release    +35.3 (top)  0         +4.2    --        0       4,582.6     release_r2.rst (1.0 and 1.1)
 E4      tile    ECO bench  +36.4        0         +5.5    --        0       3,801.0     eco1.rst section 8 (SIGNOFF PASS)
 E5      top     ECO bench  +35.3        0         +4.2    --        0       4,582.6     eco1.rst section 8 (SIGNOFF PASS)
+G1      tile    routed     +18.0        0         +7.5    --        --      3,807.7     g1200.rst (grade trial)
+G1      top     routed     -46.6        --        +1.2    --        --      --          g1200.rst (grade trial)
+G2      top     tree       -69.0        --        --      746 tr.   --      --          g1200.rst (stopped)
+G3      top     tree       -100.0       --        --      --        --      --          g1200.rst (stopped)
+G4      top     tree       -309.6       --        --      --        --      --          g1200.rst (stopped)
+G5      top     tree       -86.2        --        --      --        --      --          g1200.rst (stopped)
+G6      top     routed     -21.7        -227      +5.4    --        --      --          g1200.rst
+G7      top     routed     +24.1        0         +2.5    --        0       4,585.2     g1200.rst (grade layout)
+G8      top     routed     -35.9        --        --      --        --      --          g1200.rst (stopped)
+G9      top     routed     +4.6         0         +2.1    --        --      --          g1200.rst
+G10     top     routed     +21.9        0         +2.4    --        --      --          g1200.rst
+G11     top     routed     +24.1        0         +2.5    --        0       4,585.2     g1200.rst (equal to G7)
+G13     top     routed     -30.8        --        --      --        --      --          g1200.rst
+G14     top     ECO        +24.0        0         --      --        --      --          g1200.rst
+G15     top     routed     +2.3         0         +2.7    --        --      --          g1200.rst
+GW1     tile    whole run  +22.0        0         +7.3    --        0       3,809.0     g1200.rst (SIGNOFF PASS)
+GW2     top     whole run  +20.6        0         +3.7    --        0       4,585.2     g1200.rst (levels failed)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

@@ -96,6 +96,48 @@ listed in `runs/eco1.rst` section 7: one tile and one ring phase, no tile
 ring-reset sweep, and twelve bench runs of 78 to 86 s against the bench's
 40 s.
 
+## Release 1.2 (speed grade 1200)
+
+Release 1.2 is **not signed off**. It is the 1.1 function at 1.2 GHz
+(0.8333 ns, same SS corner), a new layout of both levels from the 1.1
+sources with one RTL change of its own (`eco/g1200.patch`: each tile's T0
+gate enable decoded in the strip and sent on a new tile pin `ctl_enable`,
+proven equal to the 1.1 RTL by `make g1200-proof`). The grade has its own
+constraints (`constraints/g1200/`), settings over the released scripts
+(`flow/g1200/`), build folders (`build/g1200/`) and sign-off configurations
+(`signoff/mma_tile_g1200.toml`, `signoff/mma_top_g1200.toml`); the plan is
+`doc/plan.rst` section 16 and the runs are in `runs/g1200.rst`. The figures
+below come from the development sign-off runs GW1 (tile, commit 60fdb68's
+flow and patch) and GW2 (top, run G7's layout), not from a clean
+`make signoff`.
+
+![Routed top at speed grade 1200](doc/images/mma_top_g1200.png)
+
+| Target | Specification | Measured, release 1.2 |
+|---|---|---|
+| Sign-off, tile | SIGNOFF PASS | PASS (GW1, 26 checks) |
+| Sign-off, top | SIGNOFF PASS | every check passed but `levels` (GW2): the tile's GDS was written again after GW1, from the same layout |
+| Sign-off timing | every mode and corner at 0.8333 ns | tile setup +22.0 ps, hold +7.3 ps; top setup +20.6 ps, hold +3.7 ps |
+| Flat timing across the hierarchy | no negative slack | **setup -6.1 ps** (rd_ready into a skid gate), hold +2.5 ps; the enable pins' paths +147.3 ps |
+| Clock tree | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | **96.2 ps at one pin high in the top's tree**; register slew 46.8 ps, spread 40.6 ps |
+| Static IR drop | 0.5% tile, 2.5% top | 0.33%, 0.56% |
+| Idle and partial-load power | 15%, 35% of full load | 5.6%, 31.6% (full load 352.3 mW at TT) |
+| Gated flops, SLVT cells | at least 90%, at most 28% | 96.8%; tile 3.7%, unit 4.9% |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 96.7% and 100%, top 90% and 95% |
+| Line and branch coverage | at least 90% | tile 100% and 100%, top 99.8% and 99.0% |
+| Throughput | 256 MACs a cycle | 256 at `+period_ns=0.8333` |
+| Outlines | tile square at 62%, top 4 x 4 grid | tile 80.5 um (62.6%), top 362.394 um x 386.910 um |
+
+Open, each in `signoff/pending` with its cause: flat timing (-6.1 ps, the
+tiles' registers arrive 28 ps after the strip's, and flat timing counts the
+port budgets from the mean over all of them), the clock-tree slew of one
+211 um branch under the root (96.2 ps), and tile mutant 15, which survives
+in grade-only logic that no port shows. Thirteen closure runs and their
+causes are in `runs/g1200.rst`. No clean `make signoff` has run with the
+grade in it, and `make handoff` has built the 1.2 views only from the
+development databases (`build/handoff-1.2`, abstract 575 pins, models within
+1.43 ps of flat timing).
+
 ## Status
 
 RTL freeze is declared at commit 4477512 (with the package tables of
@@ -163,9 +205,10 @@ named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Rumur (for
 | `make model` | the Murphi models (outside CI) |
 | `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |
-| `make signoff` | release 1.0: both levels to GDS with their ECO stages and the sign-off command at both levels; then ECO 1 on those databases and its sign-off at both levels; then the project's own checks on both releases (`make checks`, `make eco1-checks`). 2 hours 20 minutes from a clean checkout on 15 cores in release run R2 (1.0 to its sign-off 65 minutes, ECO 1 stages 2 minutes, ECO sign-off 14 minutes (tile) and 46 minutes (top), checks 13 minutes) |
+| `make signoff-g1200` | speed grade 1200 alone: its sources, both levels to GDS, sign-off of both levels and the project checks at the grade (`make g1200-checks`); `make g1200-proof` and `make g1200-proof-bad` run the RTL proof and its bad case, and any level or check target runs at the grade as `make g1200-TARGET` |
+| `make signoff` | release 1.0: both levels to GDS with their ECO stages and the sign-off command at both levels; then ECO 1 on those databases and its sign-off at both levels; beside these, the speed grade 1200 chain (`signoff-g1200-levels`); then the project's own checks on all three (`make checks`, `make eco1-checks`, `make g1200-checks`). The run time given next is that of release run R2, before the grade joined. 2 hours 20 minutes from a clean checkout on 15 cores in release run R2 (1.0 to its sign-off 65 minutes, ECO 1 stages 2 minutes, ECO sign-off 14 minutes (tile) and 46 minutes (top), checks 13 minutes) |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on its bad input |
 | `make eco1` | ECO 1: the patched sources in `build/eco1/src`, synthesis, the ECO stage of the tile, its views and abstract check, then the top's ECO stage and both GDS |
-| `make handoff` | the hand-off views of release 1.0 in `build/handoff/` and of release 1.1 in `build/handoff-1.1/` from the routed levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and the top's Liberty models compared with flat timing at the ports (`compare.rpt`), in about half a minute; `make handoff-bad` shows both checks failing on broken copies |
+| `make handoff` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff-1.1/` and of release 1.2 in `build/handoff-1.2/` from the routed levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and the top's Liberty models compared with flat timing at the ports (`compare.rpt`), in about half a minute; `make handoff-bad` shows both checks failing on broken copies |
 | `make power-report` | `doc/power.rst` from the workload power runs of `make checks` |
 | `make doc-images`, `make doc-placement` | the layout pictures and the placement pictures by unit |

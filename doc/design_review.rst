@@ -272,9 +272,10 @@ one and the stage by which that test exists.
        constraints budget that pin against the gate's clock pin, and the
        interface lists the tile ports that are not registered (section
        16.2, interface section 8.1).
-     - Flat timing of the grade at SS, which times every path from a
-       ``tile_enable`` register through ``ctl_enable`` to its tile's gate
-       (``make check-top-flat_timing`` in ``make g1200-checks``). The
+     - Flat timing of the grade at SS names the worst path through the
+       ``ctl_enable`` pins (``make g1200-check-top-flat_timing``): +147.3 ps
+       in run G7, from ``tile_enable[7]`` to tile (1,3)'s gate. The check
+       as a whole fails elsewhere (``runs/g1200.rst``, section 3). The
        testbench's ``+test=masks`` and ``+test=partial`` on the grade's
        netlists (gate-level runs of the sign-off command), and
        ``make g1200-proof`` for the function.
@@ -321,6 +322,8 @@ one and the stage by which that test exists.
      - The plan gives 0.49998 ns, 41.67 ps, the ratios of release 1.1 (run
        R2) and the leakage estimate with the cap as the limit that binds
        (sections 16.1 and 16.4).
-     - The grade's clock-tree check (``make check-top-clock_tree`` in
-       ``make g1200-checks``) and power report (``doc/power_g1200.rst``)
+     - The grade's clock-tree check (``make g1200-check-top-clock_tree``,
+       spread 40.6 ps of 41.67 ps, one pin's slew over its limit, which
+       stays open in ``signoff/pending``) and power report
+       (``doc/power_g1200.rst``)
      - release 1.2

@@ -1172,7 +1172,8 @@ kept in ``runs/g1200.rst``.
 Synthesis and repair may pick SLVT for any logic cell at both levels, and
 the top's repairs may also give its scan flops the SL threshold. The limit
 of section 10.3 applies, at most 28% of the cells of the unit. Release 1.1
-uses 3.5%.
+uses 3.5%. The grade's layout uses 3.7% in the tile and 4.9% over the unit
+(run G7).
 
 Power does not bind before that limit. Dynamic power rises by
 1.2/1.0667 = 1.125 in every workload, so the ratios of release 1.1
@@ -1185,17 +1186,19 @@ when it reaches 4.7% of full-load power, about 15 mW at the grade.
 16.5 Floorplan and outline
 --------------------------
 
-The tile stays an 80.5 um square, which the grade's routed tile fills to
-62.1%. The top keeps its outline of 362.394 um x 386.910 um, with the 4 x 4
-grid, the 24 um strip along the north edge and channels of 8 um. The pin groups
-and their edges are those of release 1.1 at both levels, with
-``ctl_enable`` among the tile's control pins at the middle of the west edge. The checkpoint store
-stays in the middle of the tile, where it reaches all 16 cells. The layers
-and the power grid are those of section 11.
+The tile stays an 80.5 um square, which the grade's routed tile fills to 62.1%
+(62.6% with the taps, as sign-off counts). The top keeps its outline of
+362.394 um x 386.910 um, with the 4 x 4 grid, the 24 um strip along the north
+edge and channels of 8 um. The pin groups and their edges are those of release
+1.1 at both levels, with ``ctl_enable`` among the tile's control pins at the
+middle of the west edge. The checkpoint store stays in the middle of the tile,
+where it reaches all 16 cells. The layers and the power grid are those of
+section 11.
 
 The static IR drop rises with the current. From release 1.1's 0.38% at the
 tile and 1.84% at the top, the factor of 1.125 gives estimates of about
-0.43% and 2.1%, within the shares of 0.5% and 2.5% (section 11.3).
+0.43% and 2.1%, within the shares of 0.5% and 2.5% (section 11.3). The
+grade's sign-off runs read 0.33% and 0.56% (runs GW1 and GW2).
 
 16.6 Verification at the grade
 ------------------------------

@@ -571,3 +571,9 @@ Release 1.0 is signed off: one ``make signoff`` from a clean checkout gave
 SIGNOFF PASS at both levels, and every project check passed (Tournus-MMA
 release notes, sections 1 and 2). No item is open. The known weaknesses of
 the verification are given in section 4 of the release notes.
+
+Release 1.2 is not signed off (Tournus-MMA release notes, section 6). Its
+flat timing misses by 6.1 ps on ``rd_ready`` into the skid buffer's clock
+gates, and one pin high in its clock tree has 96.2 ps of slew against the
+grade's 83.3 ps. Its views in ``build/handoff-1.2`` come from development
+runs, not from one clean ``make signoff``.

@@ -109,3 +109,25 @@ mma_top_eco1,setup_slack_ns,0.035301
 mma_top_eco1,synth_cells,15403
 mma_top_eco1,timed_endpoints,32684
 mma_top_eco1,wire_length_um,596246
+mma_top_g1200,bench_cycles,1424
+mma_top_g1200,bench_idle_end_ns,1129.95
+mma_top_g1200,bench_idle_start_ns,129.995
+mma_top_g1200,bench_macs_per_cycle,256
+mma_top_g1200,bench_partial_end_ns,1100.37
+mma_top_g1200,bench_partial_macs_per_cycle,64
+mma_top_g1200,bench_partial_start_ns,101.246
+mma_top_g1200,bench_steady_end_ns,1100.37
+mma_top_g1200,bench_steady_start_ns,101.246
+mma_top_g1200,cell_area_um2,4585.21
+mma_top_g1200,core_area_um2,140214
+mma_top_g1200,die_area_um2,140214
+mma_top_g1200,excepted_endpoints,2008
+mma_top_g1200,exceptions,14
+mma_top_g1200,hold_slack_ns,0.003749
+mma_top_g1200,max_delays_ns,0.8333
+mma_top_g1200,period_ns,0.8333
+mma_top_g1200,power_mw,296.202
+mma_top_g1200,setup_slack_ns,0.020632
+mma_top_g1200,synth_cells,15274
+mma_top_g1200,timed_endpoints,32780
+mma_top_g1200,wire_length_um,607319

@@ -224,14 +224,16 @@ The sign-off verdicts are given in the following table.
 ==================  =============  ===============================================
 Configuration       Verdict        Run and checks
 ==================  =============  ===============================================
-``mma_tile_g1200``  SIGNOFF PASS   GW1, 26 passed, 8 not applicable
-``mma_top_g1200``   SIGNOFF FAIL   GW2, 28 passed, ``levels`` failed
+``mma_tile_g1200``  SIGNOFF PASS   GW3, 27 passed, 7 not applicable
+``mma_top_g1200``   SIGNOFF PASS   GW5 with ``--record``, 29 passed, 5 not
+                                   applicable
 ==================  =============  ===============================================
 
-The top's ``levels`` check failed because the tile's GDS was written again
-after run GW1, from the same layout, so no tile run had judged that file.
-Every other check of the top passed. The main figures are given in the
-following table.
+Run GW2 on the top failed only its ``levels`` check, because the tile's GDS
+had been written again after run GW1, from the same layout. Run GW4, after
+GW3 judged that file, failed only ``record``: GW2 had recorded the power
+without the tiles (14.6 mW against 296.2 mW), so run GW5 wrote the row
+again. The main figures are given in the following table.
 
 =============================  ====================  ====================
 Figure                         ``mma_tile_g1200``    ``mma_top_g1200``

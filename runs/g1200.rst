@@ -183,7 +183,7 @@ that is committed.
 Run GW1 was a whole sign-off of the grade's tile with ``--record``, on the
 tile of runs G1 to G15 (its ``ctl_enable`` minimum counted from the port's
 edge). Run GW2 was a whole sign-off of the top of run G7 with ``--record``.
-Their verdict lines::
+Their verdict lines were::
 
     SIGNOFF PASS mma_tile_g1200: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF FAIL mma_top_g1200 (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
@@ -195,10 +195,23 @@ The top's one failure reads::
 
 The tile's stages had run again between GW1 and GW2, after a hook changed,
 and wrote a GDS of the same layout (final DEF SHA-256 36d3b6f3 both times)
-whose file differs. The main figures are given in the following table.
+whose file differs. Run GW3 signed off that tile again and compared its
+figures with the record. Run GW4 on the top then passed ``levels`` and failed
+only ``record``, because GW2 had recorded the top's power without the tiles::
+
+    FAIL  record       23 of 24 items passed, 0 s
+            fail power_mw: 296.2, recorded as 14.637 (within 0.293)
+
+Run GW5 wrote the top's row again with ``--record``. The verdict lines::
+
+    SIGNOFF PASS mma_tile_g1200: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS mma_top_g1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The main figures are given in the following table, with GW5's equal to
+GW2's but for the power.
 
 ===============================  ================  ================
-Figure                           GW1 (tile)        GW2 (top)
+Figure                           GW1, GW3 (tile)   GW2, GW5 (top)
 ===============================  ================  ================
 setup slack, SS                  +22.0 ps          +20.6 ps
 hold slack, FF                   +7.3 ps           +3.7 ps

@@ -60,4 +60,7 @@ G14     top     ECO        +24.0        0         --      --        --      --  
 G15     top     routed     +2.3         0         +2.7    --        --      --          g1200.rst
 GW1     tile    whole run  +22.0        0         +7.3    --        0       3,809.0     g1200.rst (SIGNOFF PASS)
 GW2     top     whole run  +20.6        0         +3.7    --        0       4,585.2     g1200.rst (levels failed)
+GW3     tile    whole run  +22.0        0         +7.3    --        0       3,809.0     g1200.rst (SIGNOFF PASS)
+GW4     top     whole run  +20.6        0         +3.7    --        0       4,585.2     g1200.rst (record failed)
+GW5     top     whole run  +20.6        0         +3.7    --        0       4,585.2     g1200.rst (SIGNOFF PASS)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

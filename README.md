@@ -98,25 +98,27 @@ ring-reset sweep, and twelve bench runs of 78 to 86 s against the bench's
 
 ## Release 1.2 (speed grade 1200)
 
-Release 1.2 is **not signed off**. It is the 1.1 function at 1.2 GHz
-(0.8333 ns, same SS corner), a new layout of both levels from the 1.1
-sources with one RTL change of its own (`eco/g1200.patch`: each tile's T0
-gate enable decoded in the strip and sent on a new tile pin `ctl_enable`,
-proven equal to the 1.1 RTL by `make g1200-proof`). The grade has its own
-constraints (`constraints/g1200/`), settings over the released scripts
-(`flow/g1200/`), build folders (`build/g1200/`) and sign-off configurations
-(`signoff/mma_tile_g1200.toml`, `signoff/mma_top_g1200.toml`); the plan is
-`doc/plan.rst` section 16 and the runs are in `runs/g1200.rst`. The figures
-below come from the development sign-off runs GW1 (tile, commit 60fdb68's
-flow and patch) and GW2 (top, run G7's layout), not from a clean
-`make signoff`.
+Release 1.2 is **not signed off**: the sign-off command passes both levels
+of the grade, but two of the project's own checks miss. It is the 1.1
+function at 1.2 GHz (0.8333 ns, same SS corner), a new layout of both levels
+from the 1.1 sources with one RTL change of its own (`eco/g1200.patch`: each
+tile's T0 gate enable decoded in the strip and sent on a new tile pin
+`ctl_enable`, proven equal to the 1.1 RTL by `make g1200-proof`). The grade
+has its own constraints (`constraints/g1200/`), settings over the released
+scripts (`flow/g1200/`), build folders (`build/g1200/`) and sign-off
+configurations (`signoff/mma_tile_g1200.toml`, `signoff/mma_top_g1200.toml`);
+the plan is `doc/plan.rst` section 16 and the runs are in `runs/g1200.rst`.
+The figures below come from the development sign-off runs GW3 (tile) and
+GW5 (top, `--record`) on run G7's layout, which the committed flow and
+patch rebuild byte for byte (run G11), and from `make g1200-checks` on the
+same databases, not from a clean `make signoff`.
 
 ![Routed top at speed grade 1200](doc/images/mma_top_g1200.png)
 
 | Target | Specification | Measured, release 1.2 |
 |---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS (GW1, 26 checks) |
-| Sign-off, top | SIGNOFF PASS | every check passed but `levels` (GW2): the tile's GDS was written again after GW1, from the same layout |
+| Sign-off, tile | SIGNOFF PASS | PASS (GW3, 27 checks, record matched) |
+| Sign-off, top | SIGNOFF PASS | PASS (GW5, 29 checks, written to the record) |
 | Sign-off timing | every mode and corner at 0.8333 ns | tile setup +22.0 ps, hold +7.3 ps; top setup +20.6 ps, hold +3.7 ps |
 | Flat timing across the hierarchy | no negative slack | **setup -6.1 ps** (rd_ready into a skid gate), hold +2.5 ps; the enable pins' paths +147.3 ps |
 | Clock tree | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | **96.2 ps at one pin high in the top's tree**; register slew 46.8 ps, spread 40.6 ps |
@@ -136,7 +138,9 @@ in grade-only logic that no port shows. Thirteen closure runs and their
 causes are in `runs/g1200.rst`. No clean `make signoff` has run with the
 grade in it, and `make handoff` has built the 1.2 views only from the
 development databases (`build/handoff-1.2`, abstract 575 pins, models within
-1.43 ps of flat timing).
+1.43 ps of flat timing). The release 1.0 and ECO 1 layouts were not built
+again after the shared level scripts gained the grade's settings hooks,
+which change nothing unless a grade sets them.
 
 ## Status
 

@@ -277,3 +277,9 @@ Liberty models were within 1.43 ps of flat timing at the ports.
 
 The static IR drop of the top read 0.56% at the grade against 1.84% in
 release 1.1. The cause of the difference was not studied.
+
+The level scripts that releases 1.0, 1.1 and 1.2 share now read the grade's
+settings where a grade sets them. The 1.0 tile and top built again with them
+gave routed DEFs byte-identical to those of run R2 (SHA-256 5a51f8bb and
+0f125cab). The ECO 1 stages were not run again, and their sign-off still
+rests on run R2.

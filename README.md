@@ -138,9 +138,10 @@ in grade-only logic that no port shows. Thirteen closure runs and their
 causes are in `runs/g1200.rst`. No clean `make signoff` has run with the
 grade in it, and `make handoff` has built the 1.2 views only from the
 development databases (`build/handoff-1.2`, abstract 575 pins, models within
-1.43 ps of flat timing). The release 1.0 and ECO 1 layouts were not built
-again after the shared level scripts gained the grade's settings hooks,
-which change nothing unless a grade sets them.
+1.43 ps of flat timing). The shared level scripts gained the grade's settings
+hooks, which change nothing unless a grade sets them: the 1.0 tile and top
+built again with them are byte-identical to run R2's (final DEF SHA-256
+5a51f8bb and 0f125cab), and the ECO 1 stages were not run again.
 
 ## Status
 

@@ -47,7 +47,7 @@ the core reset (-12.7 ps), the skid buffer and its ECC (-11.6 ps) and the new
 enable decode (-8.4 ps). The paths were read in full. Every clock gate of the
 strip drives 130 to 340 registers through two or three levels of the tree,
 so the tree reaches a gate 120 to 206 ps before the registers that feed its
-enable (CTS-0927 gave 206 ps). A register behind the readout's correction
+enable (206 ps by the tree builder's own report). A register behind the readout's correction
 gate was clocked at 505 ps, and the gate of the issue stage that its path
 ends at at 341 ps. The enable decode sat behind the parity check, which
 makes ``mac_valid`` the latest input.
@@ -165,7 +165,7 @@ withdrawn. Run G10 aimed the routed repair at +35 ps and held the tree to
 timing at -9.0 ps and the pin at 96.2 ps. Run G13 tightened ``rd_ready``'s
 input delay by 30 ps in a copy of the constraints, so that the top's own flow
 would meet the flat budget, and ended 30.8 ps short of it. Run G14 evened out
-G7's routed tree (``repair_clock_tree``, judged by skew) before the routed
+G7's routed tree (the router's tree repair, judged by skew) before the routed
 repair. The core clock's skew fell from 79.8 to 68.7 ps and the offset from
 28.3 to 25.7 ps, flat timing rose to -4.4 ps, and the slew at the same pin
 rose to 103.6 ps. Run G15 bounded the way between two cells of the tree to

@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 open_top_stage routed both
 set_propagated_clock [all_clocks]
 
+# A grade may edit the routed design ahead of extraction and repair.
+if {[llength [info procs grade_routed_edits]]} {
+    grade_routed_edits
+}
+
 # ----------------------------------------------------------------------------
 # Extracted timing before the repair
 # ----------------------------------------------------------------------------

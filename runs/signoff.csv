@@ -118,16 +118,16 @@ mma_top_g1200,bench_partial_macs_per_cycle,64
 mma_top_g1200,bench_partial_start_ns,101.246
 mma_top_g1200,bench_steady_end_ns,1100.37
 mma_top_g1200,bench_steady_start_ns,101.246
-mma_top_g1200,cell_area_um2,4585.21
+mma_top_g1200,cell_area_um2,4587.35
 mma_top_g1200,core_area_um2,140214
 mma_top_g1200,die_area_um2,140214
 mma_top_g1200,excepted_endpoints,2008
 mma_top_g1200,exceptions,14
-mma_top_g1200,hold_slack_ns,0.003749
+mma_top_g1200,hold_slack_ns,0.002482
 mma_top_g1200,max_delays_ns,0.8333
 mma_top_g1200,period_ns,0.8333
-mma_top_g1200,power_mw,296.202
-mma_top_g1200,setup_slack_ns,0.020632
+mma_top_g1200,power_mw,296.222
+mma_top_g1200,setup_slack_ns,0.014082
 mma_top_g1200,synth_cells,15274
 mma_top_g1200,timed_endpoints,32780
-mma_top_g1200,wire_length_um,607319
+mma_top_g1200,wire_length_um,607440

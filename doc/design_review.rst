@@ -273,9 +273,10 @@ one and the stage by which that test exists.
        interface lists the tile ports that are not registered (section
        16.2, interface section 8.1).
      - Flat timing of the grade at SS names the worst path through the
-       ``ctl_enable`` pins (``make g1200-check-top-flat_timing``): +147.3 ps
-       in run G7, from ``tile_enable[7]`` to tile (1,3)'s gate. The check
-       as a whole fails elsewhere (``runs/g1200.rst``, section 3). The
+       ``ctl_enable`` pins (``make g1200-check-top-flat_timing``): +107.6 ps
+       in run G17, from ``tile_enable[7]`` to tile (1,3)'s gate (+147.3 ps
+       in run G7). The check as a whole passes at +13.8 ps in run G17
+       (``runs/g1200.rst``, section 5). The
        testbench's ``+test=masks`` and ``+test=partial`` on the grade's
        netlists (gate-level runs of the sign-off command), and
        ``make g1200-proof`` for the function.
@@ -323,7 +324,7 @@ one and the stage by which that test exists.
        R2) and the leakage estimate with the cap as the limit that binds
        (sections 16.1 and 16.4).
      - The grade's clock-tree check (``make g1200-check-top-clock_tree``,
-       spread 40.6 ps of 41.67 ps, one pin's slew over its limit, which
-       stays open in ``signoff/pending``) and power report
+       run G17: spread 30.4 ps of 41.67 ps, worst slew 78.2 ps of 83.3 ps,
+       register slew 46.8 ps of 60 ps) and power report
        (``doc/power_g1200.rst``)
      - release 1.2

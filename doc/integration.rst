@@ -572,8 +572,10 @@ SIGNOFF PASS at both levels, and every project check passed (Tournus-MMA
 release notes, sections 1 and 2). No item is open. The known weaknesses of
 the verification are given in section 4 of the release notes.
 
-Release 1.2 is not signed off (Tournus-MMA release notes, section 6). Its
-flat timing misses by 6.1 ps on ``rd_ready`` into the skid buffer's clock
-gates, and one pin high in its clock tree has 96.2 ps of slew against the
-grade's 83.3 ps. Its views in ``build/handoff-1.2`` come from development
-runs, not from one clean ``make signoff``.
+Release 1.2 is signed off: one ``make signoff`` from a clean checkout gave
+SIGNOFF PASS at both of the grade's levels, beside releases 1.0 and 1.1, and
+every project check passed (Tournus-MMA release notes, section 6). Its
+views in ``build/handoff-1.2`` come from that run's databases. The margins
+left at the ports are small: ``rd_ready`` into the skid buffer's clock gates
+meets by 13.8 ps in flat timing at SS, so an integration that adds delay on
+``rd_ready`` beyond the budget of section 8.2 should be timed flat.

@@ -1134,6 +1134,9 @@ Order  Lever                                                       Use at the gr
 5      tree leaves of up to 32 registers within 40 um at the top   top
 6      skew on purpose, where the path on the register's other     tried, none spent
        side has slack
+6a     clock tree edits on the routed top: repeaters where a       top (ECO stage)
+       buffer's input slew is over 80 ps, delay cells ahead of
+       the root's branch to the strip
 7      a copy of each tile-wide register with a fanout of 16       not needed
        cells (such as ``clear_t2``) for each cell row
 8      restructure of the E0 loop                                  not made
@@ -1155,6 +1158,15 @@ within 20 um in release 1.0, take one level out of each gate's subtree. The
 tree builder was allowed up to 20 ps of skew on purpose and spent none, so
 the grade does not ask for it.
 
+The tree builder's root buffer drives the strip with tile row 0 at 40 um
+and tile rows 1 to 3 at 178 um. The strip and row 0 then arrive 28 ps
+before the other tiles, which flat timing charges to the strip's input
+ports, and the long branch breaks the slew limit. The ECO stage of the top
+therefore edits the routed tree ahead of the last repair: a repeater midway
+on every tree net whose load sees more than 80 ps of slew, and two BUFx4
+ahead of the root's branch to the strip, which bring the strip and row 0
+to the tiles' mean (``runs/g1200.rst``, section 5).
+
 A restructure of the E0 loop comes last, and only where placed timing shows
 that the other levers are not enough. Merging the product's partial products
 into the accumulator addition changes what T2 holds. A carry-save pair that
@@ -1173,7 +1185,7 @@ Synthesis and repair may pick SLVT for any logic cell at both levels, and
 the top's repairs may also give its scan flops the SL threshold. The limit
 of section 10.3 applies, at most 28% of the cells of the unit. Release 1.1
 uses 3.5%. The grade's layout uses 3.7% in the tile and 4.9% over the unit
-(run G7).
+(runs G7 and G17).
 
 Power does not bind before that limit. Dynamic power rises by
 1.2/1.0667 = 1.125 in every workload, so the ratios of release 1.1
@@ -1198,7 +1210,8 @@ section 11.
 The static IR drop rises with the current. From release 1.1's 0.38% at the
 tile and 1.84% at the top, the factor of 1.125 gives estimates of about
 0.43% and 2.1%, within the shares of 0.5% and 2.5% (section 11.3). The
-grade's sign-off runs read 0.33% and 0.56% (runs GW1 and GW2).
+grade's sign-off runs read 0.33% at the tile (run GW1) and 2.02% at the top
+(run GW6). Run GW2 had read 0.56% at the top with the tiles' power missing.
 
 16.6 Verification at the grade
 ------------------------------

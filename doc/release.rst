@@ -204,82 +204,94 @@ sweep that expects the outcome of each handshake phase. It leaves the RTL
 part of the patch as it was, so the ECO databases are those of run R2. Both
 ECO configurations gave SIGNOFF PASS with it (runs E4 and E5,
 ``runs/eco1.rst`` section 8). A clean ``make signoff`` at that commit has
-not been run.
+not been run; release run R3 (section 6) ran one at the later commit
+0e3bcbc, which holds these tests, and both ECO configurations passed.
 
 6 Release 1.2
 =============
 
 Release 1.2 is the unit at speed grade 1200, 1.2 GHz at the SS corner, with
-the function of release 1.1 (Tournus-MMA specification, section 16). It is
-not signed off. Both levels were laid out afresh from the 1.1 sources with
-``eco/g1200.patch``, which decodes each tile's T0 gate enable in the strip
-and drives it on the tile pin ``ctl_enable``, and which ``make g1200-proof``
-proves equal to the 1.1 RTL. The runs and their causes are recorded in
-``runs/g1200.rst``. No clean ``make signoff`` has run with the grade in it,
-so the figures below come from development runs in the project's build
-folder.
+the function of release 1.1 (Tournus-MMA specification, section 16), in the
+unit of commit 0e3bcbc. It is signed off. Both levels were laid out afresh
+from the 1.1 sources with ``eco/g1200.patch``, which decodes each tile's T0
+gate enable in the strip and drives it on the tile pin ``ctl_enable``, and
+which ``make g1200-proof`` proves equal to the 1.1 RTL. The top's ECO stage
+edits its routed clock tree (a repeater on every tree net whose load sees
+more than 80 ps of slew, two delay cells ahead of the root's branch to the
+strip). The runs and their causes are recorded in ``runs/g1200.rst``.
 
-The sign-off verdicts are given in the following table.
+One ``make signoff`` from a clean checkout of commit 0e3bcbc, with an empty
+build folder and the specification's limits beside it, built and signed off
+releases 1.0, 1.1 and 1.2 and ran the project checks of all three (release
+run R3, ``runs/release_r3.rst``). It took 2 hours 8 minutes on 15 cores,
+and ``make handoff`` took 73 s after it. The final DEFs of releases 1.0 and
+1.1 were byte-identical to those of run R2, and those of the grade to the
+development runs G1 to G17.
 
-==================  =============  ===============================================
-Configuration       Verdict        Run and checks
-==================  =============  ===============================================
-``mma_tile_g1200``  SIGNOFF PASS   GW3, 27 passed, 7 not applicable
-``mma_top_g1200``   SIGNOFF PASS   GW5 with ``--record``, 29 passed, 5 not
-                                   applicable
-==================  =============  ===============================================
+The verdicts of run R3 are given in the following table.
 
-Run GW2 on the top failed only its ``levels`` check, because the tile's GDS
-had been written again after run GW1, from the same layout. Run GW4, after
-GW3 judged that file, failed only ``record``: GW2 had recorded the power
-without the tiles (14.6 mW against 296.2 mW), so run GW5 wrote the row
-again. The main figures are given in the following table.
+==================  ============  ===========================================
+Configuration       Verdict       Checks
+==================  ============  ===========================================
+``mma_tile``        SIGNOFF PASS  28 passed, 6 not applicable
+``mma_top``         SIGNOFF PASS  30 passed, 4 not applicable
+``mma_tile_eco1``   SIGNOFF PASS  29 passed, 5 not applicable
+``mma_top_eco1``    SIGNOFF PASS  31 passed, 3 not applicable
+``mma_tile_g1200``  SIGNOFF PASS  27 passed, 7 not applicable
+``mma_top_g1200``   SIGNOFF PASS  30 passed, 4 not applicable
+==================  ============  ===========================================
+
+The grade's main figures are given in the following table.
 
 =============================  ====================  ====================
 Figure                         ``mma_tile_g1200``    ``mma_top_g1200``
 =============================  ====================  ====================
-setup slack (SS)               +22.0 ps              +20.6 ps
-hold slack (FF)                +7.3 ps               +3.7 ps
-static IR drop                 0.33%                 0.56%
+setup slack (SS)               +22.0 ps              +14.1 ps
+hold slack                     +7.3 ps               +2.5 ps
+static IR drop                 0.33%                 2.02%
 lines and branches covered     100% and 100%         99.8% and 99.0%
 mutants caught, all            96.7% (29 of 30)      90% (27 of 30)
 mutants caught, control        100% (20 of 20)       95% (19 of 20)
-own placed cells               24,533                24,010
-cell area                      3,809.0 um²           4,585.2 um²
+own placed cells               24,533                24,027
+cell area                      3,809.0 um²           4,587.3 um²
 utilization                    62.6%                 --
 DRC violations                 0                     0
 =============================  ====================  ====================
 
-The project checks at the grade (``make g1200-checks``) passed the gated
-share (96.8%), the SLVT share (tile 3.7%, unit 4.9%), scan shift through the
-5 tile chains of 53 to 1,333 flops and the 25 top chains of 96 to 5,332,
-the four-state reset check, the retry on both routed netlists (9,697
-cycles) and the power ratios (idle 5.6%, partial load 31.6% of a full load
-of 352.3 mW at TT, ``doc/power_g1200.rst``). Two failed:
+The project checks at the grade (``make g1200-checks``) all passed: flat
+timing across the hierarchy at +13.8 ps of setup and +1.9 ps of hold, its
+worst path through the ``ctl_enable`` pins at +107.6 ps; the clock tree
+with 78.2 ps of slew at worst (83.3 ps), 46.8 ps at the registers (60 ps),
+every register within 30.4 ps of the mean (41.67 ps) and the strip's mean
+3.5 ps from the tiles'; the gated share (96.8%), the SLVT share (tile 3.7%,
+unit 4.9%), scan shift through the 5 tile chains of 53 to 1,333 flops and
+the 25 top chains of 96 to 5,332, the four-state reset check, the retry on
+both routed netlists (9,697 cycles) and the power ratios (idle 5.6%,
+partial load 31.7% of a full load of 352.3 mW at TT,
+``doc/power_g1200.rst``).
 
-* flat timing, -6.1 ps at SS from ``rd_ready`` to the clock gate of skid
-  entry 5. The tiles' registers arrive 28.3 ps after the strip's, and flat
-  timing counts the port budget from the mean over all registers, while the
-  top's own constraints count from the strip's. Every tile enable path met
-  by +147.3 ps.
-* the clock tree, 96.2 ps of slew at ``clkbuf_1_1_0_clk/A`` against
-  83.3 ps, on a branch of 211 um under the root buffer.
+The static IR drop of the top, 2.02% (14.1 mV), stays under the top's
+share of 2.5%, and with the tile's 0.33% the unit drops 2.35% in all. An
+earlier figure of 0.56% for the grade's top came from a development run
+whose power lacked the tiles' (run GW2).
 
-Both stand in ``signoff/pending`` after runs G8 to G10 and G13 to G15
-(``runs/g1200.rst``, section 3). Tile mutant 15, a stuck test input of the
-tile's T0 gate, survives in logic that only the grade has, and stands there
-too, since the locked bench cannot take a test and no port shows the
-fault. The top's survivors are those of release 1.1 (section 4).
+``make handoff`` wrote the 1.2 views into ``build/handoff-1.2`` from the
+grade's databases of run R3. The abstract check passed with 575 signal pins,
+and the top's Liberty models were within 1.43 ps of flat timing at the
+ports.
 
-``make handoff`` wrote the 1.2 views into ``build/handoff-1.2`` from these
-databases. The abstract check passed with 575 signal pins, and the top's
-Liberty models were within 1.43 ps of flat timing at the ports.
+Known weaknesses of release 1.2:
 
-The static IR drop of the top read 0.56% at the grade against 1.84% in
-release 1.1. The cause of the difference was not studied.
-
-The level scripts that releases 1.0, 1.1 and 1.2 share now read the grade's
-settings where a grade sets them. The 1.0 tile and top built again with them
-gave routed DEFs byte-identical to those of run R2 (SHA-256 5a51f8bb and
-0f125cab). The ECO 1 stages were not run again, and their sign-off still
-rests on run R2.
+* Tile mutant 15 (``u_gate_t0.test_enable`` stuck at 0) survives in logic
+  that only the grade has. The tile's gate override reaches its T0 gate
+  through that test input, and a T0 gate that opens while the tile is masked
+  loads operand bytes that the cells' own gates then hold, so no port shows
+  the fault. The locked bench cannot take a test; the item stands in
+  ``signoff/pending`` and the tile passes the bar with 29 of 30. The top's
+  survivors are those of release 1.1 (section 4).
+* ``make g1200-proof`` does not cover ``scan_en`` high in its induction
+  checks, nor the first ``clk`` edge after power-up.
+* The top's setup margin is 14.1 ps at sign-off and flat timing's 13.8 ps,
+  both on ``rd_ready`` into the skid buffer's clock gates; hold is 2.5 ps
+  at the top and 1.9 ps flat.
+* The DRC deck ran on sampled windows, as for releases 1.0 and 1.1.

@@ -215,7 +215,7 @@ Figure                           GW1, GW3 (tile)   GW2, GW5 (top)
 ===============================  ================  ================
 setup slack, SS                  +22.0 ps          +20.6 ps
 hold slack, FF                   +7.3 ps           +3.7 ps
-static IR drop                   0.33%             0.56%
+static IR drop                   0.33%             0.56% (GW2)
 mutants, all and control         96.7%, 100%       90%, 95%
 lines and branches               100%, 100%        99.8%, 99.0%
 bench runs                       16 of 16, 83 s    16 of 16, 67 s
@@ -228,12 +228,93 @@ and a T0 gate that opens while the tile is masked loads bytes that the
 cells' own gates then hold, so no port shows it. The top's survivors, 7, 22
 and 27 and control mutant 95, are those of release 1.1.
 
-5 Open items and the best layout
---------------------------------
+5 Clock tree edits, runs G16 and G17
+------------------------------------
 
-Run G7 (rebuilt as G11) is the grade's layout. The two misses above stand in
-``signoff/pending`` with their figures and causes. Each closure attempt moved
-the strip's mean clock arrival against the tiles' by 10 to 30 ps one way or
-the other, and the flat budget of the ports follows the tiles' mean, so the
-next step is to time the top's ports in its own flow against the mean over
-the tiles' registers too, taken from the tile's timing view.
+The two misses came from the shape of the top's tree, which the
+``report_arrival`` figures of run G7's routed database at SS show. The root
+buffer ``clkbuf_0_clk`` (179.3, 362.9) drives two branches on one 222 um
+net: ``clkbuf_1_0_0_clk`` 40 um away, which serves the strip and tile
+row 0, and ``clkbuf_1_1_0_clk`` 178 um away at (145.9, 184.9), which serves
+tile rows 1 to 3 and sees the 96.2 ps of slew. The strip's registers arrived
+at 357.5 ps on average and tile row 0's at 354 to 370 ps, rows 1 to 3 at
+386 to 401 ps, so the strip and row 0 were early against the mean over all
+registers (383.6 ps), and row 0 held the earliest register (343.0 ps), which
+set the spread of 40.6 ps. Below the root, two gated subtrees of the replay
+buffer (``u_replay_buffer/_04030_`` and ``_04038_``) each drive four
+buffers across 175 to 199 um of the strip from one net; their far ends had
+83.0 to 88.8 ps, under the limit only at the pin the earlier check named.
+
+The fix edits the routed tree in the ECO stage, ahead of extraction and the
+repair on extracted wires (``grade_routed_edits`` in
+``flow/g1200/mma_top.tcl``, called from ``flow/mma_top/eco.tcl`` only where
+a grade defines it):
+
+* every buffer of the ``clk`` tree whose input slew is over 80 ps at some
+  corner, on the routed database's own extraction, gets a BUFx12f repeater
+  midway from its driver: the root's far branch and the three far branches
+  of the two replay-buffer gates;
+* the root's branch that reaches the strip gets two BUFx4 ahead of it, so
+  that the strip and row 0 come later by their delay while rows 1 to 3 keep
+  theirs;
+* the new cells are legalized with every other cell held, the changed nets
+  lose their wires and are routed again incrementally.
+
+Run G16 made the edits on a copy of run G7's routed database in a scratch
+folder; run G17 is the committed flow (commit 565c5c7) in the project's
+build folder. Every stage up to routing gave G7's databases again, and G17's
+final DEF equals G16's (SHA-256 1f9c5974). The ECO stage took 45 s. The
+repair on extracted wires then fixed the hold that the later strip clock
+cost on paths from tile rows 1 to 3 (FF hold -13.9 ps before it, +1.9 ps
+after). The figures are given in the following table.
+
+=======================================  ===============  ===============
+Figure                                   G7               G17
+=======================================  ===============  ===============
+flow setup slack, SS                     +24.1 ps         +17.9 ps
+flow hold slack, FF                      +2.5 ps          +1.9 ps
+flat timing setup, SS                    -6.1 ps          +13.8 ps
+flat timing hold, FF                     +2.5 ps          +1.9 ps
+enable pins' worst flat path             +147.3 ps        +107.6 ps
+clock slew, worst pin                    96.2 ps          78.2 ps
+register clock slew                      46.8 ps          46.8 ps
+spread from the mean                     40.6 ps          30.4 ps
+tiles' mean after the strip's (offset)   +28.3 ps         +1.3 ps
+=======================================  ===============  ===============
+
+``make g1200-checks`` on run G17 passed every check: gated share 96.8% at
+both levels, SLVT tile 3.7% and unit 4.9%, scan shift (5 and 25 chains),
+reset X, retry on the routed netlists (9,697 cycles), flat timing, clock
+tree and the power ratios (idle 5.6%, partial 31.7% of 352.3 mW, regenerated
+in ``doc/power_g1200.rst``). The worst clock slew is now 78.2 ps at
+``clkbuf_3_4__f_clk/A``, a pin the edits did not touch.
+
+Run GW6 was a whole sign-off of G17's top with ``--record``. Its verdict
+line::
+
+    SIGNOFF PASS mma_top_g1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It gave setup +14.1 ps, hold +2.5 ps, 296.2 mW, static IR drop 2.02% (VDD,
+14.1 mV at tile (1,0); VSS 1.80%), mutants 27 of 30 and 19 of 20 (the
+survivors of GW5), coverage 99.8% and 99.0%, DRC 0, in 42 minutes. The
+0.56% given for the top in earlier records came from run GW2, whose power
+lacked the tiles' (section 4); GW5's IR figure was not kept. The tile (GW3)
+is unchanged.
+
+6 The grade's layout
+--------------------
+
+Run G17 is the grade's layout: tile of runs G1 to G17 (final DEF 36d3b6f3),
+top of run G7 with the clock edits (final DEF 1f9c5974). Its outlines are
+those of release 1.1: tile 80.5 um x 80.5 um (6,480.25 um2), top
+362.394 um x 386.910 um (140,213.87 um2).
+
+7 Release run R3
+----------------
+
+Release run R3 (``runs/release_r3.rst``) built the grade from a clean
+checkout of commit 0e3bcbc beside releases 1.0 and 1.1. Its grade tile and
+top gave the final DEFs of the development build again (SHA-256 36d3b6f3
+and 1f9c5974, section 6), SIGNOFF PASS at ``mma_tile_g1200`` (27 checks) and
+``mma_top_g1200`` (30 checks, the record of run GW6 matched), and
+``make g1200-checks`` passed every check with the figures of section 5.

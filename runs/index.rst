@@ -63,4 +63,8 @@ GW2     top     whole run  +20.6        0         +3.7    --        0       4,58
 GW3     tile    whole run  +22.0        0         +7.3    --        0       3,809.0     g1200.rst (SIGNOFF PASS)
 GW4     top     whole run  +20.6        0         +3.7    --        0       4,585.2     g1200.rst (record failed)
 GW5     top     whole run  +20.6        0         +3.7    --        0       4,585.2     g1200.rst (SIGNOFF PASS)
+G16     top     ECO        +17.9        0         +1.9    --        --      --          g1200.rst (clock edits, scratch)
+G17     top     ECO        +17.9        0         +1.9    --        --      --          g1200.rst (grade layout)
+GW6     top     whole run  +14.1        0         +2.5    --        0       4,587.3     g1200.rst (SIGNOFF PASS)
+R3      both    release    +14.1 (top)  0         +2.5    --        0       4,587.3     release_r3.rst (1.0, 1.1 and 1.2)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

@@ -90,58 +90,56 @@ the copied parity cone into the top's parity count).
 Commit a0fa17c adds count-clear tests of a tile segment and a phase-exact
 ring-reset sweep to the patch's bench, with its RTL unchanged. On the
 databases of run R2 both ECO configurations gave SIGNOFF PASS with it (runs
-E4 and E5, `runs/eco1.rst` section 8), but no clean `make signoff` has run
-at that commit. The weaknesses still left in the count-clear tests are
+E4 and E5, `runs/eco1.rst` section 8). No clean `make signoff` ran at that
+commit; release run R3 ran one at the later commit 0e3bcbc, which holds
+these tests, and both ECO configurations passed again. The weaknesses still left in the count-clear tests are
 listed in `runs/eco1.rst` section 7: one tile and one ring phase, no tile
 ring-reset sweep, and twelve bench runs of 78 to 86 s against the bench's
 40 s.
 
 ## Release 1.2 (speed grade 1200)
 
-Release 1.2 is **not signed off**: the sign-off command passes both levels
-of the grade, but two of the project's own checks miss. It is the 1.1
-function at 1.2 GHz (0.8333 ns, same SS corner), a new layout of both levels
-from the 1.1 sources with one RTL change of its own (`eco/g1200.patch`: each
-tile's T0 gate enable decoded in the strip and sent on a new tile pin
-`ctl_enable`, proven equal to the 1.1 RTL by `make g1200-proof`). The grade
-has its own constraints (`constraints/g1200/`), settings over the released
-scripts (`flow/g1200/`), build folders (`build/g1200/`) and sign-off
-configurations (`signoff/mma_tile_g1200.toml`, `signoff/mma_top_g1200.toml`);
-the plan is `doc/plan.rst` section 16 and the runs are in `runs/g1200.rst`.
-The figures below come from the development sign-off runs GW3 (tile) and
-GW5 (top, `--record`) on run G7's layout, which the committed flow and
-patch rebuild byte for byte (run G11), and from `make g1200-checks` on the
-same databases, not from a clean `make signoff`.
+Release 1.2 is **signed off**. It is the 1.1 function at 1.2 GHz (0.8333 ns,
+same SS corner), a new layout of both levels from the 1.1 sources with one
+RTL change of its own (`eco/g1200.patch`: each tile's T0 gate enable decoded
+in the strip and sent on a new tile pin `ctl_enable`, proven equal to the
+1.1 RTL by `make g1200-proof`) and edits of the top's routed clock tree in
+its ECO stage. The grade has its own constraints (`constraints/g1200/`),
+settings over the released scripts (`flow/g1200/`), build folders
+(`build/g1200/`) and sign-off configurations (`signoff/mma_tile_g1200.toml`,
+`signoff/mma_top_g1200.toml`); the plan is `doc/plan.rst` section 16 and the
+runs are in `runs/g1200.rst`. One `make signoff` from a clean checkout of
+commit 0e3bcbc with an empty build folder (release run R3,
+`runs/release_r3.rst`, 2 h 8 min on 15 cores) built and signed off releases
+1.0, 1.1 and 1.2, gave SIGNOFF PASS at all six configurations, and every
+project check of the three releases passed; `make handoff` then built the
+1.2 views (`doc/release.rst` section 6). The figures below come from run R3.
 
 ![Routed top at speed grade 1200](doc/images/mma_top_g1200.png)
 
 | Target | Specification | Measured, release 1.2 |
 |---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS (GW3, 27 checks, record matched) |
-| Sign-off, top | SIGNOFF PASS | PASS (GW5, 29 checks, written to the record) |
-| Sign-off timing | every mode and corner at 0.8333 ns | tile setup +22.0 ps, hold +7.3 ps; top setup +20.6 ps, hold +3.7 ps |
-| Flat timing across the hierarchy | no negative slack | **setup -6.1 ps** (rd_ready into a skid gate), hold +2.5 ps; the enable pins' paths +147.3 ps |
-| Clock tree | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | **96.2 ps at one pin high in the top's tree**; register slew 46.8 ps, spread 40.6 ps |
-| Static IR drop | 0.5% tile, 2.5% top | 0.33%, 0.56% |
-| Idle and partial-load power | 15%, 35% of full load | 5.6%, 31.6% (full load 352.3 mW at TT) |
+| Sign-off of both levels | SIGNOFF PASS | PASS at `mma_tile_g1200` (27 checks) and `mma_top_g1200` (30 checks) |
+| Sign-off timing | every mode and corner at 0.8333 ns | tile setup +22.0 ps, hold +7.3 ps; top setup +14.1 ps, hold +2.5 ps |
+| Flat timing across the hierarchy | no negative slack | setup +13.8 ps, hold +1.9 ps; the enable pins' paths +107.6 ps |
+| Clock tree | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | 78.2 ps; 46.8 ps at registers; spread 30.4 ps, strip and tile means 3.5 ps apart |
+| Static IR drop | 0.5% tile, 2.5% top | 0.33%, 2.02% (2.35% in all) |
+| Idle and partial-load power | 15%, 35% of full load | 5.6%, 31.7% (full load 352.3 mW at TT, `doc/power_g1200.rst`) |
 | Gated flops, SLVT cells | at least 90%, at most 28% | 96.8%; tile 3.7%, unit 4.9% |
 | Mutants caught | 85% of 30, 70% of 20 control | tile 96.7% and 100%, top 90% and 95% |
 | Line and branch coverage | at least 90% | tile 100% and 100%, top 99.8% and 99.0% |
 | Throughput | 256 MACs a cycle | 256 at `+period_ns=0.8333` |
+| Retry on the routed netlists | passes | 9,697 cycles |
 | Outlines | tile square at 62%, top 4 x 4 grid | tile 80.5 um (62.6%), top 362.394 um x 386.910 um |
 
-Open, each in `signoff/pending` with its cause: flat timing (-6.1 ps, the
-tiles' registers arrive 28 ps after the strip's, and flat timing counts the
-port budgets from the mean over all of them), the clock-tree slew of one
-211 um branch under the root (96.2 ps), and tile mutant 15, which survives
-in grade-only logic that no port shows. Thirteen closure runs and their
-causes are in `runs/g1200.rst`. No clean `make signoff` has run with the
-grade in it, and `make handoff` has built the 1.2 views only from the
-development databases (`build/handoff-1.2`, abstract 575 pins, models within
-1.43 ps of flat timing). The shared level scripts gained the grade's settings
-hooks, which change nothing unless a grade sets them: the 1.0 tile and top
-built again with them are byte-identical to run R2's (final DEF SHA-256
-5a51f8bb and 0f125cab), and the ECO 1 stages were not run again.
+Open: tile mutant 15 survives in grade-only logic that no port shows (the
+tile's gate override into its T0 gate's test input); the locked bench
+cannot take a test, so it stands in `signoff/pending` and the tile passes
+the bar with 29 of 30. The margins that are left are small: setup 14.1 ps
+at the top and 13.8 ps flat, both on `rd_ready` into the skid gates, hold
+1.9 ps flat. The grade's proof leaves `scan_en` high and the first clock
+edge after power-up out. Seventeen closure runs and their causes are in
+`runs/g1200.rst`.
 
 ## Status
 
@@ -175,6 +173,9 @@ design's inside, so masked cells' held inputs are checked by their effect
 and the repeated initial clear has no test; the scrub error in the drain's
 settling window is covered by the Murphi model; DRC ran on sampled windows;
 power has no glitches.
+
+Open for releases 1.1 and 1.2: see their sections above; `signoff/pending`
+holds one item, tile mutant 15 of the grade.
 
 The tools and the steps they run are listed in `tools/README.rst`. The
 sign-off command `signoff` is a required tool; only its SIGNOFF PASS at both
@@ -211,7 +212,7 @@ named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Rumur (for
 | `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |
 | `make signoff-g1200` | speed grade 1200 alone: its sources, both levels to GDS, sign-off of both levels and the project checks at the grade (`make g1200-checks`); `make g1200-proof` and `make g1200-proof-bad` run the RTL proof and its bad case, and any level or check target runs at the grade as `make g1200-TARGET` |
-| `make signoff` | release 1.0: both levels to GDS with their ECO stages and the sign-off command at both levels; then ECO 1 on those databases and its sign-off at both levels; beside these, the speed grade 1200 chain (`signoff-g1200-levels`); then the project's own checks on all three (`make checks`, `make eco1-checks`, `make g1200-checks`). The run time given next is that of release run R2, before the grade joined. 2 hours 20 minutes from a clean checkout on 15 cores in release run R2 (1.0 to its sign-off 65 minutes, ECO 1 stages 2 minutes, ECO sign-off 14 minutes (tile) and 46 minutes (top), checks 13 minutes) |
+| `make signoff` | release 1.0: both levels to GDS with their ECO stages and the sign-off command at both levels; then ECO 1 on those databases and its sign-off at both levels; beside these, the speed grade 1200 chain (`signoff-g1200-levels`); then the project's own checks on all three (`make checks`, `make eco1-checks`, `make g1200-checks`). 2 hours 8 minutes from a clean checkout on 15 cores in release run R3 (the grade's chain ends within the first 70 minutes; the 1.0 and ECO 1 chain sets the time) |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on its bad input |
 | `make eco1` | ECO 1: the patched sources in `build/eco1/src`, synthesis, the ECO stage of the tile, its views and abstract check, then the top's ECO stage and both GDS |
 | `make handoff` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff-1.1/` and of release 1.2 in `build/handoff-1.2/` from the routed levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and the top's Liberty models compared with flat timing at the ports (`compare.rpt`), in about half a minute; `make handoff-bad` shows both checks failing on broken copies |

@@ -37,3 +37,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# Outline of the grade at release 1.2: an 80.5 um square, 62% of it the routed cell area
+[[goal]]
+figure = "die_area_um2"
+max    = 6480.25

@@ -85,3 +85,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_macs_per_cycle"
 min    = 256
+
+# Outline of the unit at release 1.2: 4 x 4 tiles of 80.5 um, channels and the north strip
+[[goal]]
+figure = "die_area_um2"
+max    = 140213.87

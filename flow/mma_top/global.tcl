@@ -18,6 +18,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density -skip_io
 
 # ----------------------------------------------------------------------------
+# Spare cells, where the revision has them
+# ----------------------------------------------------------------------------
+
+# The spare scan flops are stitched into the chains with the others.
+if {[llength [info procs insert_spare_cells]]} {
+    insert_spare_cells
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains of the top's own flops, and scan enable
 # ----------------------------------------------------------------------------
 source flow/common/scan_stitch.tcl

@@ -35,6 +35,7 @@ ifeq ($(ECO1_CHECKING)$(GRADE),)
 include flow/mma_tile/eco1.mk
 include flow/mma_top/eco1.mk
 include flow/g1200/g1200.mk
+include flow/b0/b0.mk
 endif
 
 # Tool commands and the equivalence jobs, after the levels that they serve
@@ -135,16 +136,17 @@ model:
 # Sign-off: every level to GDS, the sign-off command, then the own checks
 # ----------------------------------------------------------------------------
 # Release 1.0 first, then ECO 1 on its routed databases, and beside them the
-# speed grade 1200. The checks of all three run at the end, so that a miss in
-# one does not hide another.
+# speed grade 1200 and its revision B0. The checks of all four run at the
+# end, so that a miss in one does not hide another.
 .PHONY: signoff signoff-chains signoff-1.0 signoff-eco1
 signoff:
-	$(MAKE) -j 2 signoff-chains
+	$(MAKE) -j 3 signoff-chains
 	$(MAKE) -k checks
 	$(MAKE) -k eco1-checks
 	$(MAKE) -k g1200-checks
+	$(MAKE) -k b0-checks
 
-signoff-chains: signoff-eco1 signoff-g1200-levels
+signoff-chains: signoff-eco1 signoff-g1200-levels signoff-b0-levels
 
 signoff-1.0: tile-gds tile-views top-gds
 	$(SIGNOFF_TOOL) run signoff/mma_tile.toml -j $(THREADS)

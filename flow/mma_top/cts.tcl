@@ -18,12 +18,16 @@ set_wire_rc -clock -layer M5
 # delays by the tile's inner latency (clock tree path arcs of its Liberty),
 # so that strip and tile registers see the same mean arrival.
 source $::env(LAYOUT_HOOKS)/clock_tree.tcl
-clock_tree_synthesis \
-    -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    {*}$clock_tree_options
+if {[llength [info procs build_top_clock]]} {
+    build_top_clock
+} else {
+    clock_tree_synthesis \
+        -root_buf $clock_root_buffer \
+        -buf_list $clock_buffers \
+        -sink_clustering_size $clock_cluster_size \
+        -sink_clustering_max_diameter $clock_cluster_diameter \
+        {*}$clock_tree_options
+}
 
 # Port budgets count from the mean arrival of the built tree from here on.
 set ::clock_tree_built 1

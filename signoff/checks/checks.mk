@@ -69,6 +69,18 @@ $(CHECKS_DIR)/top/placed.v: FORCE
 	    CHECK_SPEF=$(CHECKS_DIR)/top/placed.spef CHECK_LIBS="$(SS_LIBS) $(TOP_TILE_LIB)" CHECK_SDC=$(TOP_SDC))
 
 # ----------------------------------------------------------------------------
+# Spare cells, at a revision that has them
+# ----------------------------------------------------------------------------
+include signoff/checks/spares.mk
+
+ifneq ($(SPARE_CHECKS),)
+checks-tile: check-tile-spares
+checks-top: check-top-spares
+endif
+
+checks-bad: checks-bad-spares
+
+# ----------------------------------------------------------------------------
 # Clock-gated flops and SLVT cells
 # ----------------------------------------------------------------------------
 check-tile-gated_share: $(CHECK_TILE_NETLIST)

@@ -1,0 +1,90 @@
+# ============================================================================
+# b0.mk
+# Revision B0: spare cells, top clock trunk and strip height
+# ============================================================================
+
+B0_DIR ?= build/b0
+
+# ----------------------------------------------------------------------------
+# Settings of the revision
+# ----------------------------------------------------------------------------
+
+# The level settings of the revision, with the files that they source, so
+# that every layout stage reruns when one of them changes
+B0_TILE_SETUP := flow/common/setup.tcl flow/mma_tile/setup.tcl flow/b0/mma_tile.tcl flow/common/spares.tcl
+B0_TOP_SETUP  := flow/common/setup.tcl flow/mma_top/setup.tcl flow/g1200/mma_top.tcl flow/b0/mma_top.tcl \
+                 flow/common/spares.tcl flow/b0/top_spares.tcl flow/b0/top_clock.tcl
+
+# Sources, constraints, period and limits are those of speed grade 1200, so
+# the revision runs the grade's level rules with its own folders and layout
+# settings. Later assignments on the command line win over the grade's.
+B0_VARS = $(G1200_VARS) GRADE=b0 \
+    TILE_DIR=$(B0_DIR)/tile TOP_DIR=$(B0_DIR)/top CHECKS_DIR=build/checks-b0 \
+    TILE_GRADE_SETTINGS=flow/b0/mma_tile.tcl TILE_SETUP="$(B0_TILE_SETUP)" \
+    TOP_GRADE_SETTINGS=flow/b0/mma_top.tcl TOP_SETUP="$(B0_TOP_SETUP)" \
+    TOP_TILE_LEF=$(B0_DIR)/tile/views/mma_tile.lef \
+    TOP_TILE_LIB=$(B0_DIR)/tile/views/mma_tile_ss.lib \
+    TOP_TILE_FAST_LIB=$(B0_DIR)/tile/views/mma_tile_ff.lib \
+    TILE_SIGNOFF=signoff/mma_tile_b0.toml TOP_SIGNOFF=signoff/mma_top_b0.toml SPARE_CHECKS=1 \
+    SIGNOFF_TOP_REPORT=build/signoff/mma_top_b0/report.json \
+    SIGNOFF_TILE_REPORT=build/signoff/mma_tile_b0/report.json \
+    POWER_REPORT=doc/power_b0.rst
+
+# Any level or check target of the revision: make b0-tile-place, b0-checks,
+# or files by path: make b0-files FILES="build/b0/tile/placed.paths"
+b0-%: $(G1200_SRC)/patched FORCE
+	$(MAKE) --no-print-directory $(B0_VARS) $*
+
+.PHONY: b0-files
+b0-files: $(G1200_SRC)/patched
+	$(MAKE) --no-print-directory $(B0_VARS) $(FILES)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the revision
+# ----------------------------------------------------------------------------
+.PHONY: signoff-b0 signoff-b0-levels b0-layout
+
+b0-layout: $(G1200_SRC)/patched
+	$(MAKE) --no-print-directory $(B0_VARS) tile-gds tile-views top-gds
+
+signoff-b0-levels: b0-layout
+	$(SIGNOFF_TOOL) run signoff/mma_tile_b0.toml -j $(THREADS)
+	$(SIGNOFF_TOOL) run signoff/mma_top_b0.toml -j $(THREADS)
+
+# The project's checks on the revision's layouts, with the spare cells and
+# the floorplan of the lower strip
+.PHONY: b0-checks
+b0-checks: $(G1200_SRC)/patched
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(B0_VARS) checks || status=1; \
+	$(MAKE) --no-print-directory b0-check-floorplan || status=1; \
+	exit $$status
+
+# The revision alone: layout, sign-off and the project's checks
+signoff-b0: signoff-b0-levels
+	$(MAKE) b0-checks
+include flow/b0/strip_height.mk
+
+# ----------------------------------------------------------------------------
+# Spares for ECO 2
+# ----------------------------------------------------------------------------
+
+# Free spares near the ring segment's control register and the E2 residue
+# error flop of the routed tile, with the wiring around them. The committed
+# list must be the one that the routed tile gives.
+ECO2_SPARES_LIST = python3 flow/b0/eco2_spares.py --lef $(TECH_LEF) $(CELL_LEFS)
+
+.PHONY: b0-eco2-spares b0-eco2-spares-bad
+b0-eco2-spares: $(B0_DIR)/tile/final.def flow/b0/eco2_spares.py
+	$(ECO2_SPARES_LIST) --def $(B0_DIR)/tile/final.def -o $(B0_DIR)/eco2_spares.rpt > /dev/null
+	diff flow/b0/eco2_spares.rpt $(B0_DIR)/eco2_spares.rpt
+	@echo "b0-eco2-spares: every cell of ECO 2 has a free spare within reach"
+
+# A tile whose ring flops and synchronizer pair stand out of reach is short
+# of spares.
+b0-eco2-spares-bad:
+	@mkdir -p $(B0_DIR)
+	@status=0; $(ECO2_SPARES_LIST) --def tests/cases/checks/eco2_spares_bad.def -o $(B0_DIR)/eco2_spares_bad.rpt \
+	    > /dev/null 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "b0-eco2-spares-bad: the list passed a tile without ring spares in reach"; exit 1; }
+	@echo "b0-eco2-spares-bad: the list failed on a tile without ring spares in reach"

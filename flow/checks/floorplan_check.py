@@ -24,6 +24,11 @@ CHANNEL_LIMIT_UM = 10.0
 UTILIZATION_TARGET = 62.0
 UTILIZATION_TOLERANCE = 3.0
 
+# The north row of VDD bumps has its 16 um pads centred at y 375 um, so the
+# die must reach 383 um to keep them. The strip is then at least 75 rows.
+MIN_DIE_HEIGHT_UM = 383.0
+MIN_STRIP_HEIGHT_UM = 20.25
+
 TILE_TOP_LAYER = 6
 TOP_TOP_LAYER = 7
 TILE_SUPPLY_LAYER = 6
@@ -55,6 +60,7 @@ SCAN_FLOPS = re.compile(r"^SDF")
 REPEATERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 failures = []
+SITES = {}
 
 
 def report(verdict, name, detail):
@@ -83,6 +89,10 @@ def read_lef(path, macros):
         text = open(path).read()
     except OSError as error:
         raise Unreadable(f"{path}: {error}")
+    for match in re.finditer(r"^\s*SITE\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2), re.M)
+        if size:
+            SITES[match.group(1)] = (float(size.group(1)), float(size.group(2)))
     for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         name, body = match.group(1), match.group(2)
         size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
@@ -217,15 +227,19 @@ def read_def(path):
     return design
 
 
-def read_setting(path, name):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise Unreadable(f"{path}: {error}")
-    match = re.search(rf"^\s*set\s+{name}\s+(\S+)", text, re.M)
-    if not match:
-        raise Unreadable(f"{path}: no setting {name}")
-    return match.group(1)
+# The last file that sets a name wins, as when the flow sources them in turn.
+def read_setting(paths, name):
+    value = None
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Unreadable(f"{path}: {error}")
+        for match in re.finditer(rf"^\s*set\s+{name}\s+(\S+)", text, re.M):
+            value = match.group(1)
+    if value is None:
+        raise Unreadable(f"{', '.join(paths)}: no setting {name}")
+    return value
 
 
 # ----------------------------------------------------------------------------
@@ -456,7 +470,7 @@ def check_chains(name, chains, design, count, tiles_of):
 # ----------------------------------------------------------------------------
 # Top checks
 # ----------------------------------------------------------------------------
-def check_top(design, settings, macros, tile):
+def check_top(design, settings, macros, tile, limits):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     tile_width, tile_height = tile["width"], tile["height"]
@@ -537,6 +551,33 @@ def check_top(design, settings, macros, tile):
             faults.append("strip has no height")
     judge("top_north_strip", faults,
           f"strip {die[3] - strip_bottom:.3f} um tall along the north edge" if strip_bottom else "strip not found")
+
+    # Strip height: whole rows, as set, and high enough for the north bumps
+    faults = []
+    site = read_setting(settings, "site")
+    if site not in SITES:
+        raise Unreadable(f"no LEF site {site}")
+    row_height = SITES[site][1]
+    wanted = float(read_setting(settings, "strip_height"))
+    wanted_rows = round(wanted / row_height)
+    detail = f"setting {wanted:.3f} um"
+    if strip_bottom is None:
+        faults.append("strip not found")
+    else:
+        height = die[3] - strip_bottom
+        rows = height / row_height
+        detail = (f"strip {height:.3f} um ({rows:.2f} rows of {row_height:.3f} um), setting {wanted:.3f} um, "
+                  f"die {die_height:.3f} um; at least {limits.min_strip_height:.3f} um and a die of "
+                  f"{limits.min_die_height:.3f} um")
+        if abs(rows - round(rows)) > 1e-3:
+            faults.append(f"strip of {rows:.2f} rows")
+        elif round(rows) != wanted_rows:
+            faults.append(f"strip of {round(rows)} rows, setting gives {wanted_rows}")
+        if height < limits.min_strip_height - 1e-3:
+            faults.append(f"strip {height:.3f} um under {limits.min_strip_height:.3f} um")
+    if die_height < limits.min_die_height - 1e-3:
+        faults.append(f"die {die_height:.3f} um under {limits.min_die_height:.3f} um high")
+    judge("top_strip_height", faults, detail)
 
     # Keep-outs: hard over every tile, soft over every channel, and only
     # repeaters in the channels
@@ -644,9 +685,13 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of both levels")
     parser.add_argument("--lef", action="append", default=[], help="technology and cell LEF")
     parser.add_argument("--tile-def", required=True)
-    parser.add_argument("--tile-settings", required=True)
+    parser.add_argument("--tile-settings", action="append", required=True,
+                        help="tile settings, in the order that the flow sources them")
     parser.add_argument("--top-def", required=True)
-    parser.add_argument("--top-settings", required=True)
+    parser.add_argument("--top-settings", action="append", required=True,
+                        help="top settings, in the order that the flow sources them")
+    parser.add_argument("--min-strip-height", type=float, default=MIN_STRIP_HEIGHT_UM)
+    parser.add_argument("--min-die-height", type=float, default=MIN_DIE_HEIGHT_UM)
     parser.add_argument("--tile-lef", help="tile abstract; the tile DEF's outline otherwise")
     arguments = parser.parse_args()
 
@@ -668,7 +713,7 @@ def main():
         print(f"Tile: {arguments.tile_def}")
         check_tile(tile_def, arguments.tile_settings, macros)
         print(f"Top: {arguments.top_def}")
-        check_top(top_def, arguments.top_settings, macros, tile)
+        check_top(top_def, arguments.top_settings, macros, tile, arguments)
     except Unreadable as error:
         print(f"ERROR {error}")
         return 2

@@ -3,8 +3,9 @@
 # Top with planted floorplan and scan faults
 # ============================================================================
 # Faults: tile column 2 moved 4 um east (a 12 um channel), u_tile_2_1
-# mirrored, a flop in a channel, rd_valid on the south edge, and no scan
-# chain stitched. Tiles are 78 um with 8 um channels.
+# mirrored, a flop in a channel, rd_valid on the south edge, no scan chain
+# stitched, and a strip of 24 um (not whole rows) in a die 376 um high.
+# Tiles are 78 um with 8 um channels.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1235,15 +1235,23 @@ top             the release 1.1 top equals the grade top at every   equivalence 
                 output and tile pin, tiles as boxes                 by register
 ==============  ==================================================  ==============================
 
-``make g1200-proof`` passes only when all four end in a proof.
-``make g1200-proof-bad`` applies ``tests/cases/g1200_proof/drain_state.patch``,
-which takes ``drain_next`` from the present drain state instead of the next
-one, and passes only when a check ends in a counterexample. Both induction
-checks find one there. Two conditions are not covered. The induction checks
-hold ``scan_en`` at 0, while the tile and top checks leave it free. The
-first ``clk`` edge after power-up is not covered either, because the T0
-operand registers have no reset and can load in one design and hold in the
-other.
+``make g1200-proof`` passes only when all four end in a proof. Every check
+leaves ``scan_en`` free, so the proof holds in both modes of the RTL, in
+which ``scan_en`` only opens the clock gates through their test inputs.
+``make g1200-proof-bad`` applies two faults of ``tests/cases/g1200_proof/``,
+each to its own copy of the grade tree, and passes only when every copy gives
+a counterexample. ``drain_state.patch`` takes ``drain_next`` from the present
+drain state instead of the next one, and ``shift_enable.patch`` holds the
+tile enables low while ``scan_en`` is high. Both induction checks find each
+fault, and no check that holds ``scan_en`` at 0 finds the second.
+
+The first ``clk`` edge after power-up is not covered, because the T0 operand
+registers have no reset and can load in one design and hold in the other.
+The bytes that differ can reach the T1, T2 and accumulator registers of a
+cell before the tile reset takes hold, and the initial clear overwrites all
+of them before they are read, but no check proves this yet. A scan shift
+leaves the flops in the same kind of state, so the core reset must follow a
+shift before operations are sent.
 
 The project's checks of section 14.3 run on the grade with its period and
 clock rules (``make g1200-checks``). They are flat timing across the

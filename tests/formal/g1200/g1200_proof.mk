@@ -3,34 +3,42 @@
 # Proof of the grade's RTL against release 1.1
 # ============================================================================
 
-G1200_FORMAL        := tests/formal/g1200
-G1200_PROOF_DIR     := build/g1200/proof
-G1200_PROOF_BAD_DIR := build/g1200/proof-bad
-G1200_PROOF_RUNS    := $(G1200_PROOF_DIR) $(G1200_PROOF_BAD_DIR)
-G1200_BAD_PATCH     := tests/cases/g1200_proof/drain_state.patch
+G1200_FORMAL          := tests/formal/g1200
+G1200_PROOF_DIR       := build/g1200/proof
+G1200_PROOF_BAD_DIR   := build/g1200/proof-bad
+G1200_PROOF_SHIFT_DIR := build/g1200/proof-bad-shift
+G1200_BAD_DIRS        := $(G1200_PROOF_BAD_DIR) $(G1200_PROOF_SHIFT_DIR)
+G1200_PROOF_RUNS      := $(G1200_PROOF_DIR) $(G1200_BAD_DIRS)
 
 G1200_PROOF_THREADS ?= 4
 G1200_PROOF_WALL    := 1200
 
 # Each run folder proves one grade source tree against $(ECO1_SRC).
-$(G1200_PROOF_DIR)/%:     G1200_PROOF_SRC = $(G1200_SRC)
-$(G1200_PROOF_BAD_DIR)/%: G1200_PROOF_SRC = $(G1200_PROOF_BAD_DIR)/src
+$(G1200_PROOF_DIR)/%:       G1200_PROOF_SRC = $(G1200_SRC)
+$(G1200_PROOF_BAD_DIR)/%:   G1200_PROOF_SRC = $(G1200_PROOF_BAD_DIR)/src
+$(G1200_PROOF_SHIFT_DIR)/%: G1200_PROOF_SRC = $(G1200_PROOF_SHIFT_DIR)/src
 
 # One status file for each part, holding PASS, FAIL or the reason for no answer
 G1200_PROOF_PARTS := strip_enable top_enable tile top
 g1200_status       = $(foreach part,$(G1200_PROOF_PARTS),$(1)/$(part).status)
 
 $(call g1200_status,$(G1200_PROOF_DIR)): $(G1200_SRC)/patched
-$(call g1200_status,$(G1200_PROOF_BAD_DIR)): $(G1200_PROOF_BAD_DIR)/src/patched
+$(foreach dir,$(G1200_BAD_DIRS),$(eval $(call g1200_status,$(dir)): $(dir)/src/patched))
 
 # ----------------------------------------------------------------------------
-# Bad input: the grade tree with one fault
+# Bad inputs: the grade tree with one fault each
 # ----------------------------------------------------------------------------
-$(G1200_PROOF_BAD_DIR)/src/patched: $(G1200_SRC)/patched $(G1200_BAD_PATCH)
-	rm -rf $(G1200_PROOF_BAD_DIR)/src
-	mkdir -p $(G1200_PROOF_BAD_DIR)/src
-	cp -r $(G1200_SRC)/rtl $(G1200_PROOF_BAD_DIR)/src/
-	cd $(G1200_PROOF_BAD_DIR)/src && patch -p1 --no-backup-if-mismatch < $(abspath $(G1200_BAD_PATCH))
+# The drain fault breaks the enable in functional mode. The shift fault drops
+# the enables while scan_en is high, which only the enable checks can see,
+# because the equivalence jobs take the tile enable from the decode.
+$(G1200_PROOF_BAD_DIR)/src/patched:   tests/cases/g1200_proof/drain_state.patch
+$(G1200_PROOF_SHIFT_DIR)/src/patched: tests/cases/g1200_proof/shift_enable.patch
+
+$(addsuffix /src/patched,$(G1200_BAD_DIRS)): %/src/patched: $(G1200_SRC)/patched
+	rm -rf $*/src
+	mkdir -p $*/src
+	cp -r $(G1200_SRC)/rtl $*/src/
+	cd $*/src && patch -p1 --no-backup-if-mismatch < $(abspath $(filter %.patch,$^))
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -85,8 +93,11 @@ g1200-proof: $(call g1200_status,$(G1200_PROOF_DIR))
 	@for status in $^; do printf '%-40s %s\n' $$status "$$(cat $$status)"; done
 	@for status in $^; do [ "$$(cat $$status)" = PASS ] || exit 1; done
 
-# The fault must be caught by a counterexample, not by a tool that gave no answer.
-g1200-proof-bad: $(call g1200_status,$(G1200_PROOF_BAD_DIR))
-	@for status in $^; do printf '%-40s %s\n' $$status "$$(cat $$status)"; done
-	@grep -q -x FAIL $^
-	@grep -h "summary: .*\(FAIL\|failed assertion\)" $(G1200_PROOF_BAD_DIR)/*_enable.log | head -6
+# Each fault must be caught by a counterexample, not by a tool that gave no
+# answer.
+g1200-proof-bad: $(foreach dir,$(G1200_BAD_DIRS),$(call g1200_status,$(dir)))
+	@for status in $^; do printf '%-48s %s\n' $$status "$$(cat $$status)"; done
+	@for dir in $(G1200_BAD_DIRS); do \
+	    grep -q -x FAIL $$dir/*.status || { echo "$$dir: no check failed"; exit 1; }; \
+	    grep -h "summary: .*\(FAIL\|failed assertion\)" $$dir/*_enable.log | head -4; \
+	done

@@ -100,8 +100,6 @@ module strip_enable_check
   // ---------------------------------------------------------------------------
   // Property
   // ---------------------------------------------------------------------------
-  // Functional mode only: scan shift loads the masks through the gate's test
-  // input, which the decode does not follow.
   logic clocked = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -109,7 +107,6 @@ module strip_enable_check
   end
 
   always_comb begin
-    assume (!scan_en);
     if (clocked) begin
       assert (tile_enable == port_enable);
     end

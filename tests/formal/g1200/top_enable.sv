@@ -1,6 +1,6 @@
 // ============================================================================
 // top_enable.sv
-// Grade top in functional mode with checked tile pins
+// Grade top with checked tile pins
 // ============================================================================
 
 module top_enable_check (
@@ -55,9 +55,5 @@ module top_enable_check (
     .scan_in       (scan_in),
     .scan_out      ()
   );
-
-  always_comb begin
-    assume (!scan_en);
-  end
 
 endmodule

@@ -23,6 +23,18 @@ source flow/b0/top_spares.tcl
 # ----------------------------------------------------------------------------
 source flow/b0/top_clock.tcl
 
+# The readout's skid gates take their enable from rd_ready, whose budget
+# counts from the strip's mean arrival, while their clock pins stand above
+# subtrees of 150 to 200 ps. Their registers have over 90 ps of setup slack
+# as launchers, so the gates come later by a delay cell of about 20 ps. A
+# larger delay puts their registers over the spread limit (40 ps gave
+# 76 ps from the mean).
+set clock_gate_skew {
+    {^u_readout/g_skid.*\.u_gate\.u_icg$}
+    20
+    {BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree edits on the routed top
 # ----------------------------------------------------------------------------

@@ -88,3 +88,20 @@ b0-eco2-spares-bad:
 	    > /dev/null 2>&1 || status=$$?; \
 	test $$status -ne 0 || { echo "b0-eco2-spares-bad: the list passed a tile without ring spares in reach"; exit 1; }
 	@echo "b0-eco2-spares-bad: the list failed on a tile without ring spares in reach"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The routed top, and the placement of both levels with the spare clusters
+# and the clock trunk coloured. The rule reads the last routed DEFs and never
+# starts the layout.
+.PHONY: b0-doc-images
+b0-doc-images: flow/common/picture.tcl flow/common/unit_picture.py
+	@mkdir -p doc/images
+	@test -s $(B0_DIR)/top/final.def -a -s $(B0_DIR)/tile/final.def || { echo "b0-doc-images: run make b0-layout first"; exit 1; }
+	$(call draw_picture,$(B0_DIR)/top/final.def,$(TECH_LEF) $(CELL_LEFS) $(abspath $(B0_DIR)/tile/views/mma_tile.lef),doc/images/mma_top_b0.png,1.0)
+	$${PYTHON_EXE:-python3} flow/common/unit_picture.py --view tile --def $(B0_DIR)/tile/final.def \
+	    --lef $(CELL_LEFS) --png doc/images/mma_tile_b0_units.png
+	$${PYTHON_EXE:-python3} flow/common/unit_picture.py --view strip --def $(B0_DIR)/top/final.def \
+	    --lef $(CELL_LEFS) $(B0_DIR)/tile/views/mma_tile.lef --png doc/images/mma_top_b0_strip_units.png

@@ -31,8 +31,10 @@ class PictureError(Exception):
 # (u_distribution/load_slew*). Every other cell belongs to the unit named by
 # the first level of its hierarchical name.
 BUFFER_CLASSES = [
-    ('clock',       re.compile(r'clkbuf_|clkload\d+$'),
-     'clock tree (clkbuf, clkload)',                0x000000),
+    ('spare',       re.compile(r'spare_'),
+     'spare cells (spare)',                         0x00e5ff),
+    ('clock',       re.compile(r'clkbuf_|clkload\d+$|clk_(trunk|root|half|quadrant|leaf|strip_tap)|ring_clk_tap'),
+     'clock tree (clkbuf, clkload, clk trunk)',     0x000000),
     ('scan_enable', re.compile(r'scan_enable_'),
      'scan enable tree (scan_enable)',              0xffd92f),
     ('hold',        re.compile(r'hold\d+$'),

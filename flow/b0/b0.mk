@@ -105,3 +105,20 @@ b0-doc-images: flow/common/picture.tcl flow/common/unit_picture.py
 	    --lef $(CELL_LEFS) --png doc/images/mma_tile_b0_units.png
 	$${PYTHON_EXE:-python3} flow/common/unit_picture.py --view strip --def $(B0_DIR)/top/final.def \
 	    --lef $(CELL_LEFS) $(B0_DIR)/tile/views/mma_tile.lef --png doc/images/mma_top_b0_strip_units.png
+
+# ----------------------------------------------------------------------------
+# Trees below the replay buffer's gates
+# ----------------------------------------------------------------------------
+
+# Release 1.2 needed repeaters on the trees of replay buffer entries 1 and 2
+# after routing. Their slew on B0's routed top, at SS:
+.PHONY: b0-gate-trees
+b0-gate-trees: flow/b0/gate_trees.tcl
+	@test -s $(B0_DIR)/top/final.odb || { echo "b0-gate-trees: run make b0-layout first"; exit 1; }
+	@BUILD_DIR=$(B0_DIR)/top TOP_SDC=constraints/g1200/mma_top_func.sdc \
+	TILE_LEF=$(B0_DIR)/tile/views/mma_tile.lef TILE_LIB=$(B0_DIR)/tile/views/mma_tile_ss.lib \
+	TILE_FAST_LIB=$(B0_DIR)/tile/views/mma_tile_ff.lib DONT_USE="$(G1200_TOP_DONT_USE)" \
+	GRADE_SETTINGS=flow/b0/mma_top.tcl GATE_TREES_REPORT=$(B0_DIR)/gate_trees.rpt \
+	GATE_TREES_PATTERN='^u_replay_buffer/g_entry..[12]...u_entry_gate.u_icg$$' \
+	    $(call run_layout,flow/b0/gate_trees.tcl,$(B0_DIR)/gate_trees.log) > /dev/null
+	@cat $(B0_DIR)/gate_trees.rpt

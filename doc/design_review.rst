@@ -11,7 +11,8 @@ The plan was reviewed against the requirements alone and then fixed. A
 second review worked further cases through the corrected plan, and those
 were fixed in the Tournus-MMA specification. Findings of the first closure
 of the layout carry the prefix CR, and those of the review of speed grade
-1200 (Tournus-MMA specification, section 16) the prefix SG. The findings
+1200 (Tournus-MMA specification, section 16) the prefix SG, and those of
+the review of revision B0 and ECO 2 (section 17) the prefix RB. The findings
 are listed in the following table with the test or run that covers each
 one and the stage by which that test exists.
 
@@ -328,3 +329,71 @@ one and the stage by which that test exists.
        register slew 46.8 ps of 60 ps) and power report
        (``doc/power_g1200.rst``)
      - release 1.2
+   * - RB-1
+     - The strip keeps about 60 clock gates over 362 um. In release 1.2 two
+       replay buffer gates drove four buffers each over 175 to 199 um and
+       reached 83.0 to 88.8 ps of slew (limit 83.3 ps), and only the edits
+       on the routed tree mended them. A trunk above the strip changes
+       neither net. A gated net left out of the tree builder's list gets no
+       tree, and gated nets in the list are not balanced against each
+       other.
+     - high
+     - Every gated net of the strip is in the builder's list, in a first
+       pass below the gates at up to 100 um between tree cells, and a
+       second pass from the strip's tap balances the gates against the
+       ungated registers (section 17.2). The edit stage stays in the
+       grade's settings and does not run for B0.
+     - Clock-tree check on the routed B0 top with no edits
+       (``make b0-check-top-clock_tree``, run N15: PASS, worst slew
+       78.4 ps, spread 39.1 ps). The trees below replay buffer entries 1
+       and 2 read 54.4 ps and 70.3 ps (``make b0-gate-trees``,
+       ``runs/b0.rst`` section 3).
+     - release 1.3
+   * - RB-2
+     - A B0 top outline added as a goal to the grade's locked limits, which
+       release 1.2's configuration also includes, would fail release 1.2's
+       140,213.87 um2, so ``make signoff`` could not pass every release.
+     - medium
+     - B0's top outline goal stands in ``signoff/mma_top_b0.limits.toml``,
+       which only the B0 top configuration includes beside the grade's
+       limits.
+     - ``make signoff`` runs the chains of releases 1.2 and 1.3 side by
+       side. That run has not been made yet. The B0 top's goals pass in run
+       NW3 (138,844.01 um2 against release 1.2's outline).
+     - release 1.3
+   * - RB-3
+     - VDD bumps sit at y = 25 + 50k um, so the north row's pads span 367
+       to 383 um. An 18 um strip gives a die 380.91 um high that loses the
+       north row, while the strip's power density rises with 2.02% of the
+       2.5% IR share already used.
+     - medium
+     - The die stays at least 383 um high (strip at least 20.25 um, 75
+       rows), and the strip's height is the largest of the track demand,
+       the cell area at 62% and the bump bound (section 17.3).
+     - ``make b0-strip-height`` (20.25 um, bump row binding), the floorplan
+       check of the lower strip (``make b0-check-floorplan``, its bad case
+       ``make b0-check-floorplan-bad``) and the B0 top's IR drop with the
+       bump file in run NW3.
+     - release 1.3
+   * - RB-4
+     - With a tile's residue check disabled, an injected error is stored
+       as the cell's residue and every later operation on the cell fails
+       its comparison and is counted, so a bench that expects one count
+       fails.
+     - medium
+     - The specification and the model of ECO 2 state the persistence and
+       both ends of it (architecture section 12.4 as planned).
+     - ECO 2's bench case; not yet written, since ECO 2 is the next job.
+     - ECO 2
+   * - RB-5
+     - A plain incremental route moves neighbouring nets and the clock
+       trunks, and lowering the top layer on a routed database stops at its
+       old guides, so a metal-only change could not hold M5 and M6.
+     - medium
+     - ECO 2 routes its changed nets in a scratch session from B0's DEF
+       with every other net made special, on M1 to M4, and splices their
+       wiring into the patched DEF. B0 lists the spares within reach and the
+       layers that their routes would use (``flow/b0/eco2_spares.rpt``).
+     - B1's frozen check with base layers, M5, M6 and their vias held; not
+       yet run, since ECO 2 is the next job.
+     - ECO 2

@@ -564,8 +564,51 @@ the files of section 7, from the grade's routed databases in
 ``build/g1200/tile`` and ``build/g1200/top``. The views of releases 1.0 and
 1.1 go to ``build/handoff`` and ``build/handoff-1.1``.
 
-9 Open items
-============
+9 Revision B0 (release 1.3)
+===========================
+
+Revision B0 is a new layout of release 1.2's function at 1.2 GHz. Its ports,
+pin groups and edges, clocks, budgets, resets, ring and scan chains are
+those of section 8, and its chains hold spare flops as well (section 9.2).
+The views of B0 are written into ``build/handoff-1.3`` by ``make handoff``.
+Release 1.3 is not signed off yet (section 10).
+
+9.1 Outline
+-----------
+
+The strip along the north edge is 20.25 um high instead of 24 um, so the
+block is 362.394 um x 383.130 um (138,844.01 um2), 3.78 um lower than
+release 1.2. The tile grid, the channels, the supply pins on M8 and M9 and
+the bump array of section 6.1 are unchanged, and the north row of VDD bumps
+stays on the die, whose edge is 0.13 um above its pads. The pins of the
+north edge move down with the die's edge, and the chip takes every position
+from the abstract of ``build/handoff-1.3``.
+
+9.2 Spare cells
+---------------
+
+Each tile holds 18 clusters of spare cells and the strip 12, for
+metal-only fixes (Tournus-MMA specification, section 17.1). Spare inputs are
+tied inside the block and spare outputs are open, so they add no port, no
+path and no load at the block's pins. The spare scan flops sit in the scan
+chains of their clock, so the chains grow as given in the following table.
+A chain's flop count is what a test program shifts through.
+
+=========  =====================  ===========  =====  ===========
+Chains     Clock                  Release 1.2  B0     Spare flops
+=========  =====================  ===========  =====  ===========
+0 to 15    ``clk``, tiles         5,332        5,368  36
+16 to 19   ``ring_clk``, tiles    212          220    8
+20 to 23   ``clk``, strip         1,779        1,785  6
+24         ``ring_clk``, strip    96           98     2
+=========  =====================  ===========  =====  ===========
+
+The spare flops are on the ungated root of their clock, so they add a
+little clock power in every workload. The gated share falls from 96.8% to
+96.1% and the idle and partial loads read 6.1% and 32.3% of full load.
+
+10 Open items
+=============
 
 Release 1.0 is signed off: one ``make signoff`` from a clean checkout gave
 SIGNOFF PASS at both levels, and every project check passed (Tournus-MMA
@@ -579,3 +622,10 @@ views in ``build/handoff-1.2`` come from that run's databases. The margins
 left at the ports are small: ``rd_ready`` into the skid buffer's clock gates
 meets by 13.8 ps in flat timing at SS, so an integration that adds delay on
 ``rd_ready`` beyond the budget of section 8.2 should be timed flat.
+
+Release 1.3 (revision B0) is not signed off. Its tile gives SIGNOFF PASS
+(run NW2), and its top misses setup by 13.6 ps at SS on ``rd_ready`` into
+the skid buffer's clock gates, which flat timing reads at -25.9 ps. An
+integration that times ``rd_ready`` should take these paths from the B0
+views as they are, and not as met. The item and its cause are in
+``signoff/pending`` and in the release notes, section 7.

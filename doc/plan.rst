@@ -1272,3 +1272,175 @@ Target                 Content
 ``g1200-proof``        the four checks of the grade's RTL
 ``g1200-proof-bad``    the same checks on the faulty copy, which must fail
 =====================  ===================================================================
+
+17 Revision B0 (release 1.3)
+============================
+
+Revision B0 is the next base of the 1.2 GHz grade, released as 1.3. It has
+the function, sources, constraints, clocks, modes, ports, pins and budgets of
+release 1.2, so the RTL, the testbench and the equivalence, coverage and
+mutant runs judge the same logic. Both levels are laid out again with three
+changes: spare-cell clusters, a top ``clk`` distribution built by script,
+and a strip cut to 20.25 um. The revision has its own build folders
+``build/b0/tile`` and ``build/b0/top``, its settings in ``flow/b0/`` and its
+sign-off configurations ``signoff/mma_tile_b0.toml`` and
+``signoff/mma_top_b0.toml``. The top's configuration includes the grade's
+locked limits and the revision's own outline goal
+(``signoff/mma_top_b0.limits.toml``), so that release 1.2 keeps passing its
+own. Releases 1.0 to 1.2 keep their sources, scripts and configurations.
+
+17.1 Spare cells
+----------------
+
+The spares serve control fixes of the size of the ECO 1 cones. They stand
+in clusters, each with the cells given in the following table.
+
+=====================  =====  =========================================================
+Cell                   Count  Use
+=====================  =====  =========================================================
+SDFHx1_ASAP7_75t_R     2      scan flops on ``clk``, stitched into a chain
+NAND2x1, NOR2x1        2 + 2  gates of any polarity
+AOI21x1, OAI21x1       1 + 1  compound gates
+AO22x1                 2      a multiplexer with its select and its inverse
+XOR2x2 (L flavour)     2      parity and compare terms
+INVx1                  2      inverters
+BUFx4                  1      a buffer of middle drive, also for timing repair of a fix
+TIEHIx1, TIELOx1       1 + 1  ties of every spare input
+=====================  =====  =========================================================
+
+The cluster beside each level's ring segment also holds two scan flops on
+``ring_clk`` and two unscanned DFFHQNx1 on ``clk`` for a new synchronizer.
+The R flavour XOR2 cells are barred at both levels, so the L flavour serves.
+
+The clusters are created by ``flow/common/spares.tcl`` right after the first
+global placement, before the scan chains are stitched. The tile has 18
+clusters: one at the centroid of each MAC cell's own cells, one beside the
+ring segment and one beside the checkpoint store. The strip has 12, spaced
+evenly along its width at its mid-height, with the ring extras in the one
+nearest the top's ring segment. Each cluster goes to the least used
+placement bin within a few microns of its point (4 um bins within 5 um at
+the tile, 6.75 um bins within 8 um in the strip), so that it does not push
+the datapath cones apart. The gates and ties are placed on legal sites,
+then fixed and marked dont_touch with their tie nets, so that placement and
+repair leave them. The flops stay free for the tree builder and the
+repairs. Their clock pins are on the port net of their clock, so they end on
+the ungated root branch, and the stitcher puts each scan spare into the
+nearest chain of its clock. A spare flop may be sized by repair like any
+other flop. The unscanned pair stays off the chains.
+
+The tile holds 310 spare cells (40.4 um2, 1.3% of its cells) and the strip
+208 (27.4 um2). The routed tile fills 63.1% of its outline with the taps
+(62.6% in release 1.2). The ungated spare flops lower the gated share from
+96.8% to 96.1% at both levels.
+
+17.2 Top clock distribution
+---------------------------
+
+``flow/b0/top_clock.tcl`` builds the top's ``clk`` distribution in the
+clock tree stage from coordinates computed from the tile grid. Every cell of
+the trunk and H-tree is a BUFx12f, placed on a free site in a channel, fixed
+and routed with the tree's double-spacing rule. The trunk runs from the
+``clk`` pin at the north centre down the middle vertical channel, with a
+cell under the strip and one at each row channel down to the grid's middle.
+The tiles' clock pins lie on their west edges, so the H-tree is centred on
+the mean of the four west channels rather than on the grid. Its root drives
+one half for each pair of tile columns, each half one quadrant buffer for
+each pair of rows, and each quadrant buffer four leaves, one per tile, in
+the channel west of the tile's column. Every tile pin therefore sees the
+same cells and wire lengths, and the 16 pins arrive within 9 ps of each
+other after routing. A leaf for both tiles of a column gave 63 ps of slew at
+their pins, one leaf per tile 45 to 49 ps.
+
+The strip's tree hangs from a tap of the first trunk cell. The tree builder
+runs twice with an explicit list of nets. The first pass builds every gated
+net of both clocks (73 gates), with at most 100 um between tree cells. The
+second builds from the strip's tap and from a tap beside the ``ring_clk``
+pin, with at most 80 um, and balances the gates' clock pins against the
+ungated registers with the delay that it found below each gate. Delay cells
+ahead of the strip's tap then set the strip's mean arrival against the
+tiles' mean (tile pin arrival plus the inner latency of the tile's timing
+view), computed from the placed tree with a bias of 58 ps. Of these, 33 ps
+correct the placement estimate, which reads the tiles later than
+extraction does, and 25 ps keep the die's mean, which the tiles' registers
+set, close enough to the latest strip registers.
+
+The readout's six skid gates take their enable from ``rd_ready``, whose
+budget counts from the strip's mean arrival, while their clock pins stand
+150 to 200 ps earlier above their subtrees. Each gate gets a delay cell of
+about 20 ps on its clock pin (useful skew). Their registers keep over 90 ps
+of setup slack as launchers, and a larger delay puts them over the spread
+limit. The scan enable tree is repaired with ``scan_en`` free in the tree
+stage, because the functional constraints hold it at 0 and the repairs
+otherwise see no slew on the nets that reach the tiles.
+
+The grade's clock edits on the routed top are not run for B0. They stay in
+the grade's settings and would run only where a routed B0 tree missed its
+rules, with the reason in the run record.
+
+17.3 Strip height and outline
+-----------------------------
+
+The strip's height is derived from release 1.2's routed top by
+``make b0-strip-height``, which writes ``flow/b0/strip_height.rpt`` and
+compares it with the committed copy. Three bounds are taken in whole rows of
+0.27 um, as given in the following table.
+
+=================================  ====  ==========  ====================================
+Bound                              Rows  Height um   Source
+=================================  ====  ==========  ====================================
+Horizontal track demand            68    18.36       global routes across the strip, M4
+                                                     binds (301 guides at the peak column)
+Cell area with spares at 62%       67    18.09       4,024.9 um2 of strip cells and
+                                                     27.7 um2 of spares
+North row of VDD bumps             75    20.25       pads up to 383.0 um, feed points at
+                                                     369 to 381 um
+=================================  ====  ==========  ====================================
+
+The bump row binds, so the strip is 20.25 um high and the die 362.394 um x
+383.130 um (138,844.01 um2), 3.78 um lower than release 1.2's. The bump file
+of releases 1.0 to 1.2 serves unchanged, because every pad and feed point
+lies on the lower die. The channel under the strip stays 8.06 um. At this
+height M4 carries up to 90% of its free tracks at the busiest column, so
+the strip's routing has little spare capacity on that layer.
+
+17.4 Spares for ECO 2
+---------------------
+
+``make b0-eco2-spares`` lists, from the routed B0 tile, the free spares
+within 20 um of the ring segment's control register and of the E2 residue
+error flop, with the share of M2 to M4 that routed wires already use
+between them (``flow/b0/eco2_spares.rpt``). The ring cluster lies 7 to 10 um
+from the control register and holds the ``ring_clk`` flop, the AO22 and the
+unscanned pair that ECO 2 needs. The cluster of cell (2,2) lies 6 um from the
+E2 flop and holds its NOR2 and inverter. Routes between them use at most 29%
+of the track length on M2 to M4, so a fix is expected to stay on M1 to M4
+and their vias. No trial route of the ECO nets was made.
+
+17.5 Verification and sign-off
+------------------------------
+
+The testbench runs on B0's netlists with ``+period_ns=0.8333`` in the
+sign-off runs. The project's checks of section 14.3 run on B0 with the
+grade's period (``make b0-checks``), together with the spare check and the
+floorplan check of the lower strip. The spare check reports, for each
+level, the clusters and their cells by function, every spare input tied
+and every spare gate output open, each scan spare on a chain of its own
+clock and the unscanned pair on none, and the largest distance from a
+register to its nearest cluster (bars of 20 um at the tile and 25 um in the
+strip). ``make checks-bad-spares`` shows it failing on a hand-made bad
+input.
+
+The make targets of the revision are given in the following table.
+
+======================  ===================================================================
+Target                  Content
+======================  ===================================================================
+``signoff-b0``          B0 alone: layout, sign-off of both levels and its checks
+``b0-checks``           the project's checks on B0, with spares and the floorplan
+``b0-strip-height``     the strip height from release 1.2's data, against the committed report
+``b0-eco2-spares``      the spares for ECO 2, against the committed list
+``b0-doc-images``       the routed top and the placement of both levels with the spares
+``signoff``             every release, the chain of B0 beside those of the grade and of
+                        1.0 and ECO 1, then the checks of all four
+``handoff``             the views of every release, those of B0 in ``build/handoff-1.3``
+======================  ===================================================================

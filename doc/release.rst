@@ -289,9 +289,57 @@ Known weaknesses of release 1.2:
   the fault. The locked bench cannot take a test; the item stands in
   ``signoff/pending`` and the tile passes the bar with 29 of 30. The top's
   survivors are those of release 1.1 (section 4).
-* ``make g1200-proof`` does not cover ``scan_en`` high in its induction
-  checks, nor the first ``clk`` edge after power-up.
+* ``make g1200-proof`` covers ``scan_en`` high in all four of its checks
+  since commit 3ab7931. It does not cover the first ``clk`` edge after
+  power-up, where the T0 operand registers can load in one design and hold
+  in the other. The bytes that differ reach only registers that the initial
+  clear overwrites, but no check proves this yet.
 * The top's setup margin is 14.1 ps at sign-off and flat timing's 13.8 ps,
   both on ``rd_ready`` into the skid buffer's clock gates; hold is 2.5 ps
   at the top and 1.9 ps flat.
 * The DRC deck ran on sampled windows, as for releases 1.0 and 1.1.
+
+7 Release 1.3
+=============
+
+Release 1.3 is revision B0 (Tournus-MMA specification, section 17): the
+function of release 1.2, laid out again with spare-cell clusters at both
+levels, a top ``clk`` trunk and H-tree built by script, and a strip of
+20.25 um, which gives a top of 362.394 um x 383.130 um. It is not signed
+off, and no release run has been made for it.
+
+The tile of B0 gave SIGNOFF PASS with 27 checks (run NW2): setup +19.5 ps,
+hold +6.3 ps, IR drop 0.42%, mutants 29 of 30 and 20 of 20, coverage 100%
+of lines and branches, and 3,839.4 um2 of cells in its 80.5 um outline
+(63.1% with the taps). The top misses setup by 13.6 ps at SS (run NW3, 9
+endpoints). Every miss is a path from ``rd_ready`` into the enable of one
+of the readout's six skid clock gates, whose clock pins stand 150 to 200 ps
+ahead of the strip's mean arrival that ``rd_ready``'s budget counts from.
+Flat timing reads the same paths at -25.9 ps, against the die's mean. The
+slew, capacitance and fanout limits, hold at every corner, LVS, the
+crossings, the bench and coverage on the netlists, routing, the power grid,
+IR drop, the RTL match and the gate-level runs passed in run NW3, which the
+machine's memory limit then stopped during DRC, so the top's DRC, mutants
+and goals have no result from a development run.
+
+The project's checks on B0 (``make b0-checks``) passed, but for flat
+timing: the clock tree with no edits (worst slew 78.4 ps, spread 39.1 ps),
+scan shift through all 25 chains with the spare flops, the four-state reset
+check, the gated share (96.1%), the SLVT shares (4.4% and 5.4%), the retry
+on the routed netlists (9,697 cycles), the power ratios (idle 6.1%,
+partial 32.3%), the spare check at both levels and the floorplan check of
+the lower strip.
+
+Known weaknesses and open items of release 1.3:
+
+* The top's setup and flat timing into the skid gates (``signoff/pending``).
+  Thirteen clock runs tried useful skew at the gates, splitting the gates,
+  wire limits and clusters below the gates, and the tiles' balance
+  (``runs/b0.rst`` section 3). The path needs a shallower tree below those
+  gates or a change of the readout's enable decode.
+* The strip's M4 is 90% used at its busiest column by the derivation's
+  count, so a later change to the strip's wiring has little room there.
+* The spares for ECO 2 are listed, but no trial route of ECO 2's nets was
+  made.
+* Tile mutant 15 survives as in release 1.2.
+

@@ -67,4 +67,22 @@ G16     top     ECO        +17.9        0         +1.9    --        --      --  
 G17     top     ECO        +17.9        0         +1.9    --        --      --          g1200.rst (grade layout)
 GW6     top     whole run  +14.1        0         +2.5    --        0       4,587.3     g1200.rst (SIGNOFF PASS)
 R3      both    release    +14.1 (top)  0         +2.5    --        0       4,587.3     release_r3.rst (1.0, 1.1 and 1.2)
+N1      both    placed     -4.3 (top)   -4.3      --      --        --      --          b0.rst (trial with spares, 20.25 um strip)
+N2      tile    ECO        +14.5        0         +6.1    0         0       3,839.4     b0.rst (tile with spares)
+NW2     tile    whole run  +19.5        0         +6.3    --        0       3,839.4     b0.rst (SIGNOFF PASS, recorded)
+N3      top     ECO        -23.7        -114.2    +2.0    --        0       --          b0.rst (first top clock script)
+NS1     top     sign-off   -92.2        -1,785    -42.8   --        --      --          b0.rst (trunk parasitics lost, scan_en slew)
+N4      top     ECO        +0.5         0         +2.2    --        0       --          b0.rst (37 ps skew, spread fails)
+N5      top     ECO        -13.2        -88.0     +2.4    --        --      --          b0.rst (names and scan enable fixed)
+N6      top     ECO        -26.1        -169.0    +2.4    --        --      --          b0.rst (100 um both passes)
+N7      top     ECO        -27.4        -112.8    +4.5    --        --      --          b0.rst (gates split)
+N8      top     ECO        -28.0        -131.6    +2.5    --        --      --          b0.rst (larger clusters)
+N9      top     ECO        -8.4         -29.6     +2.7    --        --      --          b0.rst (150 um, slew fails)
+N10     top     ECO        -14.1        -60.5     +2.1    --        --      --          b0.rst (120 um)
+N11     top     ECO        -9.4         -40.8     +2.2    --        --      --          b0.rst (repeaters, spread fails)
+N12     top     ECO        -8.3         -33.1     +2.6    --        --      --          b0.rst (tiles later, skew)
+N13     top     ECO        +0.1         0         +2.1    --        --      --          b0.rst (spread fails by 1.1 ps)
+N14     top     ECO        -1.8         -1.8      +2.2    --        --      --          b0.rst (committed settings)
+N15     top     ECO        -1.8         -1.8      +2.2    --        0       --          b0.rst (N14 in the build folder)
+NW3     top     sign-off   -13.6        -83.1     met     --        --      --          b0.rst (stopped during DRC)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

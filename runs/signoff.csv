@@ -21,6 +21,28 @@ mma_tile,setup_slack_ns,0.036434
 mma_tile,synth_cells,21875
 mma_tile,timed_endpoints,21942
 mma_tile,wire_length_um,117773
+mma_tile_b0,bench_cycles,1424
+mma_tile_b0,bench_idle_end_ns,1129.95
+mma_tile_b0,bench_idle_start_ns,129.995
+mma_tile_b0,bench_macs_per_cycle,256
+mma_tile_b0,bench_partial_end_ns,1100.37
+mma_tile_b0,bench_partial_macs_per_cycle,64
+mma_tile_b0,bench_partial_start_ns,101.246
+mma_tile_b0,bench_steady_end_ns,1100.37
+mma_tile_b0,bench_steady_start_ns,101.246
+mma_tile_b0,cell_area_um2,3839.35
+mma_tile_b0,core_area_um2,6130.89
+mma_tile_b0,die_area_um2,6480.25
+mma_tile_b0,excepted_endpoints,136
+mma_tile_b0,exceptions,10
+mma_tile_b0,hold_slack_ns,0.006253
+mma_tile_b0,max_delays_ns,0.8333
+mma_tile_b0,period_ns,0.8333
+mma_tile_b0,power_mw,17.6523
+mma_tile_b0,setup_slack_ns,0.019523
+mma_tile_b0,synth_cells,22445
+mma_tile_b0,timed_endpoints,22043
+mma_tile_b0,wire_length_um,115367
 mma_tile_eco1,bench_cycles,1412
 mma_tile_eco1,bench_idle_end_ns,1260
 mma_tile_eco1,bench_idle_start_ns,135

@@ -1,0 +1,202 @@
+.. ===========================================================================
+.. b0.rst
+.. Revision B0: trial, closure runs and sign-off
+.. ===========================================================================
+
+Revision B0
+===========
+
+The runs below laid out both levels of revision B0 (Tournus-MMA
+specification, section 17) with spare cells, the scripted top clock and the
+20.25 um strip. Layout runs were made with ``make b0-tile-gds``,
+``make b0-tile-views`` and ``make b0-top-gds`` at 8 threads in the project's
+build folder, or, for the top's clock variants, with the same stage scripts
+at 4 threads from a copy of the placed top in a scratch folder. A variant
+run at 4 threads repeats exactly at 8 (run N14 against N15). Slack is at SS
+in the func mode with 5% OCV and 28 ps of setup uncertainty, from the flow's
+own timer unless a row says sign-off. Hold is at FF.
+
+1 Trial placement, run N1
+-------------------------
+
+Run N1 placed both levels with the spare clusters, the tile in its 80.5 um
+outline and the top with the 20.25 um strip. The worst path of each class
+at placement, by ideal clocks, is given in the following table against
+release 1.2's run G17 (``flow/common/path_classes.py`` on both placed
+databases).
+
+==============================  ===========  ===========
+Path class                      G17 placed   N1 placed
+==============================  ===========  ===========
+tile: T1 to T2 multiplier       +18.7 ps     +46.6 ps
+tile: E1 residue compare        +39.8 ps     +52.8 ps
+tile: E0 residue prediction     +58.1 ps     +58.0 ps
+tile: checkpoint syndrome       +77.2 ps     +50.3 ps
+tile: E0 accumulate loop        +70.2 ps     +89.5 ps
+top: readout ports              -14.8 ps     +8.7 ps
+top: strip to tile pins         +6.4 ps      -4.3 ps
+top: replay buffer              +50.0 ps     +13.5 ps
+top: error ports                +47.2 ps     +3.7 ps
+top: tile enable decode         +24.6 ps     +54.2 ps
+==============================  ===========  ===========
+
+The strip held 3,919.9 um2 of placed cells in 20.25 um (53.5% with the
+spares, 43.9% in release 1.2's 24 um). The only miss at placement was a scan
+input into tile (0,3), which the tree stage's repair takes. The placement
+of the spares is shown in ``doc/images/mma_tile_b0_units.png`` and
+``doc/images/mma_top_b0_strip_units.png`` (spare cells in cyan). No global
+route of the trial was run beside the strip height's own derivation, whose
+worst column would use 90% of M4's kept free tracks at this height.
+
+2 Tile, runs N2, NW1 and NW2
+----------------------------
+
+Run N2 took the tile to GDS and views in 32 s. No spare was removed, moved or
+resized from global placement to the final database, the router left no
+violation, and the spare check passed (18 clusters, 310 cells, 562 inputs
+tied, 38 scan spares on their chains, every register within 19.0 um of a
+cluster). Sign-off run NW1 passed every check but ``record``, which wants a
+row for a new configuration, and run NW2 with ``--record`` gave SIGNOFF PASS
+(27 checks) and wrote the row of ``mma_tile_b0`` in ``runs/signoff.csv``.
+Its figures are given in the following table.
+
+=======================  ============  ============
+Figure                   G1200 (GW1)   B0 (NW2)
+=======================  ============  ============
+Setup, hold              +22.0, +7.3   +19.5, +6.3
+Cell area                --            3,839.4 um2
+Utilization with taps    62.6%         63.1%
+IR drop                  0.33%         0.42%
+Mutants, control         29/30, 20/20  29/30, 20/20
+Line and branch cover    100, 100      100, 100
+DRC                      0             0
+=======================  ============  ============
+
+Tile mutant 15 survives as in release 1.2.
+
+3 Top clock, runs N3 to N15
+---------------------------
+
+Run N3 built the top with the first form of ``flow/b0/top_clock.tcl``: the
+trunk, the H-tree, and the strip's tree in two passes at 80 um between tree
+cells. The flow's timer read -23.7 ps at the end, all on the enables of the
+readout's skid gates from ``rd_ready``. A sign-off run of the slack and
+electrical checks alone (NS1) read far worse, as follows.
+
+.. code-block:: text
+
+   fail slew/func/SS: 95 pins over; worst u_tile_3_0/scan_en 1.454 ns (at most 0.2981)
+   fail setup/func/SS: -0.092206 ns, u_distribution/g_row_byte[12].value[4]$_DFF_P_/QN to u_tile_3_0/row_data[4]
+   fail hold/func/FF: -0.042762 ns, u_tile_0_2/rd_word[17] to u_readout/g_capture[0].g_tile[2].word[17]$_DFF_P_/D
+
+Two faults of the script caused these. Each trunk net had the name of the
+cell that drove it, which a netlist cannot hold, so the sign-off timer lost
+the trunk's parasitics (1.7 fF on a net of 13.4 fF) and saw the tiles 30 ps
+early. The nets now carry a ``_net`` suffix. The scan enable leaves that
+reach the tiles' south pins had 1.4 ns of slew, because the functional
+constraints hold ``scan_en`` at 0 and the repairs see no slew on constant
+nets. The tree stage now repairs them with the constant lifted.
+
+The skid gates' clock pins stand above subtrees of 150 to 200 ps, while
+``rd_ready``'s budget counts from the strip's mean arrival. The runs in the
+following table tried to close that path. Each is the named change over run
+N5 unless the row says otherwise. Setup is the flow's at the end of the ECO
+stage, the clock check is ``check-top-clock_tree`` on the routed top.
+
+=====  ===============================================  ========  ========  ======  ==========================
+Run    Change                                           cts WNS   Routed    Final   Clock check
+=====  ===============================================  ========  ========  ======  ==========================
+N3     first script, 80 um, no skew                     -68.7     -26.3     -23.7   not run
+N4     N3 with 37 ps of skew at the skid gates          -44.5     -1.5      +0.5    spread 76.1 ps, FAIL
+N5     names and scan enable fixed, no skew             -66.0     -19.3     -13.2   not run
+N6     100 um in both passes                            -74.0     -51.2     -26.1   not run
+N7     skid and replay gates split in two by place      -116.9    -31.7     -27.4   not run
+N8     clusters of 48 registers, 60 um, below gates     -68.1     -34.8     -28.0   not run
+N9     150 um below the gates                           -72.9     -17.6     -8.4    slew 108.5 ps, FAIL
+N10    120 um below the gates                           -68.0     -15.7     -14.1   not run
+N11    N9 with repeaters on clock wires over 100 um     -74.6     -9.3      -9.4    spread 69.0 ps, FAIL
+N12    120 um, tiles 15 ps later, 25 ps of skew         -52.2     -13.8     -8.3    not run
+N13    100 um, tiles 15 ps later, 25 ps of skew         -49.1     -1.6      +0.1    spread 42.8 ps, FAIL
+N14    100 um, tiles 25 ps later, 25 ps of skew         -41.9     -0.6      -1.8    PASS
+N15    N14 in the build folder at 8 threads             -41.9     -0.6      -1.8    PASS
+=====  ===============================================  ========  ========  ======  ==========================
+
+Skew at the gates moves their registers too, and those registers are
+already the latest of the strip, so it runs into the spread limit (N4,
+N13). Splitting a gate (N7) or larger clusters below the gates (N8) gave
+deeper trees elsewhere. Longer wires below the gates shorten their subtrees
+but break the slew limit (N9), and repeaters on the long wires bring the
+depth back unevenly (N11). Leaving the tiles later moves the die's mean,
+which the tiles' registers set, away from the strip's earliest registers and
+towards its latest, so that a skew of some 25 ps fits (N14). The committed
+settings are those of N14, and run N15 repeats it in the build folder. Its
+routed clock check is given in the following table.
+
+=============  ==========  ==========  ==========  =========
+Run N15        SS clk      FF clk      SS ring     FF ring
+=============  ==========  ==========  ==========  =========
+Spread         39.1 ps     33.7 ps     15.6 ps     17.0 ps
+Offset         +16.9 ps    +7.5 ps     -7.0 ps     -12.9 ps
+Worst slew     78.4 ps     75.5 ps     43.5 ps     34.5 ps
+=============  ==========  ==========  ==========  =========
+
+No clock edit ran. The worst clock slew, 78.4 ps against 83.3 ps, is at a
+buffer below a replay buffer gate. The trees below the two replay buffer
+gates that needed repeaters in release 1.2 read as follows on run N15
+(``make b0-gate-trees``).
+
+.. code-block:: text
+
+   u_replay_buffer/g_entry\[1\].u_entry_gate.u_icg: 40 tree nets, longest net 169.7 um, worst slew 54.4 ps at SS
+   u_replay_buffer/g_entry\[2\].u_entry_gate.u_icg: 40 tree nets, longest net 151.9 um, worst slew 70.3 ps at SS
+
+4 Sign-off of the top, run NW3
+------------------------------
+
+Run NW3 signed off the top of run N15 with ``--record``. Its checks up to
+the gate-level runs gave the lines below. The machine's memory limit then
+ended the run during DRC, with a release run started beside it, so DRC,
+mutants, levels, goals and the record have no result and no report was
+written.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 213 s
+   FAIL  slack        41 of 42 items passed, 216 s
+           fail setup/func/SS: -0.013596 ns (at least 0), rd_ready to u_readout/g_skid[4].u_gate.u_icg/ENA; 9 of 16227 endpoints miss, by 0.08312 ns in all
+   PASS  lvs          7 of 7 items passed, 307 s
+   PASS  crossings    9 of 9 items passed, 335 s
+   PASS  bench        16 of 16 items passed, 495 s
+   PASS  coverage     3 of 3 items passed, 541 s
+   PASS  ir           2 of 2 items passed, 916 s
+   PASS  rtl          7 of 7 items passed, 1008 s
+   PASS  gatesim      24 of 24 items passed, 1053 s
+
+Sign-off reads the skid gates' paths 12 ps worse than the flow's own timer
+(-13.6 ps against -1.8 ps), so a layout that the flow reads as met by less
+than about 12 ps on these paths does not pass. Flat timing across the
+hierarchy reads them at -25.9 ps, because its input budget counts from the
+die's mean, which the tiles set 25 ps later than the strip's. Both misses
+stand in ``signoff/pending``.
+
+5 Project checks
+----------------
+
+``make b0-checks`` on runs N2 and N15 gave every check a pass but flat
+timing, as given in the following lines.
+
+.. code-block:: text
+
+   CHECK gated_share PASS 96.1% (90540 of 94210 flops, min 90%) mma_top
+   CHECK slvt_share PASS 5.4% (22569 of 420528 cells, max 28%) mma_top
+   CHECK scan_shift PASS 25 chains of 98 to 5368 flops, mma_top
+   CHECK reset_x PASS 0 unknown samples of control outputs in 480 cycles after reset, mma_top
+   CHECK flat_timing FAIL worst setup slack -25.9 ps, worst hold slack 2.2 ps over 4 runs (top routed)
+   CHECK clock_tree PASS spread 39.1 ps (max 41.7, func_ss clk), offset 16.9 ps (max 41.7, func_ss clk), slew 78.4 ps (max 83.3, func_ss clk), register slew 39.6 ps (max 60.0, func_ss clk), skew 62.7 ps (func_ss clk) over 4 runs
+   CHECK spares PASS reach: 23.0 um from u_distribution/g_row_byte[11].residue[1]$_DFF_P_ to cluster strip_05 (max 25 um, 7222 registers) mma_top
+   CHECK retry_gate PASS test=retry passes in 9697 cycles
+   CHECK power_ratios PASS idle 6.1% (max 15%), partial 32.3% (max 35%) of full load (routed top and tiles)
+   Floorplan check: PASS
+
+The tile's checks passed with a gated share of 96.1%, 4.4% SLVT cells and
+the spare check's reach of 19.0 um (bar 20 um).

@@ -141,6 +141,45 @@ at the top and 13.8 ps flat, both on `rd_ready` into the skid gates, hold
 edge after power-up out. Seventeen closure runs and their causes are in
 `runs/g1200.rst`.
 
+## Release 1.3 (revision B0)
+
+Release 1.3 is **not signed off**. Revision B0 is a new layout of release
+1.2's function with spare-cell clusters at both levels, a top `clk` trunk
+and H-tree built by script, and a strip lowered from 24 um to 20.25 um
+(`doc/plan.rst` section 17, settings in `flow/b0/`, build folders
+`build/b0/`, sign-off configurations `signoff/mma_tile_b0.toml` and
+`signoff/mma_top_b0.toml`, runs in `runs/b0.rst`). Its tile gives SIGNOFF
+PASS (run NW2). Its top misses setup by 13.6 ps at SS on `rd_ready` into the
+enables of the readout's six skid clock gates (run NW3, 9 endpoints), and
+flat timing reads -25.9 ps on the same paths; both stand in
+`signoff/pending` with their cause. Every other check of the top that run
+NW3 reached passed before the run was stopped by the machine's memory limit
+during DRC, so DRC, mutants and the goals of the B0 top have no result from
+a development run. The figures below come from runs N15, NW2 and NW3 at
+commit b7997a0 (`runs/index.rst`).
+
+![Routed top of revision B0](doc/images/mma_top_b0.png)
+
+| Target | Specification | Measured, revision B0 |
+|---|---|---|
+| Sign-off of both levels | SIGNOFF PASS | tile PASS (27 checks, run NW2); top FAIL on setup, the checks before DRC passed (run NW3) |
+| Sign-off timing | every mode and corner at 0.8333 ns | tile setup +19.5 ps, hold +6.3 ps; top setup -13.6 ps (9 endpoints), hold met |
+| Flat timing across the hierarchy | no negative slack | setup -25.9 ps, hold +2.2 ps (run N15) |
+| Clock tree, no edits | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | 78.4 ps; 39.6 ps at registers; spread 39.1 ps, strip and tile means 16.9 ps apart (run N15) |
+| Spare cells | clusters in every cell region and along the strip, inputs tied, scan spares in their chains | tile 18 clusters, 310 cells, registers within 19.0 um; strip 12 clusters, 208 cells, within 23.0 um |
+| Strip height | derived from 1.2's wiring, cells and bumps | 20.25 um (bump row binds; `flow/b0/strip_height.rpt`) |
+| Outlines | tile 6,480.25 um2; top at most 140,213.87 um2 | tile 80.5 um square (63.1%); top 362.394 um x 383.130 um (138,844.01 um2) |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.42%; top passed in run NW3 |
+| Idle and partial-load power | 15%, 35% of full load | 6.1%, 32.3% (`make b0-checks`) |
+| Gated flops, SLVT cells | at least 90%, at most 28% | 96.1%; tile 4.4%, unit 5.4% |
+| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | tile 96.7% and 100%, 100% and 100%; top not reached |
+| Retry on the routed netlists | passes | 9,697 cycles |
+
+The spares for ECO 2 are listed in `flow/b0/eco2_spares.rpt`: every cell
+that ECO 2 needs has a free spare within 20 um of the ring control register
+or the E2 residue error flop. The release run of all eight configurations
+has not been made; it is the next step once the B0 top closes.
+
 ## Status
 
 RTL freeze is declared at commit 4477512 (with the package tables of
@@ -174,8 +213,9 @@ and the repeated initial clear has no test; the scrub error in the drain's
 settling window is covered by the Murphi model; DRC ran on sampled windows;
 power has no glitches.
 
-Open for releases 1.1 and 1.2: see their sections above; `signoff/pending`
-holds one item, tile mutant 15 of the grade.
+Open for releases 1.1, 1.2 and 1.3: see their sections above;
+`signoff/pending` holds tile mutant 15 of the grade and the B0 top's setup
+and flat timing into the skid gates.
 
 The tools and the steps they run are listed in `tools/README.rst`. The
 sign-off command `signoff` is a required tool; only its SIGNOFF PASS at both
@@ -212,9 +252,10 @@ named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Rumur (for
 | `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |
 | `make signoff-g1200` | speed grade 1200 alone: its sources, both levels to GDS, sign-off of both levels and the project checks at the grade (`make g1200-checks`); `make g1200-proof` and `make g1200-proof-bad` run the RTL proof and its bad case, and any level or check target runs at the grade as `make g1200-TARGET` |
-| `make signoff` | release 1.0: both levels to GDS with their ECO stages and the sign-off command at both levels; then ECO 1 on those databases and its sign-off at both levels; beside these, the speed grade 1200 chain (`signoff-g1200-levels`); then the project's own checks on all three (`make checks`, `make eco1-checks`, `make g1200-checks`). 2 hours 8 minutes from a clean checkout on 15 cores in release run R3 (the grade's chain ends within the first 70 minutes; the 1.0 and ECO 1 chain sets the time) |
+| `make signoff-b0` | revision B0 alone: both levels to GDS, sign-off of both levels and the project checks on B0 with the spare-cell and floorplan checks (`make b0-checks`); `make b0-strip-height`, `make b0-eco2-spares`, `make b0-gate-trees` and `make b0-doc-images` give its strip height, spares for ECO 2, gate trees and pictures, and any level or check target runs on B0 as `make b0-TARGET` |
+| `make signoff` | release 1.0: both levels to GDS with their ECO stages and the sign-off command at both levels; then ECO 1 on those databases and its sign-off at both levels; beside these, the speed grade 1200 chain (`signoff-g1200-levels`) and the B0 chain (`signoff-b0-levels`); then the project's own checks on all four (`make checks`, `make eco1-checks`, `make g1200-checks`, `make b0-checks`). Release run R3 took 2 hours 8 minutes for the first three releases on 15 cores |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on its bad input |
 | `make eco1` | ECO 1: the patched sources in `build/eco1/src`, synthesis, the ECO stage of the tile, its views and abstract check, then the top's ECO stage and both GDS |
-| `make handoff` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff-1.1/` and of release 1.2 in `build/handoff-1.2/` from the routed levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and the top's Liberty models compared with flat timing at the ports (`compare.rpt`), in about half a minute; `make handoff-bad` shows both checks failing on broken copies |
+| `make handoff` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff-1.1/` and of release 1.2 in `build/handoff-1.2/` and of revision B0 in `build/handoff-1.3/` from the routed levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and the top's Liberty models compared with flat timing at the ports (`compare.rpt`), in about half a minute; `make handoff-bad` shows both checks failing on broken copies |
 | `make power-report` | `doc/power.rst` from the workload power runs of `make checks` |
 | `make doc-images`, `make doc-placement` | the layout pictures and the placement pictures by unit |

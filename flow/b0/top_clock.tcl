@@ -22,10 +22,10 @@ set trunk_balance_window  3.0
 # The placement estimate prices the trunk's long wires on the clock layers
 # and reads the tiles' mean 30 to 36 ps later, against the strip's, than
 # extraction of the routed top does. The tiles are therefore left later by
-# this much at this stage. Beyond those 33 ps, 25 ps more keep the whole
+# this much at this stage. Beyond those 33 ps, 15 ps more keep the whole
 # die's mean, which the tiles' registers set, far enough from the latest
 # strip registers behind the skewed gates (section on useful skew below).
-set trunk_wire_bias       58.0
+set trunk_wire_bias       48.0
 
 # Longest wire between tree cells (um), below the clock gates and from the
 # strip's tap to the gates and ungated registers. The gates drive up to 340
@@ -36,6 +36,13 @@ set trunk_wire_bias       58.0
 # the slew limit (108.5 ps), and 100 um held both.
 set gated_buffer_distance 100
 set strip_buffer_distance 80
+
+# Clock gates whose subtrees take larger leaves, by name, with the cluster
+# size and diameter of their leaves. The readout's six skid gates drive
+# 129 registers each across the readout's width, and their enables come
+# from rd_ready. Leaves of up to 64 registers within 80 um take one level
+# out of their subtrees, so their clock pins come later by about 25 ps.
+set gated_wide {{^u_readout/g_skid.*\.u_gate\.u_icg$} 64 80}
 
 # Trunk cells stand at most this far from their grid point (um).
 set trunk_search_radius   4.0
@@ -211,6 +218,16 @@ proc trunk_buffer {name cell input x y {width 0}} {
     [$inst findITerm Y] connect $output
     lappend ::trunk_cells $inst
     return $output
+}
+
+# The cell that drives a net
+proc trunk_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "Clock trunk: [$net getName] has no driver"
 }
 
 # Clock gates below a net, and the gates below theirs
@@ -453,14 +470,27 @@ proc build_top_clock {} {
     # would get no tree of its own.
     set gated_nets [list {*}[trunk_gated_nets $tap_net] {*}[trunk_gated_nets $ring_net]]
     puts "Clock trunk: trees below [llength $gated_nets] clock gates"
-    foreach nets [list $gated_nets [list $tap_net $ring_net]] \
-            distance [list $::gated_buffer_distance $::strip_buffer_distance] {
+    set passes {}
+    if {[info exists ::gated_wide]} {
+        lassign $::gated_wide pattern size diameter
+        set wide [lmap net $gated_nets {
+            set gate [trunk_net_driver $net]
+            expr {[regexp $pattern [$gate getName]] ? $net : [continue]}
+        }]
+        set gated_nets [lmap net $gated_nets {expr {$net in $wide ? [continue] : $net}}]
+        lappend passes [list $wide $size $diameter $::gated_buffer_distance]
+    }
+    lappend passes [list $gated_nets $::clock_cluster_size $::clock_cluster_diameter $::gated_buffer_distance]
+    lappend passes [list [list $tap_net $ring_net] $::clock_cluster_size $::clock_cluster_diameter \
+        $::strip_buffer_distance]
+    foreach pass $passes {
+        lassign $pass nets size diameter distance
         clock_tree_synthesis \
             -clk_nets [lmap net $nets {$net getName}] \
             -root_buf $::clock_root_buffer \
             -buf_list $::clock_buffers \
-            -sink_clustering_size $::clock_cluster_size \
-            -sink_clustering_max_diameter $::clock_cluster_diameter \
+            -sink_clustering_size $size \
+            -sink_clustering_max_diameter $diameter \
             -distance_between_buffers $distance \
             {*}$::clock_tree_options
     }

@@ -36,13 +36,98 @@ set clock_gate_skew {
 }
 
 # ----------------------------------------------------------------------------
-# Clock tree edits on the routed top
+# Edits on the routed top
 # ----------------------------------------------------------------------------
 
-# The trunk meets the clock rules by construction, so the grade's edits on
-# the routed tree are left out. They run again only where a routed tree
-# misses, with the reason in the run record.
-set clock_routed_edits 0
-if {!$clock_routed_edits} {
-    rename grade_routed_edits {}
+# The trunk meets the clock rules by construction, so the grade's clock
+# edits are left out. Two data nets of the distribution run some 130 um
+# along the strip's lowest row, where M4 is nearly full, and reach 346 to
+# 391 ps of slew at their far loads (limit 320 ps), which the repair on
+# extracted wires does not mend (run N20). Each load pin over the limit on
+# the extracted routed wires gets a repeater midway from its driver, ahead
+# of that repair.
+set slew_eco_repeater BUFx6f_ASAP7_75t_L
+
+proc slew_eco_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc grade_routed_edits {} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+    write_spef $::env(BUILD_DIR)/edits.spef
+    read_spef -corner ss $::env(BUILD_DIR)/edits.spef
+    read_spef -corner ff $::env(BUILD_DIR)/edits.spef
+
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 2 }
+    set new_cells {}
+    set changed_nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+            continue
+        }
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [slew_eco_center $driver] driver_x driver_y
+        lassign [slew_eco_center [$iterm getInst]] load_x load_y
+        set cell [insert_buffer -buffer_cell $::slew_eco_repeater -load_pins [list $pin] \
+            -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
+            -buffer_name sloweco_repeat -net_name sloweco_repeat]
+        puts [format "Routed edits: repeater %s for %s (%.1f ps, %.1f um from %s)" [get_full_name $cell] $pin \
+            $slew [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}] [$driver getName]]
+        set inst [$block findInst [get_full_name $cell]]
+        lappend new_cells $inst
+        foreach cell_pin [$inst getITerms] {
+            if {[$cell_pin getNet] ne "NULL"} {
+                lappend changed_nets [$cell_pin getNet]
+            }
+        }
+    }
+    if {[llength $new_cells] == 0} {
+        global_route -end_incremental
+        return
+    }
+    join_strip_fence
+
+    # Only the new cells move, and only the nets whose pins changed are
+    # routed again.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $changed_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/eco.congestion.rpt
+    detailed_route \
+        -bottom_routing_layer $::route_bottom_layer \
+        -top_routing_layer $::route_top_layer \
+        -output_drc $::env(BUILD_DIR)/eco.drc.rpt
 }

@@ -343,10 +343,10 @@ one and the stage by which that test exists.
        second pass from the strip's tap balances the gates against the
        ungated registers (section 17.2). The edit stage stays in the
        grade's settings and does not run for B0.
-     - Clock-tree check on the routed B0 top with no edits
-       (``make b0-check-top-clock_tree``, run N15: PASS, worst slew
-       78.4 ps, spread 39.1 ps). The trees below replay buffer entries 1
-       and 2 read 54.4 ps and 70.3 ps (``make b0-gate-trees``,
+     - Clock-tree check on the routed B0 top with no clock edits
+       (``make b0-check-top-clock_tree``, run N21: PASS, worst slew
+       71.4 ps, spread 32.7 ps). The trees below replay buffer entries 1
+       and 2 read 51.9 ps and 71.2 ps in run N20 (``make b0-gate-trees``,
        ``runs/b0.rst`` section 3).
      - release 1.3
    * - RB-2
@@ -358,8 +358,10 @@ one and the stage by which that test exists.
        which only the B0 top configuration includes beside the grade's
        limits.
      - ``make signoff`` runs the chains of releases 1.2 and 1.3 side by
-       side. That run has not been made yet. The B0 top's goals pass in run
-       NW3 (138,844.01 um2 against release 1.2's outline).
+       side. Run R4 stopped before the B0 top (``runs/b0.rst`` section 6),
+       so no run has judged both together yet. The B0 top's goals pass in
+       runs NW4 and NW5 (138,844.01 um2 against release 1.2's outline), and
+       release 1.2's configurations pass in run R4.
      - release 1.3
    * - RB-3
      - VDD bumps sit at y = 25 + 50k um, so the north row's pads span 367
@@ -373,7 +375,7 @@ one and the stage by which that test exists.
      - ``make b0-strip-height`` (20.25 um, bump row binding), the floorplan
        check of the lower strip (``make b0-check-floorplan``, its bad case
        ``make b0-check-floorplan-bad``) and the B0 top's IR drop with the
-       bump file in run NW3.
+       bump file in runs NW4 and NW5.
      - release 1.3
    * - RB-4
      - With a tile's residue check disabled, an injected error is stored

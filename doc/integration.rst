@@ -623,9 +623,11 @@ left at the ports are small: ``rd_ready`` into the skid buffer's clock gates
 meets by 13.8 ps in flat timing at SS, so an integration that adds delay on
 ``rd_ready`` beyond the budget of section 8.2 should be timed flat.
 
-Release 1.3 (revision B0) is not signed off. Its tile gives SIGNOFF PASS
-(run NW2), and its top misses setup by 13.6 ps at SS on ``rd_ready`` into
-the skid buffer's clock gates, which flat timing reads at -25.9 ps. An
-integration that times ``rd_ready`` should take these paths from the B0
-views as they are, and not as met. The item and its cause are in
-``signoff/pending`` and in the release notes, section 7.
+Release 1.3 (revision B0) is not signed off. Its tile gives SIGNOFF PASS,
+and its top passed every check of the sign-off command but the record of
+its own configuration (runs NW5 and NW7), with 4.8 ps of setup margin. Flat timing
+misses by 9.8 ps on the ``err_tag`` output ports, whose budgets it counts
+from the die's mean arrival. An integration that times the error ports
+should take these paths from the B0 views as they are, and not as met. The
+item and its cause are in ``signoff/pending`` and in the release notes,
+section 7.

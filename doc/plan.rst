@@ -1359,23 +1359,28 @@ pin, with at most 80 um, and balances the gates' clock pins against the
 ungated registers with the delay that it found below each gate. Delay cells
 ahead of the strip's tap then set the strip's mean arrival against the
 tiles' mean (tile pin arrival plus the inner latency of the tile's timing
-view), computed from the placed tree with a bias of 58 ps. Of these, 33 ps
+view), computed from the placed tree with a bias of 48 ps. Of these, 33 ps
 correct the placement estimate, which reads the tiles later than
-extraction does, and 25 ps keep the die's mean, which the tiles' registers
+extraction does, and 15 ps keep the die's mean, which the tiles' registers
 set, close enough to the latest strip registers.
 
 The readout's six skid gates take their enable from ``rd_ready``, whose
 budget counts from the strip's mean arrival, while their clock pins stand
-150 to 200 ps earlier above their subtrees. Each gate gets a delay cell of
-about 20 ps on its clock pin (useful skew). Their registers keep over 90 ps
-of setup slack as launchers, and a larger delay puts them over the spread
-limit. The scan enable tree is repaired with ``scan_en`` free in the tree
+well ahead of their registers above their subtrees. Each gate drives 129
+registers across the readout's width, so the first pass builds its subtree
+with leaves of up to 64 registers within 80 um, which takes one level out,
+and each gate gets a delay cell of about 20 ps on its clock pin (useful
+skew). Their registers keep over 90 ps of setup slack as launchers, and a
+larger delay puts them over the spread limit. The scan enable tree is repaired with ``scan_en`` free in the tree
 stage, because the functional constraints hold it at 0 and the repairs
 otherwise see no slew on the nets that reach the tiles.
 
-The grade's clock edits on the routed top are not run for B0. They stay in
-the grade's settings and would run only where a routed B0 tree missed its
-rules, with the reason in the run record.
+The grade's clock edits on the routed top are not run for B0, because the
+routed tree meets the clock rules without them. The ECO stage of B0 edits
+data nets instead: each load pin over the slew limit on the extracted
+routed wires gets a repeater midway from its driver, ahead of the repair on
+extracted wires. Two distribution nets along the strip's lowest row, where
+M4 is nearly full, needed one each.
 
 17.3 Strip height and outline
 -----------------------------

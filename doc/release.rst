@@ -306,40 +306,47 @@ Release 1.3 is revision B0 (Tournus-MMA specification, section 17): the
 function of release 1.2, laid out again with spare-cell clusters at both
 levels, a top ``clk`` trunk and H-tree built by script, and a strip of
 20.25 um, which gives a top of 362.394 um x 383.130 um. It is not signed
-off, and no release run has been made for it.
+off, and no release run of all eight configurations has been made.
 
-The tile of B0 gave SIGNOFF PASS with 27 checks (run NW2): setup +19.5 ps,
-hold +6.3 ps, IR drop 0.42%, mutants 29 of 30 and 20 of 20, coverage 100%
-of lines and branches, and 3,839.4 um2 of cells in its 80.5 um outline
-(63.1% with the taps). The top misses setup by 13.6 ps at SS (run NW3, 9
-endpoints). Every miss is a path from ``rd_ready`` into the enable of one
-of the readout's six skid clock gates, whose clock pins stand 150 to 200 ps
-ahead of the strip's mean arrival that ``rd_ready``'s budget counts from.
-Flat timing reads the same paths at -25.9 ps, against the die's mean. The
-slew, capacitance and fanout limits, hold at every corner, LVS, the
-crossings, the bench and coverage on the netlists, routing, the power grid,
-IR drop, the RTL match and the gate-level runs passed in run NW3, which the
-machine's memory limit then stopped during DRC, so the top's DRC, mutants
-and goals have no result from a development run.
+The tile of B0 gave SIGNOFF PASS with 28 checks (run NW6, figures equal to
+run NW2): setup +19.5 ps, hold +6.3 ps, IR drop 0.42%, mutants 29 of 30 and
+20 of 20, coverage 100% of lines and branches, and 3,839.4 um2 of cells in
+its 80.5 um outline (63.1% with the taps). The top of run N21, which the
+committed scripts rebuild byte for byte, passed every check of the sign-off
+command in run NW5 but the level check and the record. The level check
+failed because the tile's GDS had been written again after the tile's own
+run. The record failed because NW5 ran from a copy of the configuration
+under a name of its own, while the build folder was in use. Setup is
++4.8 ps and hold +1.9 ps at sign-off, mutants 90% and 95%, coverage 99.8%
+and 99.0%, DRC clean on the sampled windows. After the tile's run NW6, run
+NW7 passed the level check and read the top's IR drop at 2.03% (2.45% with
+the tile's). Every check of the sign-off command has thus passed on the
+final top but the record of its own configuration.
 
-The project's checks on B0 (``make b0-checks``) passed, but for flat
-timing: the clock tree with no edits (worst slew 78.4 ps, spread 39.1 ps),
-scan shift through all 25 chains with the spare flops, the four-state reset
-check, the gated share (96.1%), the SLVT shares (4.4% and 5.4%), the retry
-on the routed netlists (9,697 cycles), the power ratios (idle 6.1%,
-partial 32.3%), the spare check at both levels and the floorplan check of
-the lower strip.
+The project's checks on B0 (``make b0-checks``) passed, but for flat timing
+(-9.8 ps at SS on the ``err_tag`` output ports): the clock tree with no
+clock edits (worst slew 71.4 ps, spread 32.7 ps), scan shift through all 25
+chains with the spare flops, the four-state reset check, the gated share
+(96.1%), the SLVT shares (4.4% and 5.5%), the retry on the routed netlists
+(9,697 cycles), the power ratios (idle 6.1%, partial 32.3%,
+``doc/power_b0.rst``), the spare check at both levels and the floorplan
+check of the lower strip.
 
 Known weaknesses and open items of release 1.3:
 
-* The top's setup and flat timing into the skid gates (``signoff/pending``).
-  Thirteen clock runs tried useful skew at the gates, splitting the gates,
-  wire limits and clusters below the gates, and the tiles' balance
-  (``runs/b0.rst`` section 3). The path needs a shallower tree below those
-  gates or a change of the readout's enable decode.
+* Flat timing misses by 9.8 ps on the ``err_tag`` outputs, because its
+  budgets count from the die's mean arrival, which the tiles set 8.4 ps
+  later than the strip's (``signoff/pending``). The bias that places the
+  tiles later keeps the registers behind the skid gates within the spread
+  limit, so the two trade against each other.
+* The top's setup margin is 4.8 ps at sign-off, and sign-off read the
+  skid gates' paths up to 12 ps worse than the flow's timer in run NW3.
+* No ``make signoff`` of all eight configurations has run. Run R4 stopped
+  before the B0 top, after rebuilding releases 1.0 and 1.2 byte for byte,
+  and the top's row in ``runs/signoff.csv`` is still to be written by a
+  whole run with ``--record``.
 * The strip's M4 is 90% used at its busiest column by the derivation's
   count, so a later change to the strip's wiring has little room there.
 * The spares for ECO 2 are listed, but no trial route of ECO 2's nets was
   made.
 * Tile mutant 15 survives as in release 1.2.
-

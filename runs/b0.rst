@@ -58,6 +58,8 @@ tied, 38 scan spares on their chains, every register within 19.0 um of a
 cluster). Sign-off run NW1 passed every check but ``record``, which wants a
 row for a new configuration, and run NW2 with ``--record`` gave SIGNOFF PASS
 (27 checks) and wrote the row of ``mma_tile_b0`` in ``runs/signoff.csv``.
+Run NW6 repeated it later with the same figures (28 checks, the record
+matched).
 Its figures are given in the following table.
 
 =======================  ============  ============
@@ -119,6 +121,13 @@ N12    120 um, tiles 15 ps later, 25 ps of skew         -52.2     -13.8     -8.3
 N13    100 um, tiles 15 ps later, 25 ps of skew         -49.1     -1.6      +0.1    spread 42.8 ps, FAIL
 N14    100 um, tiles 25 ps later, 25 ps of skew         -41.9     -0.6      -1.8    PASS
 N15    N14 in the build folder at 8 threads             -41.9     -0.6      -1.8    PASS
+N16    N14 with leaves of 64 registers within 80 um     -54.3     +3.9      +3.8    PASS, spread 31.9 ps
+       below the six skid gates
+N17    N16 with leaves of 48 registers within 60 um     -55.1     -10.6     -1.0    not run
+N18    N16 with the replay buffer's gates too           -51.4     +4.1      +4.0    spread 45.3 ps, FAIL
+N19    N16 with the tiles 15 ps later, not 25           -52.6     -7.7      +10.0   PASS, spread 32.7 ps
+N20    N19 in the build folder at 8 threads             -52.6     -7.7      +10.0   PASS, spread 32.7 ps
+N21    N20 with repeaters on two data nets (section 4)  --        --        +0.3    PASS, spread 32.7 ps
 =====  ===============================================  ========  ========  ======  ==========================
 
 Skew at the gates moves their registers too, and those registers are
@@ -128,27 +137,38 @@ deeper trees elsewhere. Longer wires below the gates shorten their subtrees
 but break the slew limit (N9), and repeaters on the long wires bring the
 depth back unevenly (N11). Leaving the tiles later moves the die's mean,
 which the tiles' registers set, away from the strip's earliest registers and
-towards its latest, so that a skew of some 25 ps fits (N14). The committed
-settings are those of N14, and run N15 repeats it in the build folder. Its
-routed clock check is given in the following table.
+towards its latest, so that a skew of some 25 ps fits (N14). Runs N3 to N15
+left the skid gates' subtrees at four or five levels, because each gate's
+129 registers span the readout's width and the level's leaves hold at most
+32 registers within 40 um. Leaves of up to 64 registers within 80 um below
+those six gates alone take one level out, and their clock pins come about
+25 ps later against their registers (N16). The same leaves below the
+replay buffer's gates made their registers later than the spread allows
+(N18). With the shallower skid subtrees the strip's latest registers come
+earlier, so the tiles need only 15 ps of the bias (N19), which brings the
+strip 10 ps closer to the die's mean that flat timing counts from. The
+committed settings are those of N19, and run N20 repeats it in the build
+folder. The routed clock checks of N15 and N20 are given in the following
+table.
 
-=============  ==========  ==========  ==========  =========
-Run N15        SS clk      FF clk      SS ring     FF ring
-=============  ==========  ==========  ==========  =========
-Spread         39.1 ps     33.7 ps     15.6 ps     17.0 ps
-Offset         +16.9 ps    +7.5 ps     -7.0 ps     -12.9 ps
-Worst slew     78.4 ps     75.5 ps     43.5 ps     34.5 ps
-=============  ==========  ==========  ==========  =========
+=============  ==========  ==========  ==========  ==========
+Figure         N15 SS clk  N15 FF clk  N20 SS clk  N20 FF clk
+=============  ==========  ==========  ==========  ==========
+Spread         39.1 ps     33.7 ps     32.7 ps     27.0 ps
+Offset         +16.9 ps    +7.5 ps     +8.5 ps     +4.0 ps
+Worst slew     78.4 ps     75.5 ps     71.3 ps     67.4 ps
+Register slew  39.6 ps     25.9 ps     39.6 ps     25.9 ps
+=============  ==========  ==========  ==========  ==========
 
-No clock edit ran. The worst clock slew, 78.4 ps against 83.3 ps, is at a
-buffer below a replay buffer gate. The trees below the two replay buffer
-gates that needed repeaters in release 1.2 read as follows on run N15
-(``make b0-gate-trees``).
+No clock edit ran. The worst clock slew, 71.3 ps against 83.3 ps in run
+N20, is at a buffer below a replay buffer gate. The trees below the two
+replay buffer gates that needed repeaters in release 1.2 read as follows on
+run N20 (``make b0-gate-trees``).
 
 .. code-block:: text
 
-   u_replay_buffer/g_entry\[1\].u_entry_gate.u_icg: 40 tree nets, longest net 169.7 um, worst slew 54.4 ps at SS
-   u_replay_buffer/g_entry\[2\].u_entry_gate.u_icg: 40 tree nets, longest net 151.9 um, worst slew 70.3 ps at SS
+   u_replay_buffer/g_entry\[1\].u_entry_gate.u_icg: 45 tree nets, longest net 166.1 um, worst slew 51.9 ps at SS
+   u_replay_buffer/g_entry\[2\].u_entry_gate.u_icg: 40 tree nets, longest net 171.4 um, worst slew 71.2 ps at SS
 
 4 Sign-off of the top, run NW3
 ------------------------------
@@ -172,12 +192,37 @@ written.
    PASS  rtl          7 of 7 items passed, 1008 s
    PASS  gatesim      24 of 24 items passed, 1053 s
 
-Sign-off reads the skid gates' paths 12 ps worse than the flow's own timer
-(-13.6 ps against -1.8 ps), so a layout that the flow reads as met by less
-than about 12 ps on these paths does not pass. Flat timing across the
-hierarchy reads them at -25.9 ps, because its input budget counts from the
-die's mean, which the tiles set 25 ps later than the strip's. Both misses
-stand in ``signoff/pending``.
+Sign-off read the skid gates' paths 12 ps worse than the flow's own timer
+(-13.6 ps against -1.8 ps). Runs N16 to N20 followed (section 3).
+
+Run NW4 signed off the top of run N20 with ``--record``. Setup and hold
+passed at every corner, so the pending row of the top's setup had nothing
+left to hold and is removed. The row that it wrote in ``runs/signoff.csv``
+was not kept, because run N21 replaced that layout. Two checks failed, as follows.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 172 s
+           fail slew/func/SS: 1 pins over; worst u_distribution/load_slew49758/A 0.3541 ns (at most 0.32)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mma_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+The slew is that of two distribution nets that run 128 and 135 um along the
+strip's lowest row from a BUFx6f, where M4 is nearly full. The flow's own
+report at the end of the ECO stage had them at 390.9 and 345.9 ps, and the
+repair on extracted wires had left them, so the B0 settings now put a
+repeater midway on each data net whose load is over the limit on the
+extracted routed wires, ahead of that repair (run N21). The tile's GDS had
+been written again by a later make run after run NW2, with the same layout
+and a new date in its header, so the top's level check no longer found a
+tile run that had judged it; the tile was signed off again (run NW6).
+
+Run NW5 signed off the top of run N21. It ran from a copy of the top's
+configuration that named the scratch folder's DEF and GDS, because run NW4
+was still reading the build folder. A rebuild of both levels from the
+committed scripts in an empty folder (run N22) gave the same final DEFs as
+runs N2 and N21 (tile 4aa7b768, top c37a52d2). NW5's results are given in
+section 7.
 
 5 Project checks
 ----------------
@@ -200,3 +245,74 @@ timing, as given in the following lines.
 
 The tile's checks passed with a gated share of 96.1%, 4.4% SLVT cells and
 the spare check's reach of 19.0 um (bar 20 um).
+
+6 Partial release run R4
+------------------------
+
+Run R4 ran ``make signoff`` from a clean checkout of commit b7997a0 with an
+empty build folder, beside the development runs. The B0 tile's sign-off
+passed every check but ``record``, because that commit did not yet hold the
+tile's row in ``runs/signoff.csv``. The failed chain stopped ``make``, which
+left ECO 1, the B0 top and the project checks unrun, after 79 minutes. The release 1.0 top's sign-off had been ended
+earlier by the machine's memory limit, 50 s before the same limit ended run
+NW3, with four sign-off runs side by side. The verdicts that run R4 reached
+are given in the following table.
+
+==================  ==============================================
+Configuration       Run R4
+==================  ==============================================
+``mma_tile``        SIGNOFF PASS, 28 checks
+``mma_tile_g1200``  SIGNOFF PASS, 28 checks
+``mma_top_g1200``   SIGNOFF PASS, 30 checks
+``mma_tile_b0``     27 checks passed, ``record`` failed (no row)
+``mma_top``         ended by the memory limit
+==================  ==============================================
+
+The final DEFs of run R4 are byte-identical to those of release run R3 for
+releases 1.0 (tile 5a51f8bb, top 0f125cab) and 1.2 (tile 36d3b6f3, top
+1f9c5974), so the hooks that B0 added to the level scripts leave the earlier
+releases unchanged. Its B0 tile is byte-identical to run N2's (4aa7b768).
+
+7 Sign-off of the final top, runs NW5 and NW6
+----------------------------------------------
+
+Run NW5 gave the following lines for the top of run N21, which the
+committed scripts rebuild byte for byte (run N22).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed, 2397 s
+   PASS  mutants      2 of 2 items passed, 2455 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mma_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for x1: run once with --record, and commit it
+   SIGNOFF FAIL x1 (not signed off): 28 passed; failed: levels, record
+
+Setup is +4.8 ps and hold +1.9 ps at sign-off, mutants 90% and 95%, line
+and branch coverage 99.8% and 99.0%, and DRC has no violation on the
+sampled windows. The record fails because the copy of the configuration has
+a name of its own, which has no row. The levels check and the IR drop both
+read the tile through its own sign-off report, which no longer matched the
+tile's GDS (section 4), so the IR drop of 0.52% that runs NW4 and NW5 gave
+leaves out the tiles' power, as run GW2 did for release 1.2. Run NW6 signed
+off the tile again (SIGNOFF PASS, 28 checks, record matched), and run NW7
+ran the top's levels, power and IR checks again after it.
+
+Run NW7 gave the lines below. With the tile's power read again from its
+own run, the top draws 299.0 mW at sign-off's corner and drops 2.03%
+(14.2 mV), within its 2.5% share, and 2.45% with the tile's 0.42%.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 210 s
+   PASS  ir           2 of 2 items passed, 379 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+Every check of the sign-off command has thus passed on the final B0 top in
+runs NW5 and NW7 but the record, which needs a whole run of the top's own
+configuration with ``--record``. That run, inside one ``make signoff`` of
+all eight configurations, is the next step.

@@ -85,4 +85,16 @@ N13     top     ECO        +0.1         0         +2.1    --        --      --  
 N14     top     ECO        -1.8         -1.8      +2.2    --        --      --          b0.rst (committed settings)
 N15     top     ECO        -1.8         -1.8      +2.2    --        0       --          b0.rst (N14 in the build folder)
 NW3     top     sign-off   -13.6        -83.1     met     --        --      --          b0.rst (stopped during DRC)
+N16     top     ECO        +3.8         0         +1.9    --        --      --          b0.rst (wider leaves below the skid gates)
+N17     top     ECO        -1.0         -1.0      +2.3    --        --      --          b0.rst (leaves of 48 registers)
+N18     top     ECO        +4.0         0         +3.2    --        --      --          b0.rst (replay gates too, spread fails)
+N19     top     ECO        +10.0        0         +3.0    --        --      --          b0.rst (tiles 15 ps later)
+N20     top     ECO        +10.0        0         +3.0    --        0       --          b0.rst (N19 in the build folder)
+NW4     top     whole run  met          0         met     --        0       --          b0.rst (slew of two nets, levels)
+N21     top     ECO        +0.3         0         +2.7    --        0       4,885.8     b0.rst (repeaters on two data nets)
+N22     both    rebuild    +0.3 (top)   0         +2.7    --        0       4,885.8     b0.rst (same DEFs as N2 and N21)
+R4      all     release    --           --        --      --        --      --          b0.rst (partial, stopped at B0)
+NW5     top     whole run  +4.8         0         +1.9    --        0       4,885.8     b0.rst (all but levels and record)
+NW6     tile    whole run  +19.5        0         +6.3    --        0       3,839.4     b0.rst (SIGNOFF PASS)
+NW7     top     sign-off   --           --        --      --        --      --          b0.rst (levels, power, IR 2.03% after NW6)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

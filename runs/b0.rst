@@ -316,3 +316,10 @@ Every check of the sign-off command has thus passed on the final B0 top in
 runs NW5 and NW7 but the record, which needs a whole run of the top's own
 configuration with ``--record``. That run, inside one ``make signoff`` of
 all eight configurations, is the next step.
+
+The power report ``doc/power_b0.rst`` was written from the routed netlists
+of run N15 (full load 354.9 mW at TT). ``make b0-checks`` read the same
+ratios, idle 6.1% and partial 32.3%, on the netlists of run N22, and the
+report was not written again from those. The pictures in ``doc/images``
+named ``*_b0*`` come from run N22.
+

@@ -323,3 +323,85 @@ ratios, idle 6.1% and partial 32.3%, on the netlists of run N22, and the
 report was not written again from those. The pictures in ``doc/images``
 named ``*_b0*`` come from run N22.
 
+
+8 Flat timing, runs N23 to N25
+------------------------------
+
+Flat timing on run N21 missed by 9.8 ps at SS. A session with both
+netlists and their SPEFs named 23 endpoints below zero: the error outputs
+(``err_tag[3]`` -9.8 ps, the worst), 11 readout outputs (``rd_data[65]``
+-5.3 ps) and the enables of skid gates 5, 2 and 0 from ``rd_ready``
+(-3.3 ps). The same paths read +4.3 ps (``err_tag[3]``) and +7.3 ps (skid
+gate 5) at the top alone, with the flow's extraction. The flat run counts
+the port budgets from the register nearest the die's mean arrival, which
+stands in tile (0,3), while the top alone counts them from a register of
+the strip. The tile's register shares only the clock pin and the first
+trunk buffer with the strip's registers, so a port path gets 5.7 ps of
+pessimism removal flat against 24.6 ps alone, and as the launcher of an
+input the tile's register arrives 61 ps after its own early arrival with
+the 5% derates. The error outputs start at registers of the collector
+some 225 um from their ports on the west edge, and ``rd_ready`` enters on
+the west edge 206 um from the skid gates.
+
+Runs N23 to N25 started from the placed top of run N22 at 4 threads (N23
+at 8) and timed chosen ports in the repairs after the tree against budgets
+tighter than the constraints', the constraints and sign-off keeping theirs.
+Flow setup is the flow's own figure at the end of the ECO stage against
+the tighter budgets; top setup and outputs are the same routed top against
+the released constraints (flow's extraction, slow corner).
+
+=====  ==================================  ===========  ===========  ========  ==================  ==========================
+Run    Change over N21                     Flow setup   Top setup    Outputs   Flat setup / hold   Clock check
+=====  ==================================  ===========  ===========  ========  ==================  ==========================
+N21    (committed settings)                +0.3         +0.3         +4.3      -9.8 / +2.7         PASS, spread 32.7 ps
+N23    outputs 30 ps and rd_ready 10 ps    -10.3        +0.7         +22.9     -8.6 / +3.3         slew 87.1 ps, FAIL
+       tighter in the repairs
+N24    outputs 30 ps tighter               +4.5         +1.3         +36.4     -4.5 / +2.0         spread 47.6 ps, FAIL
+N25    N24 with the tiles 7 ps earlier     -0.1         -5.3         +33.8     -2.9 / -0.5         spread 43.4 ps, FAIL
+       against the strip (bias 40 ps)
+=====  ==================================  ===========  ===========  ========  ==================  ==========================
+
+The tighter output budgets closed every output flat in all three runs
+(+22.9 to +36.4 ps alone, against +4.3 ps in N21). What was left is the
+enable of skid gate 5 from ``rd_ready`` (-8.6, -4.5 and -2.9 ps flat;
+N24 also ``u_input/ready_q`` at -2.6 ps). That path moved by up to 6 ps
+between runs with the same settings for the gates, and N23's 10 ps on
+``rd_ready`` gave no gain there. Each run then failed the clock check on the
+routed tree, with the same tree at placement (trunk, balance and the six
+skew cells equal to run N21's): in N24 the registers below skid gate 4 came
+20 ps later than in N21 (445.0 against 424.4 ps), because the routed load
+of the first trunk buffer rose from 15.9 to 20.9 fF and two buffers of that
+gate's subtree took 5.7 and 7.7 ps more; in N23 a buffer below a replay
+buffer gate saw 87.1 ps of slew. The routed clock nets are routed with the
+signal nets, so the repairs' changes move their detours, and the skid gates'
+registers, the latest of the die, swing by as much as the spread limit
+leaves. Moving the tiles earlier (N25) gains the skid gates' enables what
+it costs the spread. None of the three settings was kept: the committed
+flow stays that of run N21, and flat timing stays in ``signoff/pending``
+with its figure of run N21. The next step is to route the trunk and the
+strip's gated subtrees ahead of the signal nets and hold them, so that the
+spread no longer moves with the repairs; the output budgets of N24 can then
+be taken over as they are.
+
+9 Sign-off of the B0 top with its record, run NW8
+-------------------------------------------------
+
+Run NW8 signed off the top of run N22 (final DEF c37a52d2, the layout of
+run N21) with its own configuration ``signoff/mma_top_b0.toml`` and
+``--record``, from a clone of commit ce32ac9 whose build folder held the
+tile of run N2 with its sign-off report of run NW6 and the top of run N22.
+It gave SIGNOFF PASS with 29 checks and wrote the top's row in
+``runs/signoff.csv``: setup +4.78 ps, hold +1.85 ps, 299.0 mW, 642,531 um
+of wire, 4,885.8 um2 of cells in 138,844 um2.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 371 s
+   PASS  clocks       16 of 16 items passed, 782 s
+   PASS  ir           2 of 2 items passed, 1071 s
+   PASS  drc          3 of 3 items passed, 2716 s
+   PASS  mutants      2 of 2 items passed, 2718 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mma_top_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

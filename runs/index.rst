@@ -97,4 +97,8 @@ R4      all     release    --           --        --      --        --      --  
 NW5     top     whole run  +4.8         0         +1.9    --        0       4,885.8     b0.rst (all but levels and record)
 NW6     tile    whole run  +19.5        0         +6.3    --        0       3,839.4     b0.rst (SIGNOFF PASS)
 NW7     top     sign-off   --           --        --      --        --      --          b0.rst (levels, power, IR 2.03% after NW6)
+N23     top     ECO        -10.3        -21.3     +3.3    --        0       --          b0.rst (tighter port budgets, clock fails)
+N24     top     ECO        +4.5         0         +2.1    --        --      --          b0.rst (output budgets, spread fails)
+N25     top     ECO        -0.1         -0.1      +2.1    --        --      --          b0.rst (tiles earlier, spread fails)
+NW8     top     whole run  +4.8         0         +1.9    --        0       4,885.8     b0.rst (SIGNOFF PASS, --record)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

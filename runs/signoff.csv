@@ -109,6 +109,28 @@ mma_top,setup_slack_ns,0.045943
 mma_top,synth_cells,15122
 mma_top,timed_endpoints,32660
 mma_top,wire_length_um,594322
+mma_top_b0,bench_cycles,1424
+mma_top_b0,bench_idle_end_ns,1129.95
+mma_top_b0,bench_idle_start_ns,129.995
+mma_top_b0,bench_macs_per_cycle,256
+mma_top_b0,bench_partial_end_ns,1100.37
+mma_top_b0,bench_partial_macs_per_cycle,64
+mma_top_b0,bench_partial_start_ns,101.246
+mma_top_b0,bench_steady_end_ns,1100.37
+mma_top_b0,bench_steady_start_ns,101.246
+mma_top_b0,cell_area_um2,4885.83
+mma_top_b0,core_area_um2,138844
+mma_top_b0,die_area_um2,138844
+mma_top_b0,excepted_endpoints,2008
+mma_top_b0,exceptions,14
+mma_top_b0,hold_slack_ns,0.001851
+mma_top_b0,max_delays_ns,0.8333
+mma_top_b0,period_ns,0.8333
+mma_top_b0,power_mw,299.032
+mma_top_b0,setup_slack_ns,0.00478
+mma_top_b0,synth_cells,15329
+mma_top_b0,timed_endpoints,32836
+mma_top_b0,wire_length_um,642531
 mma_top_eco1,bench_cycles,1412
 mma_top_eco1,bench_idle_end_ns,1260
 mma_top_eco1,bench_idle_start_ns,135

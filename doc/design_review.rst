@@ -358,10 +358,10 @@ one and the stage by which that test exists.
        which only the B0 top configuration includes beside the grade's
        limits.
      - ``make signoff`` runs the chains of releases 1.2 and 1.3 side by
-       side. Run R4 stopped before the B0 top (``runs/b0.rst`` section 6),
-       so no run has judged both together yet. The B0 top's goals pass in
-       runs NW4 and NW5 (138,844.01 um2 against release 1.2's outline), and
-       release 1.2's configurations pass in run R4.
+       side. Release run R5 (``runs/release_r5.rst``) gave SIGNOFF PASS at
+       all eight configurations, with the goals of ``mma_top_g1200`` (its
+       140,213.87 um2) and of ``mma_top_b0`` (138,844.01 um2 against release
+       1.2's outline) both passing in the same run.
      - release 1.3
    * - RB-3
      - VDD bumps sit at y = 25 + 50k um, so the north row's pads span 367

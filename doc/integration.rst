@@ -623,11 +623,13 @@ left at the ports are small: ``rd_ready`` into the skid buffer's clock gates
 meets by 13.8 ps in flat timing at SS, so an integration that adds delay on
 ``rd_ready`` beyond the budget of section 8.2 should be timed flat.
 
-Release 1.3 (revision B0) is not signed off. Its tile gives SIGNOFF PASS,
-and its top passed every check of the sign-off command but the record of
-its own configuration (runs NW5 and NW7), with 4.8 ps of setup margin. Flat timing
-misses by 9.8 ps on the ``err_tag`` output ports, whose budgets it counts
-from the die's mean arrival. An integration that times the error ports
-should take these paths from the B0 views as they are, and not as met. The
-item and its cause are in ``signoff/pending`` and in the release notes,
-section 7.
+Release 1.3 (revision B0) is not signed off. One ``make signoff`` from a
+clean checkout gave SIGNOFF PASS at both of its levels, beside releases
+1.0, 1.1 and 1.2, with 4.8 ps of setup margin at the top, and every project
+check passed but flat timing (Tournus-MMA release notes, section 7). Flat
+timing misses by 9.8 ps on the ``err_tag`` output ports, 11 readout outputs
+and the skid gates' enables from ``rd_ready``, whose budgets it counts from
+the die's mean arrival. An integration that times the error and readout
+ports or drives ``rd_ready`` should take these paths from the B0 views as
+they are, and not as met. The item and its cause are in
+``signoff/pending`` and in the release notes, section 7.

@@ -306,45 +306,55 @@ Release 1.3 is revision B0 (Tournus-MMA specification, section 17): the
 function of release 1.2, laid out again with spare-cell clusters at both
 levels, a top ``clk`` trunk and H-tree built by script, and a strip of
 20.25 um, which gives a top of 362.394 um x 383.130 um. It is not signed
-off, and no release run of all eight configurations has been made.
+off, because one project check misses.
 
-The tile of B0 gave SIGNOFF PASS with 28 checks (run NW6, figures equal to
-run NW2): setup +19.5 ps, hold +6.3 ps, IR drop 0.42%, mutants 29 of 30 and
-20 of 20, coverage 100% of lines and branches, and 3,839.4 um2 of cells in
-its 80.5 um outline (63.1% with the taps). The top of run N21, which the
-committed scripts rebuild byte for byte, passed every check of the sign-off
-command in run NW5 but the level check and the record. The level check
-failed because the tile's GDS had been written again after the tile's own
-run. The record failed because NW5 ran from a copy of the configuration
-under a name of its own, while the build folder was in use. Setup is
-+4.8 ps and hold +1.9 ps at sign-off, mutants 90% and 95%, coverage 99.8%
-and 99.0%, DRC clean on the sampled windows. After the tile's run NW6, run
-NW7 passed the level check and read the top's IR drop at 2.03% (2.45% with
-the tile's). Every check of the sign-off command has thus passed on the
-final top but the record of its own configuration.
+Release run R5 (``runs/release_r5.rst``) was one ``make signoff`` from a
+clean checkout of commit d138b39 with an empty build folder and the
+specification's limits beside it, followed by ``make handoff``. All eight
+sign-off runs gave SIGNOFF PASS with their records matched: releases 1.0,
+1.1 and 1.2 as in run R3, with byte-identical final DEFs, and B0's tile (28
+checks) and top (30 checks). B0's tile has setup +19.5 ps and hold +6.3 ps,
+IR drop 0.42%, mutants 29 of 30 and 20 of 20, coverage 100% of lines and
+branches, and 3,839.4 um2 of cells in its 80.5 um outline (63.1% with the
+taps). B0's top has setup +4.8 ps and hold +1.9 ps, IR drop 2.03% (2.45%
+with the tile's), mutants 90% and 95%, coverage 99.8% and 99.0%, DRC clean
+on the sampled windows, and 4,885.8 um2 of cells in 138,844.01 um2. The
+B0 top's record row was written by run NW8, a whole run of its own
+configuration with ``--record`` on the same layout (``runs/b0.rst``
+section 9). ``make handoff`` built the 1.3 views in ``build/handoff-1.3``
+(abstract of 575 signal pins, timing models within 1.56 ps of the flat
+run).
 
-The project's checks on B0 (``make b0-checks``) passed, but for flat timing
-(-9.8 ps at SS on the ``err_tag`` output ports): the clock tree with no
-clock edits (worst slew 71.4 ps, spread 32.7 ps), scan shift through all 25
-chains with the spare flops, the four-state reset check, the gated share
-(96.1%), the SLVT shares (4.4% and 5.5%), the retry on the routed netlists
-(9,697 cycles), the power ratios (idle 6.1%, partial 32.3%,
-``doc/power_b0.rst``), the spare check at both levels and the floorplan
-check of the lower strip.
+The project's checks on B0 (``make b0-checks`` in run R5) passed, but for
+flat timing (-9.8 ps at SS): the clock tree with no clock edits (worst slew
+71.4 ps, spread 32.7 ps), scan shift through all 25 chains with the spare
+flops, the four-state reset check, the gated share (96.1%), the SLVT shares
+(4.4% and 5.5%), the retry on the routed netlists (9,697 cycles), the power
+ratios (idle 6.1%, partial 32.3%, ``doc/power_b0.rst``), the spare check at
+both levels and the floorplan check of the lower strip. The checks of
+releases 1.0, 1.1 and 1.2 all passed in the same run.
 
 Known weaknesses and open items of release 1.3:
 
-* Flat timing misses by 9.8 ps on the ``err_tag`` outputs, because its
-  budgets count from the die's mean arrival, which the tiles set 8.4 ps
-  later than the strip's (``signoff/pending``). The bias that places the
-  tiles later keeps the registers behind the skid gates within the spread
-  limit, so the two trade against each other.
-* The top's setup margin is 4.8 ps at sign-off, and sign-off read the
-  skid gates' paths up to 12 ps worse than the flow's timer in run NW3.
-* No ``make signoff`` of all eight configurations has run. Run R4 stopped
-  before the B0 top, after rebuilding releases 1.0 and 1.2 byte for byte,
-  and the top's row in ``runs/signoff.csv`` is still to be written by a
-  whole run with ``--record``.
+* Flat timing misses by 9.8 ps on the ``err_tag`` outputs, 11 readout
+  outputs and the enables of three skid gates from ``rd_ready``
+  (``signoff/pending``). Flat timing counts the port budgets from a tile
+  register, which shares only the clock pin and the first trunk buffer
+  with the strip, so these paths get 19 ps less pessimism removal than at
+  the top alone. Output budgets 30 ps tighter in the repairs closed every
+  output (runs N23 to N25), but the skid gates' enables stayed 2.9 to
+  8.6 ps short, and the routed clock tree then failed its spread or slew
+  limit in each run, since the routed clock nets move with the repairs'
+  changes by up to 20 ps at the registers below the skid gates
+  (``runs/b0.rst`` section 8). The next step named there is to route the
+  trunk and the strip's gated subtrees ahead of the signal nets and hold
+  them.
+* The top's setup margin is 4.8 ps at sign-off, on the skid gates' enables
+  from ``rd_ready``, and sign-off read those paths up to 12 ps worse than
+  the flow's timer in run NW3.
+* The registers below the skid gates are the latest of the die, 32.7 ps
+  after its mean against a limit of 41.7 ps, and varied by up to 20 ps
+  between routed runs with the same tree at placement.
 * The strip's M4 is 90% used at its busiest column by the derivation's
   count, so a later change to the strip's wiring has little room there.
 * The spares for ECO 2 are listed, but no trial route of ECO 2's nets was

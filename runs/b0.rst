@@ -405,3 +405,11 @@ of wire, 4,885.8 um2 of cells in 138,844 um2.
    PASS  goals        3 of 3 items passed, 0 s
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mma_top_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release run R5 then rebuilt all eight configurations from a clean checkout
+of commit d138b39 and gave SIGNOFF PASS at each, the B0 top's record
+matching this row, with the same final DEFs (``runs/release_r5.rst``).
+The tile's timing views, which the top's runs read at each corner, are
+written one corner a session from an SDC without the port driver
+(``flow/mma_tile/views.tcl``), so the fast view holds the fast corner's
+clock-to-output and no driver delay in its arcs.

@@ -101,4 +101,5 @@ N23     top     ECO        -10.3        -21.3     +3.3    --        0       --  
 N24     top     ECO        +4.5         0         +2.1    --        --      --          b0.rst (output budgets, spread fails)
 N25     top     ECO        -0.1         -0.1      +2.1    --        --      --          b0.rst (tiles earlier, spread fails)
 NW8     top     whole run  +4.8         0         +1.9    --        0       4,885.8     b0.rst (SIGNOFF PASS, --record)
+R5      all     release    --           --        --      --        0       --          release_r5.rst (8 of 8 SIGNOFF PASS, B0 flat timing misses)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

@@ -143,38 +143,41 @@ edge after power-up out. Seventeen closure runs and their causes are in
 
 ## Release 1.3 (revision B0)
 
-Release 1.3 is **not signed off**. Revision B0 is a new layout of release
-1.2's function with spare-cell clusters at both levels, a top `clk` trunk
-and H-tree built by script, and a strip lowered from 24 um to 20.25 um
-(`doc/plan.rst` section 17, settings in `flow/b0/`, build folders
-`build/b0/`, sign-off configurations `signoff/mma_tile_b0.toml` and
-`signoff/mma_top_b0.toml`, runs in `runs/b0.rst`). The tile gives SIGNOFF
-PASS (runs NW2 and NW6). The top of run N21, which the committed scripts
-rebuild byte for byte (run N22), passed every check of the sign-off command
-in runs NW5 and NW7 but the record, because those runs used a copy of its
-configuration under another name while the build folder was in use
-(`runs/b0.rst` section 7). One project check misses: flat timing
-reads -9.8 ps at SS on the `err_tag` output ports, because its budgets count
-from the die's mean arrival, which the tiles set 8.4 ps later than the
-strip's; it stands in `signoff/pending`. The one `make signoff` of all eight
-configurations has not been made: run R4 stopped before B0's top (section 6
-of the record), after it had rebuilt releases 1.0 and 1.2 byte for byte. The
-figures below come from runs N21, NW5, NW6 and NW7 at commit 5c8287d
-(`runs/index.rst`).
+Release 1.3 is **not signed off**, because one project check misses.
+Revision B0 is a new layout of release 1.2's function with spare-cell
+clusters at both levels, a top `clk` trunk and H-tree built by script, and
+a strip lowered from 24 um to 20.25 um (`doc/plan.rst` section 17, settings
+in `flow/b0/`, build folders `build/b0/`, sign-off configurations
+`signoff/mma_tile_b0.toml` and `signoff/mma_top_b0.toml`, runs in
+`runs/b0.rst`). Release run R5, one `make signoff` from a clean checkout of
+commit d138b39 with an empty build folder, gave SIGNOFF PASS at all eight
+configurations (releases 1.0, 1.1, 1.2 and 1.3, both levels each), each
+with its record matched, and every project check passed but B0's flat
+timing, which reads -9.8 ps at SS on the `err_tag` outputs and the skid
+gates' enables from `rd_ready` (`runs/release_r5.rst`). Its budgets count
+from a tile register, which shares only the first trunk buffer with the
+strip; the top alone meets them. Three more runs (N23 to N25) closed the
+outputs with tighter budgets in the repairs, but left the skid gates'
+enables 2.9 to 8.6 ps short and each broke the clock tree's spread or slew
+limit on the routed tree, so the miss stays in `signoff/pending`
+(`runs/b0.rst` section 8). `make handoff` built the 1.3 views in
+`build/handoff-1.3`. All six final DEFs of releases 1.0 to 1.3 were
+byte-identical to the earlier runs'. The figures below come from run R5 at
+commit d138b39.
 
 ![Routed top of revision B0](doc/images/mma_top_b0.png)
 
 | Target | Specification | Measured, revision B0 |
 |---|---|---|
-| Sign-off of both levels | SIGNOFF PASS | tile PASS (28 checks, NW6); top every check passed in NW5 and NW7 but the record of its own configuration |
+| Sign-off of both levels | SIGNOFF PASS | tile PASS (28 checks), top PASS (30 checks), records matched (run R5) |
 | Sign-off timing | every mode and corner at 0.8333 ns | tile setup +19.5 ps, hold +6.3 ps; top setup +4.8 ps, hold +1.9 ps |
-| Flat timing across the hierarchy | no negative slack | setup -9.8 ps on `err_tag` outputs, hold +2.7 ps (open) |
+| Flat timing across the hierarchy | no negative slack | setup -9.8 ps on `err_tag` outputs and the skid gates' enables, hold +2.7 ps (open) |
 | Clock tree, no clock edits | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | 71.4 ps; 39.6 ps at registers; spread 32.7 ps, strip and tile means 8.4 ps apart |
 | Spare cells | clusters in every cell region and along the strip, inputs tied, scan spares in their chains | tile 18 clusters, 310 cells, registers within 19.0 um; strip 12 clusters, 208 cells, within 23.0 um |
 | Strip height | derived from 1.2's wiring, cells and bumps | 20.25 um (bump row binds; `flow/b0/strip_height.rpt`) |
 | Outlines | tile 6,480.25 um2; top at most 140,213.87 um2 | tile 80.5 um square (63.1%); top 362.394 um x 383.130 um (138,844.01 um2) |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.42%; top 2.03% (run NW7; 2.45% in all) |
-| Idle and partial-load power | 15%, 35% of full load | 6.1%, 32.3% (`doc/power_b0.rst`) |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.42%; top 2.03% (2.45% in all) |
+| Idle and partial-load power | 15%, 35% of full load | 6.1%, 32.3% of 355.0 mW (run R5; the report `doc/power_b0.rst` is from run N15) |
 | Gated flops, SLVT cells | at least 90%, at most 28% | 96.1%; tile 4.4%, unit 5.5% |
 | Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | tile 96.7% and 100%, 100% and 100%; top 90% and 95%, 99.8% and 99.0% |
 | Retry on the routed netlists | passes | 9,697 cycles |
@@ -218,6 +221,8 @@ power has no glitches.
 
 Open for releases 1.1, 1.2 and 1.3: see their sections above;
 `signoff/pending` holds tile mutant 15 of the grade and B0's flat timing.
+Release runs: R1 (1.0), R2 (1.0 and 1.1), R3 (1.0 to 1.2) and R5 (1.0 to
+1.3, commit d138b39; `runs/release_r5.rst`).
 
 The tools and the steps they run are listed in `tools/README.rst`. The
 sign-off command `signoff` is a required tool; only its SIGNOFF PASS at both

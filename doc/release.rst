@@ -346,9 +346,12 @@ Known weaknesses and open items of release 1.3:
   8.6 ps short, and the routed clock tree then failed its spread or slew
   limit in each run, since the routed clock nets move with the repairs'
   changes by up to 20 ps at the registers below the skid gates
-  (``runs/b0.rst`` section 8). The next step named there is to route the
-  trunk and the strip's gated subtrees ahead of the signal nets and hold
-  them.
+  (``runs/b0.rst`` section 8). Holding every clock net to M5 to M7 in
+  the router kept the spread in its limit but broke the slew limit below
+  the replay buffer's gates and cost the readout paths setup (runs N26 and
+  N27, made after run R5 from a scratch copy of the scripts). The next
+  step named there is a wiring plan for the trees below the strip's gates,
+  routed ahead of the signal nets.
 * The top's setup margin is 4.8 ps at sign-off, on the skid gates' enables
   from ``rd_ready``, and sign-off read those paths up to 12 ps worse than
   the flow's timer in run NW3.

@@ -383,6 +383,30 @@ strip's gated subtrees ahead of the signal nets and hold them, so that the
 spread no longer moves with the repairs; the output budgets of N24 can then
 be taken over as they are.
 
+In N24 the net from the first buffer below skid gate 4 to its next level
+ran 101.7 um on M4 against 12.9 um in N21, which took M6 and M7 for the
+rest, so the router's layer choice for clock nets is what moved. Runs N26
+and N27 therefore held the clock nets to M5 to M7 in the router, from the
+committed settings (N26) and from N24's output budgets (N27). They were
+made after release run R5 from a scratch copy of the scripts with both
+changes, and are not part of the committed flow.
+
+=====  ==================================  ===========  ==================  ==========================
+Run    Change over N21                     Flow setup   Flat setup / hold   Clock check
+=====  ==================================  ===========  ==================  ==========================
+N26    clock nets on M5 to M7              -25.7        -25.7 / +2.8        slew 85.6 ps, FAIL
+N27    N26 with N24's output budgets       -14.0        -4.9 / +2.3         slew 92.6 ps, FAIL
+=====  ==================================  ===========  ==================  ==========================
+
+The spread stayed within its limit in both (37.0 and 34.6 ps), but the
+trees below the replay buffer's gates broke the slew limit, and the readout
+paths lost setup: ``u_readout/fill[1]`` to ``rd_ecc[0]`` -25.7 ps and the
+readout and error outputs -21 to -23 ps in N26, and in N27 ``rd_data[119]``
+-4.9 ps with the skid gates' enables at -3.1 ps flat. Holding the clock to
+the upper layers alone is thus no fix either; the trees below the gates
+would need their own wiring plan (layers and repeaters by net) before the
+strip's signal nets are routed.
+
 9 Sign-off of the B0 top with its record, run NW8
 -------------------------------------------------
 

@@ -102,4 +102,6 @@ N24     top     ECO        +4.5         0         +2.1    --        --      --  
 N25     top     ECO        -0.1         -0.1      +2.1    --        --      --          b0.rst (tiles earlier, spread fails)
 NW8     top     whole run  +4.8         0         +1.9    --        0       4,885.8     b0.rst (SIGNOFF PASS, --record)
 R5      all     release    --           --        --      --        0       --          release_r5.rst (8 of 8 SIGNOFF PASS, B0 flat timing misses)
+N26     top     ECO        -25.7        -474.8    +2.8    --        --      --          b0.rst (clock on M5-M7, scratch, slew fails)
+N27     top     ECO        -14.0        -27.8     +2.3    --        --      --          b0.rst (N26 with output budgets, scratch)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

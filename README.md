@@ -159,8 +159,9 @@ from a tile register, which shares only the first trunk buffer with the
 strip; the top alone meets them. Three more runs (N23 to N25) closed the
 outputs with tighter budgets in the repairs, but left the skid gates'
 enables 2.9 to 8.6 ps short and each broke the clock tree's spread or slew
-limit on the routed tree, so the miss stays in `signoff/pending`
-(`runs/b0.rst` section 8). `make handoff` built the 1.3 views in
+limit on the routed tree; two runs after run R5 held the clock nets to M5
+to M7 and broke the slew limit (N26, N27). The miss stays in
+`signoff/pending` (`runs/b0.rst` section 8). `make handoff` built the 1.3 views in
 `build/handoff-1.3`. All six final DEFs of releases 1.0 to 1.3 were
 byte-identical to the earlier runs'. The figures below come from run R5 at
 commit d138b39.

@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Release 1.2's outline until B0's is frozen
+# B0's frozen outline, 362.394 um x 383.130 um
 [[goal]]
 figure = "die_area_um2"
-max    = 140213.87
+max    = 138844.02

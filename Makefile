@@ -74,7 +74,7 @@ ci-function-top:
 # Floorplan and scan targets on both placed levels, and the check's own
 # bad input
 .PHONY: ci-floorplan
-ci-floorplan: check-floorplan check-floorplan-bad
+ci-floorplan: check-floorplan check-floorplan-bad b0-check-west-stage-bad
 
 # The layout steps build on each other and run in order, beside the two
 # function checks. Each step's log is printed once all have ended.

@@ -13,7 +13,7 @@ B0_DIR ?= build/b0
 # that every layout stage reruns when one of them changes
 B0_TILE_SETUP := flow/common/setup.tcl flow/mma_tile/setup.tcl flow/b0/mma_tile.tcl flow/common/spares.tcl
 B0_TOP_SETUP  := flow/common/setup.tcl flow/mma_top/setup.tcl flow/g1200/mma_top.tcl flow/b0/mma_top.tcl \
-                 flow/common/spares.tcl flow/b0/top_spares.tcl flow/b0/top_clock.tcl
+                 flow/common/spares.tcl flow/b0/top_spares.tcl flow/b0/top_clock.tcl flow/b0/west_stage.tcl
 
 # Sources, constraints, period and limits are those of speed grade 1200, so
 # the revision runs the grade's level rules with its own folders and layout
@@ -58,12 +58,14 @@ b0-checks: $(G1200_SRC)/patched
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(B0_VARS) checks || status=1; \
 	$(MAKE) --no-print-directory b0-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory b0-check-west-stage || status=1; \
 	exit $$status
 
 # The revision alone: layout, sign-off and the project's checks
 signoff-b0: signoff-b0-levels
 	$(MAKE) b0-checks
 include flow/b0/strip_height.mk
+include flow/b0/west_stage.mk
 
 # ----------------------------------------------------------------------------
 # Spares for ECO 2

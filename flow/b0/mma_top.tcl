@@ -23,17 +23,24 @@ source flow/b0/top_spares.tcl
 # ----------------------------------------------------------------------------
 source flow/b0/top_clock.tcl
 
-# The readout's skid gates take their enable from rd_ready, whose budget
-# counts from the strip's mean arrival, while their clock pins stand above
-# subtrees of 150 to 200 ps. Their registers have over 90 ps of setup slack
-# as launchers, so the gates come later by a delay cell of about 20 ps. A
-# larger delay puts their registers over the spread limit (40 ps gave
-# 76 ps from the mean).
-set clock_gate_skew {
-    {^u_readout/g_skid.*\.u_gate\.u_icg$}
-    20
-    {BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-}
+# Release 1.3 gave each of the readout's skid gates a delay cell of about
+# 20 ps, which paid for rd_ready's 206 um run to them and kept their
+# registers the latest of the die. With the west port stage next to the
+# pins the run is a few tens of um, so release 1.3.1 drops it (plan section
+# 12.5, design review RB-10).
+
+# ----------------------------------------------------------------------------
+# West port stage
+# ----------------------------------------------------------------------------
+source flow/b0/west_stage.tcl
+
+# With the stage at the west end, the error collector, drain control and
+# retry sequencer follow it, and the drain's paths from the correction
+# registers of tile column 3 into the issue stage and the tile enables
+# cross the strip twice. The setup repairs of placement, tree and global
+# route stopped early on them as out of reach (38 to 83 ps short at
+# placement) and must close every end that can meet.
+set repair_reachable_ends 1
 
 # ----------------------------------------------------------------------------
 # Edits on the routed top

@@ -3,7 +3,7 @@
 # Spare cell clusters after the first global placement
 # ============================================================================
 
-# Needs: spare_area (core or a region name), spare_bin_size and spare_search
+# Needs: spare_area (core, or one or more region names side by side), spare_bin_size and spare_search
 # in um, spare_ring_module, and spare_clusters, spare_line or both. A level
 # with a fence names its group in spare_group.
 
@@ -86,14 +86,25 @@ proc spare_module_centroid {block module} {
 proc spare_area_box {block} {
     if {$::spare_area eq "core"} {
         set box [$block getCoreArea]
-    } else {
-        set region [$block findRegion $::spare_area]
+        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    # One region, or the box around several that lie side by side
+    set area {}
+    foreach name $::spare_area {
+        set region [$block findRegion $name]
         if {$region eq "NULL"} {
-            error "Spares: no region $::spare_area"
+            error "Spares: no region $name"
         }
         set box [lindex [$region getBoundaries] 0]
+        set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[llength $area] == 0} {
+            set area $edges
+        } else {
+            set area [list [expr {min([lindex $area 0], [lindex $edges 0])}] [expr {min([lindex $area 1], [lindex $edges 1])}] \
+                [expr {max([lindex $area 2], [lindex $edges 2])}] [expr {max([lindex $area 3], [lindex $edges 3])}]]
+        }
     }
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    return $area
 }
 
 # Each cluster as {name x y}, in database units
@@ -467,10 +478,13 @@ proc spare_build_cluster {block name x y with_ring occupancy area} {
     foreach flop $flops {
         $flop setLocation $flop_x $flop_y
         $flop setPlacementStatus PLACED
-        incr flop_x [[$flop getMaster] getWidth]
-        if {[info exists ::spare_group]} {
+        # A level whose fences split the area names the group by place.
+        if {[llength [info procs fence_group_at]]} {
+            [fence_group_at $block $flop_x $flop_y] addInst $flop
+        } elseif {[info exists ::spare_group]} {
             [$block findGroup $::spare_group] addInst $flop
         }
+        incr flop_x [[$flop getMaster] getWidth]
     }
     list $gates $flops
 }

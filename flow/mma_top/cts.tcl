@@ -5,6 +5,9 @@
 
 source flow/mma_top/setup.tcl
 open_top_stage placed both
+if {[info exists repair_reachable_ends] && $repair_reachable_ends} {
+    source $::env(LAYOUT_HOOKS)/reachable_repair.tcl
+}
 
 # Clock wires are estimated on M5, where most of the trees run, and not with
 # the kit's mean clock wire, which is over twice as resistive.

@@ -137,9 +137,16 @@ source flow/common/scan_swap.tcl
 # logic along long paths even across blockages, so the top's own cells are
 # fenced into the strip. The fence follows the scan swap, which takes swapped
 # cells out of groups.
+# A revision with a west port stage (west_stage_width set) gives the strip's
+# west end, over the strip's full height, to a region of the stage's own,
+# and the strip's fence starts at its east edge.
+set strip_west 0
+if {[info exists west_stage_width]} {
+    set strip_west [expr {ceil($west_stage_width / $site_width - 1e-6) * $site_width}]
+}
 set strip [odb::dbRegion_create $block strip]
 $strip setRegionType INCLUSIVE
-odb::dbBox_create $strip 0 [expr {round($strip_bottom * $dbu)}] \
+odb::dbBox_create $strip [expr {round($strip_west * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 set strip_cells [odb::dbGroup_create $strip strip_cells]
 set fenced 0
@@ -151,6 +158,9 @@ foreach inst [$block getInsts] {
     incr fenced
 }
 puts "Floorplan: $fenced cells fenced into the strip"
+if {[info exists west_stage_width]} {
+    create_west_stage 0 $strip_west $strip_bottom $die_height
+}
 
 # ----------------------------------------------------------------------------
 # Reports and database

@@ -75,15 +75,15 @@ $(TOP_STAMPS)/global: FORCE
 
 $(TOP_STAMPS)/placed: FORCE
 	@$(STAMP) $@ $(TOP_LAYOUT_SETTINGS) -- $(TOP_DIR)/global.odb $(TOP_SDC) $(TOP_SETUP) flow/mma_top/place.tcl \
-	    tools/hooks/port_buffers.tcl
+	    tools/hooks/port_buffers.tcl tools/hooks/reachable_repair.tcl
 
 $(TOP_STAMPS)/cts: FORCE
 	@$(STAMP) $@ $(TOP_LAYOUT_SETTINGS) -- $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_TILE_FAST_LIB) \
-	    flow/mma_top/cts.tcl tools/hooks/clock_tree.tcl flow/common/scan_reorder.tcl
+	    flow/mma_top/cts.tcl tools/hooks/clock_tree.tcl flow/common/scan_reorder.tcl tools/hooks/reachable_repair.tcl
 
 $(TOP_STAMPS)/routed: FORCE
 	@$(STAMP) $@ $(TOP_LAYOUT_SETTINGS) -- $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_TILE_FAST_LIB) \
-	    flow/mma_top/route.tcl
+	    flow/mma_top/route.tcl tools/hooks/reachable_repair.tcl
 
 $(TOP_STAMPS)/final: FORCE
 	@$(STAMP) $@ $(TOP_LAYOUT_SETTINGS) -- $(TOP_DIR)/routed.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_TILE_FAST_LIB) \

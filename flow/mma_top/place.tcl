@@ -7,6 +7,9 @@ source flow/mma_top/setup.tcl
 
 read_top_views
 read_db $::env(BUILD_DIR)/global.odb
+if {[info exists repair_reachable_ends] && $repair_reachable_ends} {
+    source $::env(LAYOUT_HOOKS)/reachable_repair.tcl
+}
 read_constraints $design_sdc
 set_top_wire_rc
 

@@ -8,6 +8,9 @@ source flow/mma_top/setup.tcl
 # Port budgets count from the built tree.
 set ::clock_tree_built 1
 open_top_stage cts both
+if {[info exists repair_reachable_ends] && $repair_reachable_ends} {
+    source $::env(LAYOUT_HOOKS)/reachable_repair.tcl
+}
 set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 

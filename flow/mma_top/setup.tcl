@@ -168,22 +168,43 @@ proc set_top_wire_rc {} {
 # The fence keeps every cell out that is not in its group. Cells that repair
 # adds join it where they stand in the strip, and new logic joins it
 # wherever it stands, so that only repeaters stay in the channels.
+# Where the floorplan gave the strip's west end to a port stage's region, a
+# cell that stands in that region joins the stage's group instead.
+proc fence_group_at {block x y} {
+    set region [$block findRegion west_stage]
+    if {$region ne "NULL"} {
+        set box [lindex [$region getBoundaries] 0]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return [$block findGroup west_stage_cells]
+        }
+    }
+    return [$block findGroup strip_cells]
+}
+
 proc join_strip_fence {} {
     set block [ord::get_db_block]
-    set group [$block findGroup strip_cells]
     set strip_bottom [[lindex [[$block findRegion strip] getBoundaries] 0] yMin]
     set joined 0
+    set staged 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
             continue
         }
         set repeater [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
         if {!$repeater || [lindex [$inst getLocation] 1] >= $strip_bottom} {
+            set group [fence_group_at $block {*}[$inst getLocation]]
             $group addInst $inst
             incr joined
+            if {[$group getName] ne "strip_cells"} {
+                incr staged
+            }
         }
     }
-    puts "Strip fence: $joined new cells joined"
+    if {[$block findRegion west_stage] ne "NULL"} {
+        puts "Strip fence: $joined new cells joined, $staged of them in the west stage's region"
+    } else {
+        puts "Strip fence: $joined new cells joined"
+    }
 }
 
 # ----------------------------------------------------------------------------

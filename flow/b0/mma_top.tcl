@@ -42,6 +42,20 @@ source flow/b0/west_stage.tcl
 # placement) and must close every end that can meet.
 set repair_reachable_ends 1
 
+# The timing-driven placement weights nets from the endpoints nearest the
+# worst slack, and with unbuffered wires the distribution's 300 um nets to
+# the south tiles fill the usual 10%. The drain's paths then got no weight
+# (placed -5.5 ps, tree stage -32.2 ps in runs Q6 and Q7). Weighting from 30%
+# of the endpoints takes them in (+12.8 and -19.5 ps, run Q9).
+set timing_driven_nets 30
+
+# The strip and the stage's region fence every row of the strip, so the scan
+# enable buffers, unplaced when the chains are stitched, went to the
+# channels: 60 leaf nets crossed the channel between tile columns 1 and 2,
+# where 816 nets then needed 788 tracks at global route. Each buffer is put
+# at the centre of its loads and joins their fence.
+set enable_buffers_at_loads 1
+
 # ----------------------------------------------------------------------------
 # Edits on the routed top
 # ----------------------------------------------------------------------------

@@ -215,6 +215,22 @@ foreach load $loads {
     dict lappend bins [list $row $column] $term
 }
 
+# Where fences fill the rows around the loads, an unplaced buffer would be
+# left to the channels, so a level may place each buffer at the centre of
+# its loads and let it join their fence.
+proc place_at_centroid {inst loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign [$load getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $loads]
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+}
+
 set branch_count 0
 set leaf_count 0
 for {set row 0} {$row < $rows} {incr row} {
@@ -237,6 +253,7 @@ for {set row 0} {$row < $rows} {incr row} {
         [$branch findITerm A] connect $enable_net
         [$branch findITerm Y] connect $branch_net
         incr branch_count
+        set leaves {}
         foreach {column terms} $groups {
             for {set first 0} {$first < [llength $terms]} {incr first $enable_leaf_loads} {
                 set name "scan_enable_leaf_${row}_${column}_$first"
@@ -244,12 +261,21 @@ for {set row 0} {$row < $rows} {incr row} {
                 set leaf_net [odb::dbNet_create $block "${name}_net"]
                 [$leaf findITerm A] connect $branch_net
                 [$leaf findITerm Y] connect $leaf_net
+                set leaf_loads {}
                 foreach term [lrange $terms $first [expr {$first + $enable_leaf_loads - 1}]] {
                     $term disconnect
                     $term connect $leaf_net
+                    lappend leaf_loads [$term getInst]
                 }
+                if {[info exists enable_buffers_at_loads] && $enable_buffers_at_loads} {
+                    place_at_centroid $leaf $leaf_loads
+                }
+                lappend leaves $leaf
                 incr leaf_count
             }
+        }
+        if {[info exists enable_buffers_at_loads] && $enable_buffers_at_loads} {
+            place_at_centroid $branch $leaves
         }
     }
 }

@@ -39,7 +39,11 @@ join_strip_fence
 # The placer's own buffers would join no group, so they would stand outside
 # the fence even on the strip's nets. Repair buffers the nets after placement
 # instead.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+set timing_options {}
+if {[info exists timing_driven_nets]} {
+    lappend timing_options -timing_driven_nets_percentage $timing_driven_nets
+}
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 {*}$timing_options
 estimate_parasitics -placement
 report_stage_timing global
 

@@ -58,3 +58,16 @@ b0-check-west-stage-bad:
 	test "$$(grep -c '^FAIL' $(CHECKS_DIR)-west-stage-bad.log)" = 1 -a "$$(grep -c '^FAIL members' $(CHECKS_DIR)-west-stage-bad.log)" = 1 \
 	    || { echo "b0-check-west-stage-bad: expected one failure, of members"; exit 1; }
 	@echo "b0-check-west-stage-bad: the check failed on the planted register outside the region"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Track use of the routed wires over the strip's west end and the channel
+# below it, with the region outlined
+.PHONY: b0-west-congestion
+b0-west-congestion: flow/b0/congestion_map.py
+	@test -s $(B0_DIR)/top/final.def || { echo "b0-west-congestion: run make b0-layout first"; exit 1; }
+	@mkdir -p doc/images
+	python3 flow/b0/congestion_map.py --def $(B0_DIR)/top/final.def --lef $(TECH_LEF) \
+	    --window 0 354.6 130 383.13 --region west_stage --png doc/images/mma_top_b0_west_congestion.png

@@ -517,8 +517,10 @@ def strip_picture(design, macros, png, source):
     die = design['die']
     if 'strip' not in design['regions']:
         raise PictureError('no region named strip')
+    # A port stage's region beside the strip's fence belongs to the strip.
     strip = db.Box()
-    for box in design['regions']['strip']:
+    stage = design['regions'].get('west_stage', [])
+    for box in design['regions']['strip'] + stage:
         strip += box
     boxes, fill, blocks = sort_cells(design, macros, TOP_UNITS, TOP_REST)
     if not blocks:
@@ -548,6 +550,10 @@ def strip_picture(design, macros, png, source):
         frame = strip & window
         picture.ink(frame.moved(offset[0] - window.left, offset[1] - window.bottom),
                     hollow=True, line_width=2)
+        for box in stage:
+            if box.overlaps(window):
+                picture.ink((box & window).moved(offset[0] - window.left, offset[1] - window.bottom),
+                            HIGHLIGHT, hollow=True, line_width=3)
         edges = pin_marks(picture, design['pins'], die, window, offset)
         for name, box in blocks:
             if box.overlaps(window):
@@ -573,6 +579,8 @@ def strip_picture(design, macros, png, source):
     # Whole die with the strip framed
     inset = Legend(picture, px(1280), top, 230)
     inset.line('Die, strip in red')
+    if stage:
+        units.line('west port stage region framed in red')
     magnification = px(inset.width) / die.width()
     offset = (inset.x, inset.y - round(die.height() * magnification))
     draw_cells(picture, tiles, colours, die, offset, magnification)

@@ -495,6 +495,29 @@ proc build_top_clock {} {
             {*}$::clock_tree_options
     }
 
+    # The builder puts the ring clock's root where its sinks pull it. Where
+    # that stands far above the tap beside the pin, the tap's net gets a
+    # repeater at each channel that it crosses in the tap's channel.
+    set ring_loads [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $ring_loads] == 1} {
+        set root_term [lindex $ring_loads 0]
+        set root_y [expr {[lindex [[$root_term getInst] getLocation] 1] / double($dbu)}]
+        set steps [lsort -real [lmap y [list {*}$below $strip_channel] {
+            expr {$y > $south_channel && $y < $root_y ? $y : [continue]}
+        }]]
+        if {$root_y - $south_channel > $::strip_buffer_distance && [llength $steps]} {
+            set net $ring_net
+            set index 0
+            foreach y $steps {
+                set net [trunk_buffer ring_clk_repeat_$index $::strip_tap_buffer $net $ring_channel_x $y]
+                incr index
+            }
+            $root_term disconnect
+            $root_term connect $net
+            puts [format "Clock trunk: ring clock root at y %.1f um, %d repeaters from its tap" $root_y $index]
+        }
+    }
+
     # Trunk nets take the rule of the strip's root net.
     set rule [$tap_net getNonDefaultRule]
     if {$rule eq "NULL"} {

@@ -4,9 +4,11 @@
 # ============================================================================
 
 # laypnr repairs, reroutes and extracts again in rounds, and undoes a round
-# that makes timing worse.
+# that makes timing worse. Its rounds read most nets by a quick extraction
+# (RCX-0920, about 2% off), so a level may aim its setup above zero.
+set routed_setup_margin_ps [expr {[info exists ::routed_setup_margin] ? $::routed_setup_margin : 0}]
 repair_routed_timing \
-    -setup_margin 0 \
+    -setup_margin $routed_setup_margin_ps \
     -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]

@@ -60,6 +60,12 @@ set enable_buffers_at_loads 1
 # Edits on the routed top
 # ----------------------------------------------------------------------------
 
+# The repair on extracted wires reads most nets by a quicker extraction than
+# the final one. Run N29 ended at +0.6 ps by its own reading and at -0.8 ps
+# on the final extraction, on the correction registers into rd_ecc, so it
+# aims 5 ps over.
+set routed_setup_margin 5
+
 # The trunk meets the clock rules by construction, so the grade's clock
 # edits are left out. Two data nets of the distribution run some 130 um
 # along the strip's lowest row, where M4 is nearly full, and reach 346 to

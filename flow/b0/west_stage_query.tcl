@@ -40,18 +40,19 @@ puts $report [format "stage area         %.2f um2" $area]
 puts $report [format "strip height       %.3f um" $height]
 puts $report [format "width at %.0f%%      %.3f um" [expr {100 * $place_density}] $width]
 if {[llength $box]} {
-    # Every cell standing in the region, taps and spares included
+    # Every cell standing in the region, taps and spares included, fill and
+    # decap cells not
     lassign $box x0 y0 x1 y1
     set used 0.0
     foreach inst [$block getInsts] {
-        if {[west_stage_inside $inst $box]} {
+        if {[west_stage_inside $inst $box] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
             set used [expr {$used + [west_stage_area $inst]}]
         }
     }
     set region_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
     puts $report [format "region             %.3f x %.3f um at x %.3f" \
         [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] [expr {double($x0) / $dbu}]]
-    puts $report [format "region utilization %.1f%% (%.2f of %.2f um2, every cell in it)" \
+    puts $report [format "region utilization %.1f%% (%.2f of %.2f um2, fill and decap cells left out)" \
         [expr {100 * $used / $region_area}] $used $region_area]
 }
 close $report

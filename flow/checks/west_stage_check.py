@@ -21,6 +21,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from floorplan_check import SITES, Unreadable, read_def, read_lef, read_setting, cell_box  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)")
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 failures = []
 
@@ -130,10 +131,13 @@ def main():
            detail + ("; " + "; ".join(faults[:8]) + (f"; and {len(faults) - 8} more" if len(faults) > 8 else "")
                      if faults else ""))
 
-    # Utilization: every cell whose box lies in the region, taps and spares
+    # Utilization: every cell whose centre lies in the region, taps and
+    # spares included, fill and decap cells not
     used = 0.0
     count = 0
     for component in design["components"].values():
+        if FILL.match(component["master"]):
+            continue
         cell = cell_box(component, macros)
         if cell is None:
             continue

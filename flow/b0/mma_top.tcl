@@ -61,10 +61,12 @@ set enable_buffers_at_loads 1
 # ----------------------------------------------------------------------------
 
 # The repair on extracted wires reads most nets by a quicker extraction than
-# the final one. Run N29 ended at +0.6 ps by its own reading and at -0.8 ps
-# on the final extraction, on the correction registers into rd_ecc, so it
-# aims 5 ps over.
-set routed_setup_margin 5
+# the final one (run N29: +0.6 ps by its own reading, -0.8 ps extracted).
+# Sign-off read the runs from the south tiles' pins up to the collector's
+# and the readout's capture registers 10.7 ps slower than the final
+# extraction (run N30: -1.6 ps against +9.1 ps), so the repair aims 15 ps
+# over.
+set routed_setup_margin 15
 
 # The trunk meets the clock rules by construction, so the grade's clock
 # edits are left out. Two data nets of the distribution run some 130 um

@@ -129,7 +129,7 @@ HANDOFF_TABLES := $(foreach corner,ss ff,$(corner) $(HANDOFF_WORK)/model_$(corne
 .PHONY: handoff handoff-views handoff-bad
 
 # Release 1.0 from the levels' own databases, then release 1.1 from the
-# ECO 1 databases, release 1.2 from the grade's and release 1.3 from
+# ECO 1 databases, release 1.2 from the grade's and release 1.3.1 from
 # revision B0's, each into a folder of its own
 # The second make may not remake the ECO layouts or views: with the level
 # folders pointed at build/eco1 the 1.0 stage rules would build 1.0 there.
@@ -146,7 +146,7 @@ handoff: handoff-views
 	@for file in $(G1200_BUILT); do test -s $$file || { echo "handoff: $$file is missing, run make g1200-layout"; exit 1; }; done
 	$(MAKE) --no-print-directory handoff-views $(G1200_VARS) HANDOFF_DIR=build/handoff-1.2 $(addprefix -o ,$(G1200_BUILT))
 	@for file in $(B0_BUILT); do test -s $$file || { echo "handoff: $$file is missing, run make b0-layout"; exit 1; }; done
-	$(MAKE) --no-print-directory handoff-views $(B0_VARS) HANDOFF_DIR=build/handoff-1.3 $(addprefix -o ,$(B0_BUILT))
+	$(MAKE) --no-print-directory handoff-views $(B0_VARS) HANDOFF_DIR=build/handoff-1.3.1 $(addprefix -o ,$(B0_BUILT))
 
 # Every view present, the abstract's pins, then the model against flat timing
 handoff-views: $(HANDOFF_VIEWS) $(filter %.txt,$(HANDOFF_TABLES)) flow/handoff/check_abstract.tcl flow/handoff/compare.tcl

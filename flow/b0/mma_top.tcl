@@ -68,6 +68,12 @@ set enable_buffers_at_loads 1
 # over.
 set routed_setup_margin 15
 
+# With scan enable held at 0 the repair sees the enable tree as constant,
+# and in run N31 it took a leaf from BUFx24 to BUFx2, which left 30 scan
+# enable pins at 360 ps of slew (limit 320 ps). Scan enable is free for the
+# repair, as for the tree stage's and the global route's repairs.
+set routed_scan_enable_free 1
+
 # The trunk meets the clock rules by construction, so the grade's clock
 # edits are left out. Two data nets of the distribution run some 130 um
 # along the strip's lowest row, where M4 is nearly full, and reach 346 to

@@ -12,7 +12,8 @@ second review worked further cases through the corrected plan, and those
 were fixed in the Tournus-MMA specification. Findings of the first closure
 of the layout carry the prefix CR, and those of the review of speed grade
 1200 (Tournus-MMA specification, section 16) the prefix SG, and those of
-the review of revision B0 and ECO 2 (section 17) the prefix RB. The findings
+the reviews of revision B0, ECO 2 and release 1.3.1 (section 17) the
+prefix RB. The findings
 are listed in the following table with the test or run that covers each
 one and the stage by which that test exists.
 
@@ -399,3 +400,81 @@ one and the stage by which that test exists.
      - B1's frozen check with base layers, M5, M6 and their vias held; not
        yet run, since ECO 2 is the next job.
      - ECO 2
+   * - RB-6
+     - The stage's first query took the registers in the fan-in of the west
+       ports and of ``rd_ready`` and the skid entries, but not the output
+       multiplexer, the two ECC encoders and the reset gating of the port
+       registers, which lie in the fan-in of those registers' D pins, nor the
+       collector's gate of ``err_tag`` and ``err_kind``. About 1,000 cells
+       would stand outside the region with some 1,050 nets across its edge.
+     - high
+     - The query also takes every cell that is not a register and whose
+       loads all lie in the stage, until none is added, and the clock gate of
+       each register of the stage (section 17.6). The correction registers
+       into ``rd_ecc`` and ``rd_data`` are a path class of their own.
+     - The member report of the floorplan (944 registers, 8 clock gates,
+       2,160 cells, 483.74 um2) and the region check on the routed top
+       (``make b0-check-west-stage``, run N32: no register or gate of the
+       stage outside the region), whose bad case
+       (``make b0-check-west-stage-bad``) fails on a skid register planted
+       east of it. The class of the correction registers into ``rd_ecc``
+       read +50.8 ps at placement (run Q9) and +18.7 ps on the routed top
+       (``runs/b0_131.rst`` sections 2 and 3).
+     - release 1.3.1
+   * - RB-7
+     - A region sized from the stage's cells before repair (about 475 um2)
+       would stand at 68 to 77% once the strip's growth to routing is added,
+       above the top's placement density of 60%.
+     - medium
+     - The width comes from the same query on release 1.3's routed top,
+       3,316 cells and 638.08 um2 with repair and tree cells, at 60% over
+       the strip's height: 52.542 um (``flow/b0/west_stage_size.rpt``).
+     - The region check on the routed top reports the region at the west
+       edge, 52.542 um x 20.250 um in whole sites, and its utilization,
+       51.2% (545.25 of 1,063.98 um2) (run N32, ``make b0-check-west-stage``).
+     - release 1.3.1
+   * - RB-8
+     - Left free, ``retry_active`` and ``fatal_q`` would stay by the
+       sequencer and the collector, as the ``err_tag`` registers did at
+       225 um from their pins.
+     - medium
+     - Both are members by name; they are found by the fan-in of
+       ``err_retry`` and ``err_fatal`` as well. Their paths into the issue
+       stage's data-gate enable and the distribution's byte-gate enables,
+       and the core reset into the output gates, are path classes of their
+       own. No port copy of either register was needed.
+     - The routed top's setup by the flow's timer (run N32):
+       ``retry_active`` into the issue stage's data-gate enable +123.7 ps,
+       ``fatal_q`` into the byte-gate enables +165.6 ps, the core reset into
+       the output gates +21.4 ps (``runs/b0_131.rst`` section 3).
+     - release 1.3.1
+   * - RB-9
+     - The strip's first spare point stands inside the region, so a spare
+       line cut back to start east of it loses a cluster and leaves the
+       region's corner registers about 53 um from one, while the whole line
+       would fence the first cluster's flops out of the region. The
+       procedure that joins repair, tree and hold cells to the strip's group
+       would take the stage's buffers out of it as well.
+     - medium
+     - The spare line keeps its twelve points over the region and the strip
+       together, and each spare flop and each new cell joins the group of
+       the fence in which it stands (section 17.6).
+     - The spare check on the routed top (``make b0-checks``, run N32:
+       12 of 12 strip clusters, reach 24.1 um of 25 um), with clusters
+       ``strip_00`` and ``strip_01`` and their four flops in the region,
+       and the region check's count of the stage's repeaters, 596 of 1,291 of
+       them inside the region.
+     - release 1.3.1
+   * - RB-10
+     - The delay cell of about 20 ps on each skid gate, not the depth of
+       their subtrees, kept the skid registers the latest of the die, and
+       with the region they would stand at the far end of the strip's tree.
+     - low
+     - The skid gates' delay cells are dropped, since ``rd_ready`` runs a
+       few tens of um to the gates. The tiles' bias of the strip's tap
+       stays at 48 ps, and the tree stage reads the tiles 51.7 ps after the
+       strip, as intended.
+     - The clock-tree check on the routed top with no clock edits (run
+       N32: PASS, spread 34.1 ps, offset 16.4 ps, slew 76.5 ps, 39.6 ps at registers) and flat timing (PASS, setup +0.5 ps on rd_ready into the skid buffer's fill counter, hold +2.6 ps); ``rd_ready`` into the skid
+       gates' enables reads +70.5 ps at the top alone (+3.3 ps in run N21).
+     - release 1.3.1

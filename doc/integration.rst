@@ -570,8 +570,9 @@ the files of section 7, from the grade's routed databases in
 Revision B0 is a new layout of release 1.2's function at 1.2 GHz. Its ports,
 pin groups and edges, clocks, budgets, resets, ring and scan chains are
 those of section 8, and its chains hold spare flops as well (section 9.2).
-The views of B0 are written into ``build/handoff-1.3`` by ``make handoff``.
-Release 1.3 is not signed off yet (section 10).
+Release 1.3.1 is B0 with the top placed again (section 9.3). Its views are
+written into ``build/handoff-1.3.1`` by ``make handoff``, and release 1.3's
+top stays in the records only (section 10).
 
 9.1 Outline
 -----------
@@ -582,7 +583,7 @@ release 1.2. The tile grid, the channels, the supply pins on M8 and M9 and
 the bump array of section 6.1 are unchanged, and the north row of VDD bumps
 stays on the die, whose edge is 0.13 um above its pads. The pins of the
 north edge move down with the die's edge, and the chip takes every position
-from the abstract of ``build/handoff-1.3``.
+from the abstract of ``build/handoff-1.3.1``.
 
 9.2 Spare cells
 ---------------
@@ -606,6 +607,27 @@ Chains     Clock                  Release 1.2  B0     Spare flops
 The spare flops are on the ungated root of their clock, so they add a
 little clock power in every workload. The gated share falls from 96.8% to
 96.1% and the idle and partial loads read 6.1% and 32.3% of full load.
+
+9.3 West port stage (release 1.3.1)
+-----------------------------------
+
+Release 1.3.1 keeps B0's pins, outline, tile, clocks and budgets, and places
+the readout's port stage, the error collector's port registers and the
+retry sequencer's ``retry_active`` in a region of 52.542 um x 20.250 um at
+the strip's west end, next to the ``err_*`` and ``rd_*`` pins (Tournus-MMA
+specification, section 17.6). The region holds the six skid entries with
+their gates, the port registers of ``rd_data``, ``rd_ecc``, ``rd_valid``,
+``rd_last`` and ``err_*``, the output multiplexer, the two ECC encoders
+and the reset gating, 944 registers and 8 clock gates in all, and stands
+at about half its area on the routed top. The readout's capture and
+correction registers stay between the tiles and the region. The port
+timing is unchanged in form, and the margins inside the block at the ports
+grow: ``rd_ready`` into the skid gates' enables meets by 70.5 ps at the
+block alone (3.3 ps in release 1.3), and the error outputs by 41.5 ps. In
+flat timing, which counts the port budgets from a tile register, the
+closest path is ``rd_ready`` into the skid buffer's fill counter at
++0.5 ps at SS, so an integration that adds delay on ``rd_ready`` beyond its
+budget should time that path flat.
 
 10 Open items
 =============

@@ -1369,9 +1369,10 @@ budget counts from the strip's mean arrival, while their clock pins stand
 well ahead of their registers above their subtrees. Each gate drives 129
 registers across the readout's width, so the first pass builds its subtree
 with leaves of up to 64 registers within 80 um, which takes one level out,
-and each gate gets a delay cell of about 20 ps on its clock pin (useful
-skew). Their registers keep over 90 ps of setup slack as launchers, and a
-larger delay puts them over the spread limit. The scan enable tree is repaired with ``scan_en`` free in the tree
+and in release 1.3 each gate got a delay cell of about 20 ps on its clock
+pin (useful skew). Their registers kept over 90 ps of setup slack as
+launchers, and a larger delay put them over the spread limit. Release
+1.3.1 drops the delay (section 17.6). The scan enable tree is repaired with ``scan_en`` free in the tree
 stage, because the functional constraints hold it at 0 and the repairs
 otherwise see no slew on the nets that reach the tiles.
 
@@ -1437,15 +1438,94 @@ input.
 
 The make targets of the revision are given in the following table.
 
-======================  ===================================================================
-Target                  Content
-======================  ===================================================================
-``signoff-b0``          B0 alone: layout, sign-off of both levels and its checks
-``b0-checks``           the project's checks on B0, with spares and the floorplan
-``b0-strip-height``     the strip height from release 1.2's data, against the committed report
-``b0-eco2-spares``      the spares for ECO 2, against the committed list
-``b0-doc-images``       the routed top and the placement of both levels with the spares
-``signoff``             every release, the chain of B0 beside those of the grade and of
-                        1.0 and ECO 1, then the checks of all four
-``handoff``             the views of every release, those of B0 in ``build/handoff-1.3``
-======================  ===================================================================
+========================  ===================================================================
+Target                    Content
+========================  ===================================================================
+``signoff-b0``            B0 alone: layout, sign-off of both levels and its checks
+``b0-checks``             the project's checks on B0, with spares and the floorplan
+``b0-strip-height``       the strip height from release 1.2's data, against the committed report
+``b0-eco2-spares``        the spares for ECO 2, against the committed list
+``b0-west-stage-size``    the west port stage's size by query on a routed top
+``b0-check-west-stage``   the west port stage's region on the routed top, its members
+                          and utilization
+``b0-west-congestion``    the routed track use over the strip's west end
+``b0-doc-images``         the routed top and the placement of both levels with the spares
+``signoff``               every release, the chain of B0 beside those of the grade and of
+                          1.0 and ECO 1, then the checks of all four
+``handoff``               the views of every release, those of B0 (release 1.3.1) in
+                          ``build/handoff-1.3.1``
+========================  ===================================================================
+
+17.6 West port stage (release 1.3.1)
+------------------------------------
+
+Section 6 places the readout, the error collector and the retry sequencer
+at the strip's west end, next to the ``err_*`` pins at the north end of the
+west edge and the ``rd_*`` pins below them. In release 1.3 the strip's cells
+were fenced into the strip and otherwise placed freely, so the registers
+that drive ``err_tag`` stood about 225 um from their pins and ``rd_ready``
+entered 206 um from the skid gates, and flat timing missed on those ports.
+Release 1.3.1 gives the port stage a region of its own at the west end of
+the strip, beside the strip's fence.
+
+The stage is found on the netlist by a query in ``flow/b0/west_stage.tcl``,
+which the floorplan runs after the scan swap. It takes the registers in the
+fan-in of every output port on the west edge up to the first register, the
+registers and clock gates in the fan-out of ``rd_ready`` up to the first
+register or gate enable, the registers below those gates (the six 129-bit
+skid entries), and ``retry_active`` and the collector's ``fatal_q`` by name.
+It then adds the clock gate of each register of the stage, and every cell
+that is not a register and whose loads all lie in the stage, until none is
+added. A register is never added by that rule, so the readout's capture
+and correction registers and the collector's capture registers stay free.
+The trace from the ports stops at the core reset's synchronizer without
+taking it in, because that register drives every reset of the unit. The
+members on the synthesized netlist are given in the following table
+(``build/b0/top/west_stage.rpt``).
+
+================  =========  =====  =========  =====  ==========
+Unit              Registers  Gates  Repeaters  Logic  Area (um2)
+================  =========  =====  =========  =====  ==========
+top level         0          0      0          4      0.38
+u_collector       13         1      14         16     7.28
+u_readout         930        7      309        813    469.24
+u_replay_buffer   0          0      12         40     6.47
+u_sequencer       1          0      0          0      0.36
+total             944        8      335        873    483.74
+================  =========  =====  =========  =====  ==========
+
+The readout's members are the 774 skid registers, its port registers with
+their output multiplexer, the two ECC encoders and the reset gating, and
+the skid gates, the port gate and the correction gate. The collector gives
+the ``err_*`` registers with the event gate, and the replay buffer the
+logic that feeds ``err_tag`` alone.
+
+The region's width comes from the same query on release 1.3's routed top,
+whose stage holds 3,316 cells and 638.08 um2 with its repair, hold and tree
+cells. At the top's placement density of 60% over the strip's 20.25 um that
+needs 52.542 um, 973 sites (``flow/b0/west_stage_size.rpt``,
+``make b0-west-stage-size``). The region is 52.542 um x 20.250 um at the
+die's west edge over the strip's full height, and the strip's fence starts
+at its east edge. Cells that repair, the tree builder and hold repair add
+join the fence in which they stand, the region's included. The spare line
+keeps its twelve points over the region and the strip together, so
+clusters ``strip_00`` and ``strip_01`` stand in the region and their flops
+join the stage's group.
+
+The scan enable buffers are placed at the centre of their loads when the
+chains are stitched, so that they join the fence of their loads. Unplaced,
+they had no room in the strip, whose rows the two fences fill, and went to
+the channels, where 60 of their nets crossed the channel between tile
+columns 1 and 2 and overflowed it at global route.
+
+With the stage at the west end, the error collector, the drain control and
+the retry sequencer follow it, so the drain's paths from the correction
+registers of tile column 3 into the issue stage, the replay entry gates and
+the tile enables cross the strip twice. The timing-driven placement weights
+nets from 30% of the endpoints rather than 10%, and the setup repairs close
+every end that can meet rather than stopping where the worst end looks out
+of reach.
+
+The skid gates' delay cells of release 1.3 are dropped, because
+``rd_ready`` now runs a few tens of um to them. The tiles' bias of the
+strip's tap stays at 48 ps.

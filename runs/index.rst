@@ -104,4 +104,13 @@ NW8     top     whole run  +4.8         0         +1.9    --        0       4,88
 R5      all     release    --           --        --      --        0       --          release_r5.rst (8 of 8 SIGNOFF PASS, B0 flat timing misses)
 N26     top     ECO        -25.7        -474.8    +2.8    --        --      --          b0.rst (clock on M5-M7, scratch, slew fails)
 N27     top     ECO        -14.0        -27.8     +2.3    --        --      --          b0.rst (N26 with output budgets, scratch)
+Q1      top     placed     -82.8        -3,823    --      --        --      --          b0_131.rst (the region alone)
+Q6      top     tree       -49.2        -2,077    +8.7    fails     --      --          b0_131.rst (reachable ends; channel overflows)
+Q7      top     ECO        -16.9        -131.9    -2.3    0         0       --          b0_131.rst (enable buffers at their loads)
+Q9      top     ECO        +4.7         0         +3.9    0         0       --          b0_131.rst (placer weights from 30%)
+N28     top     ECO        +4.7         0         +3.9    0         0       --          b0_131.rst (Q9 by make; ring root slew fails)
+N29     top     ECO        -0.8         -1.7      +2.5    0         0       --          b0_131.rst (ring clock repeaters)
+N30     top     ECO        +5.5         0         +2.6    0         0       --          b0_131.rst (repair margin 5 ps)
+N31     top     ECO        +11.9        0         +2.1    0         0       --          b0_131.rst (margin 15 ps; scan enable slew)
+N32     top     ECO        +15.2        0         +2.6    0         0       @AREA@      b0_131.rst (release 1.3.1 layout)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

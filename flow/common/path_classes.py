@@ -34,7 +34,7 @@ TOP_CLASSES = [
     ('strip to tile pins', r'', r'^u_tile_\d_\d/'),
     ('tile pins to readout and collector', r'^u_tile_\d_\d/', r'^u_(readout|collector)/'),
     ('tile pins to strip', r'^u_tile_\d_\d/', r''),
-    ('correction register to rd_data/rd_ecc', r'^u_readout/correct_', r'^u_readout/(rd_data|rd_ecc)\['),
+    ('correction to rd_data/rd_ecc', r'^u_readout/correct_', r'^u_readout/(rd_data|rd_ecc)\['),
     ('core reset to output gates', r'^u_reset\.u_core_reset_sync', r'^(rd|err)_[a-z]+(\[\d+\])?$'),
     ('retry_active to issue data gate', r'^u_sequencer\.retry_active', r'^u_issue/u_data_gate'),
     ('fatal_q to byte gate enables', r'^u_collector/fatal_q', r'^u_distribution/g_(row|col)_byte'),

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. release.rst
-.. Release 1.0 of the Tournus-MMA unit
+.. Release notes of the Tournus-MMA unit
 .. ===========================================================================
 
-=======================
-Tournus-MMA release 1.0
-=======================
+=========================
+Tournus-MMA release notes
+=========================
 
 Release 1.0 is the Tournus-MMA unit of commit e0e4421: 16 copies of the
 hardened tile ``mma_tile`` under the top ``mma_top``, in ASAP7 at
@@ -13,9 +13,16 @@ hardened tile ``mma_tile`` under the top ``mma_top``, in ASAP7 at
 clean checkout of that commit, with an empty build folder, and the hand-off
 views by ``make handoff`` from the same build (run R1). The run took
 57 minutes for ``make signoff`` (layout of both levels, sign-off of both levels and the project checks) and 25 s for ``make handoff`` on 15 cores.
+Release 1.0 is signed off. A release is signed off only when the sign-off
+command gives SIGNOFF PASS at both of its levels and every project check
+passes, as both did in run R1.
 
-1 Sign-off
-==========
+Each later release run rebuilt the earlier releases beside the new one, so
+run R2 built releases 1.0 and 1.1, run R3 releases 1.0 to 1.2 and run R5
+releases 1.0 to 1.3.
+
+1 Sign-off and targets
+======================
 
 The verdicts of the sign-off command at both levels are given in the
 following table.
@@ -53,6 +60,141 @@ DRC violations                 0                   0
 own placed cells               24,254              24,413
 cell area                      3,797.9 um²         4,568.2 um²
 =============================  ==================  ==================
+
+The targets of the specification are compared with the measured results in
+the following table. Every figure comes from run R1, unless the row names
+another source (``runs/index.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 38 20
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Sign-off of both levels
+     - SIGNOFF PASS
+     - PASS at ``mma_tile`` (27 checks) and ``mma_top`` (29 checks)
+     - run R1
+   * - Sign-off timing of the tile
+     - every mode and corner
+     - setup +36.4 ps, hold +5.6 ps
+     - run R1
+   * - Sign-off timing of the top
+     - every mode and corner
+     - setup +45.9 ps, hold +4.2 ps
+     - run R1
+   * - Flat timing across the hierarchy
+     - no negative slack
+     - setup +30.3 ps, hold +3.9 ps (func and shift, SS and FF, propagated
+       clocks)
+     - run R1, ``make checks``
+   * - Clock tree across the hierarchy
+     - slew 10% of the period, 60 ps at registers, every register within
+       5% of the period of the mean
+     - ``clk`` slew 75.3 ps (register pins 42.3 ps), spread 28.0 ps, strip
+       and tile means 7.9 ps apart, global skew 50.4 ps at SS and 34.6 ps
+       at FF
+     - run R1, ``make checks``
+   * - Accumulate, carry-out and residue update
+     - one cycle
+     - one cycle (E0)
+     - run R1
+   * - Error output after the accumulate edge
+     - at most 5 cycles
+     - 4 cycles, asserted in every bench run
+     - bench
+   * - Throughput
+     - 256 MACs a cycle
+     - 256
+     - bench, ``FIGURE macs_per_cycle``
+   * - Residue error injected through the ring
+     - retry, bit-exact
+     - passes on the RTL, on each netlist and on both routed netlists
+       together (8,703 cycles)
+     - run R1, ``check-top-retry_gate``
+   * - Port budgets
+     - 375, 420, 470, 515 ps, ring 1.6 ns
+     - met, port skew 10.3 ps
+     - run R1
+   * - Tile utilization
+     - 62%
+     - 62.0% routed (62.4% with taps)
+     - run R1
+   * - Tile outline
+     - square
+     - 80.5 x 80.5 um
+     - run R1
+   * - Channels
+     - at most 10 um
+     - 8.0 to 8.6 um
+     - ``make check-floorplan``
+   * - Strip utilization
+     - at most 70%
+     - 46.5%
+     - run P3
+   * - Layers
+     - tile M1-M6, top M1-M7, power M8-M9
+     - as specified
+     - ``make check-floorplan``
+   * - Static IR drop
+     - 0.5% tile, 2.5% top, 3% in all
+     - tile 0.38%, top 1.83%, 2.2% in all
+     - run R1
+   * - Idle power
+     - at most 15% of full load
+     - 6.5% (20.6 of 316.2 mW)
+     - run R1, ``doc/power.rst``
+   * - Partial-load power
+     - at most 35% of full load
+     - 32.3% (102.1 of 316.2 mW)
+     - run R1, ``doc/power.rst``
+   * - Flops behind clock gates
+     - at least 90%
+     - 96.9% (tile and unit)
+     - run R1
+   * - SLVT cells
+     - at most 28%
+     - tile 2.7%, unit 3.5%
+     - run R1
+   * - Placed cells
+     - about 364,000
+     - 389,869 placed (16 x 22,996 + 21,933), 412,477 routed
+       (16 x 24,254 + 24,413), 365,019 synthesized by the sign-off count
+     - run R1
+   * - Top's own cells
+     - hold buffers at most 2,000, routed at most 30,000
+     - 1,192 hold buffers, 24,413 routed
+     - run R1
+   * - Mutants caught
+     - 85% of 30, 70% of 20 control
+     - tile 100% and 100%, top 86.7% and 90%
+     - run R1
+   * - Line and branch coverage
+     - at least 90%
+     - tile 100% and 100%, top 99.7% and 98.9%
+     - run R1
+   * - DRC
+     - no violation
+     - none in 36 of 81 tile windows and 289 of 1,443 top windows, and
+       none in a second draw at each level
+     - run R1, ``runs/signoff_closure.rst``
+
+RTL freeze is at commit 4477512, with the package tables of be704ac. The
+routed tile holds 3,797.9 um² of cells, which at 62% utilization gives a
+core of 78.3 um and a square tile of 80.5 um. The top's outline follows at
+362.394 um x 386.910 um.
+
+.. figure:: images/mma_top.png
+
+   The routed top of release 1.0, 362.394 um x 386.910 um, with the 16 tiles
+   under the control strip (run P3, whose layout release run R1 rebuilt
+   unchanged).
+
+The routed tile is shown in ``doc/images/mma_tile.png``. The placement of
+the tile and of the strip, with cells coloured by unit, is shown in
+``doc/images/mma_tile_units.png`` and ``doc/images/mma_top_strip_units.png``.
 
 2 Project checks
 ================
@@ -105,6 +247,19 @@ design review (``doc/design_review.rst``), the integration notes
 (``doc/integration.rst``), the power report (``doc/power.rst``, generated
 from run R1) and the run records under ``runs/``.
 
+Release 1.0 completes the following work:
+
+* the Murphi models of the commit, replay and resend rules (``make model``),
+* the reference model and the self-checking testbench, which passes on the
+  RTL, on both netlists from random starts, and in the four-state simulator,
+* both levels from RTL to routed layout and GDS, with scan chains, clock
+  trees, the power grid to M9, an ECO stage on each routed database, timing
+  views of the tile and the hand-off views of the unit (``make handoff``),
+* the top's growth from 15,461 placed logic cells to 43,760 routed, cut to
+  24,413 at its causes (``runs/top_closure.rst``),
+* the project's own checks (``signoff/checks/``, ``make checks``), each seen
+  to fail on a bad input (``make checks-bad``).
+
 4 Open items
 ============
 
@@ -149,6 +304,11 @@ minutes on 15 cores, with up to 4 threads of a testbench job beside it, and
 ``make handoff`` took 72 s after it. The routed databases of both releases
 were byte-identical to those of runs R1, E2 and E3.
 
+The ECO's change of the RTL and bench is the patch ``eco/eco1.patch``,
+which ``make eco1`` applies to a copy of the sources. Its sign-off
+configurations are ``signoff/mma_tile_eco1.toml`` and
+``signoff/mma_top_eco1.toml``.
+
 The verdicts of run R2 are given in the following table.
 
 =================  ============  ===========================================
@@ -188,6 +348,46 @@ routed netlists, no unknown control output after reset, and power ratios of
 of section 2 again. The 1.0 top on the current bench caught 27 of 30
 mutants and 18 of 20 control mutants.
 
+The targets of release 1.1 are compared with the measured results of run
+R2 in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Target
+     - Specification
+     - Measured, release 1.1
+   * - Sign-off of both levels
+     - SIGNOFF PASS
+     - PASS at ``mma_tile_eco1`` (29 checks) and ``mma_top_eco1``
+       (31 checks)
+   * - Sign-off timing
+     - every mode and corner
+     - tile setup +36.4 ps, hold +5.5 ps, top setup +35.3 ps, hold +4.2 ps
+   * - Flat timing across the hierarchy
+     - no negative slack
+     - setup +1.6 ps, hold +2.9 ps
+   * - ECO size (own goals)
+     - 120, 60 and 10 cells added, removed and moved in the tile, 288, 144
+       and 10 at the top
+     - tile 60, 43 and 0, top 255, 96 and 4
+   * - Frozen ports, pins, outline, placement and clock tree
+     - unchanged but for the listed exceptions
+     - 7 of 7 items at both levels
+   * - Static IR drop
+     - 0.5% tile, 2.5% top
+     - 0.38%, 1.84%
+   * - Idle and partial-load power
+     - 15%, 35% of full load
+     - 6.6%, 32.3%
+   * - Mutants caught
+     - 85% of 30, 70% of 20 control
+     - tile 100% and 100%, top 90% and 95%
+   * - Line and branch coverage
+     - at least 90%
+     - tile 100% and 100%, top 99.8% and 99.0%
+
 ``make handoff`` wrote the 1.1 views into ``build/handoff-1.1`` with the
 files of section 3. The abstract check passed with the 575 signal pins of
 1.0, and the top's Liberty models were within 1.13 ps of flat timing at the
@@ -195,8 +395,7 @@ ports.
 
 Flat setup slack across both levels fell from +30.3 ps in 1.0 to +1.6 ps,
 on a path through the copied parity cone into the top's parity count,
-which is met but leaves little margin. The weaknesses of the count-clear
-tests are listed in ``runs/eco1.rst``, section 7.
+which is met but leaves little margin.
 
 Commit a0fa17c, after the release, strengthens the count-clear tests with
 an exactly timed clear and reset cases in a tile segment and a ring-reset
@@ -206,6 +405,12 @@ ECO configurations gave SIGNOFF PASS with it (runs E4 and E5,
 ``runs/eco1.rst`` section 8). A clean ``make signoff`` at that commit has
 not been run; release run R3 (section 6) ran one at the later commit
 0e3bcbc, which holds these tests, and both ECO configurations passed.
+
+The weaknesses that remain in the count-clear tests after commit a0fa17c
+are listed in ``runs/eco1.rst``, section 7. The tile cases use one tile and the
+ring phase of one seed, and the tile has no ring-reset sweep. The twelve
+bench runs of the sign-off command took 78 s at the tile and 86 s at the
+top in runs E4 and E5, against the bench's budget of 40 s.
 
 6 Release 1.2
 =============
@@ -218,7 +423,16 @@ gate enable in the strip and drives it on the tile pin ``ctl_enable``, and
 which ``make g1200-proof`` proves equal to the 1.1 RTL. The top's ECO stage
 edits its routed clock tree (a repeater on every tree net whose load sees
 more than 80 ps of slew, two delay cells ahead of the root's branch to the
-strip). The runs and their causes are recorded in ``runs/g1200.rst``.
+strip). The grade has its own constraints (``constraints/g1200/``),
+settings over the released scripts (``flow/g1200/``), build folders
+(``build/g1200/``) and sign-off configurations
+(``signoff/mma_tile_g1200.toml`` and ``signoff/mma_top_g1200.toml``). Its
+plan is section 16 of the specification, and its seventeen closure runs and
+their causes are recorded in ``runs/g1200.rst``.
+
+.. figure:: images/mma_top_g1200.png
+
+   The routed top at speed grade 1200.
 
 One ``make signoff`` from a clean checkout of commit 0e3bcbc, with an empty
 build folder and the specification's limits beside it, built and signed off
@@ -270,6 +484,57 @@ both routed netlists (9,697 cycles) and the power ratios (idle 5.6%,
 partial load 31.7% of a full load of 352.3 mW at TT,
 ``doc/power_g1200.rst``).
 
+The grade's targets are compared with the measured results of run R3 in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Specification
+     - Measured, release 1.2
+   * - Sign-off of both levels
+     - SIGNOFF PASS
+     - PASS at ``mma_tile_g1200`` (27 checks) and ``mma_top_g1200``
+       (30 checks)
+   * - Sign-off timing
+     - every mode and corner at 0.8333 ns
+     - tile setup +22.0 ps, hold +7.3 ps, top setup +14.1 ps, hold +2.5 ps
+   * - Flat timing across the hierarchy
+     - no negative slack
+     - setup +13.8 ps, hold +1.9 ps, the ``ctl_enable`` pins' paths
+       +107.6 ps
+   * - Clock tree
+     - slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the
+       mean
+     - 78.2 ps, 46.8 ps at registers, spread 30.4 ps, strip and tile means
+       3.5 ps apart
+   * - Static IR drop
+     - 0.5% tile, 2.5% top
+     - 0.33%, 2.02% (2.35% in all)
+   * - Idle and partial-load power
+     - 15%, 35% of full load
+     - 5.6%, 31.7% (full load 352.3 mW at TT)
+   * - Gated flops, SLVT cells
+     - at least 90%, at most 28%
+     - 96.8%, tile 3.7%, unit 4.9%
+   * - Mutants caught
+     - 85% of 30, 70% of 20 control
+     - tile 96.7% and 100%, top 90% and 95%
+   * - Line and branch coverage
+     - at least 90%
+     - tile 100% and 100%, top 99.8% and 99.0%
+   * - Throughput
+     - 256 MACs a cycle
+     - 256 at ``+period_ns=0.8333``
+   * - Retry on the routed netlists
+     - passes
+     - 9,697 cycles
+   * - Outlines
+     - tile square at 62%, top 4 x 4 grid
+     - tile 80.5 um (62.6%), top 362.394 um x 386.910 um
+
 The static IR drop of the top, 2.02% (14.1 mV), stays under the top's
 share of 2.5%, and with the tile's 0.33% the unit drops 2.35% in all. An
 earlier figure of 0.56% for the grade's top came from a development run
@@ -288,9 +553,10 @@ Known weaknesses of release 1.2:
   loads operand bytes that the cells' own gates then hold, so no port shows
   the fault. The locked bench cannot take a test; the item stands in
   ``signoff/pending`` and the tile passes the bar with 29 of 30. The top's
-  survivors are those of release 1.1 (section 4).
-* ``make g1200-proof`` covers ``scan_en`` high in all four of its checks
-  since commit 3ab7931. It does not cover the first ``clk`` edge after
+  survivors are those of release 1.1 (``runs/eco1.rst``, section 7).
+* ``make g1200-proof`` left ``scan_en`` high out at the release's commit
+  0e3bcbc, and covers it in all four of its checks since the later commit
+  3ab7931. It does not cover the first ``clk`` edge after
   power-up, where the T0 operand registers can load in one design and hold
   in the other. The bytes that differ reach only registers that the initial
   clear overwrites, but no check proves this yet.
@@ -304,26 +570,33 @@ Known weaknesses of release 1.2:
 
 Release 1.3 is revision B0 (Tournus-MMA specification, section 17): the
 function of release 1.2, laid out again with spare-cell clusters at both
-levels, a top ``clk`` trunk and H-tree built by script, and a strip of
-20.25 um, which gives a top of 362.394 um x 383.130 um. It is not signed
-off, because one project check misses.
+levels, a top ``clk`` trunk and H-tree built by script, and a strip
+lowered from 24 um to 20.25 um, which gives a top of 362.394 um x
+383.130 um. It is not signed off, because one project check misses. Its
+settings are in ``flow/b0/`` and its build folders in ``build/b0/``, its
+sign-off configurations are ``signoff/mma_tile_b0.toml`` and
+``signoff/mma_top_b0.toml``, and its runs are recorded in ``runs/b0.rst``.
+
+.. figure:: images/mma_top_b0_release13.png
+
+   The routed top of release 1.3 (run N22).
 
 Release run R5 (``runs/release_r5.rst``) was one ``make signoff`` from a
 clean checkout of commit d138b39 with an empty build folder and the
 specification's limits beside it, followed by ``make handoff``. All eight
 sign-off runs gave SIGNOFF PASS with their records matched: releases 1.0,
-1.1 and 1.2 as in run R3, with byte-identical final DEFs, and B0's tile (28
-checks) and top (30 checks). B0's tile has setup +19.5 ps and hold +6.3 ps,
-IR drop 0.42%, mutants 29 of 30 and 20 of 20, coverage 100% of lines and
-branches, and 3,839.4 um2 of cells in its 80.5 um outline (63.1% with the
-taps). B0's top has setup +4.8 ps and hold +1.9 ps, IR drop 2.03% (2.45%
-with the tile's), mutants 90% and 95%, coverage 99.8% and 99.0%, DRC clean
-on the sampled windows, and 4,885.8 um2 of cells in 138,844.01 um2. The
-B0 top's record row was written by run NW8, a whole run of its own
-configuration with ``--record`` on the same layout (``runs/b0.rst``
-section 9). ``make handoff`` built the 1.3 views in ``build/handoff-1.3``
-(abstract of 575 signal pins, timing models within 1.56 ps of the flat
-run).
+1.1 and 1.2 as in run R3, and B0's tile (28 checks) and top (30 checks).
+All eight final DEFs were byte-identical to those of the earlier runs
+(``runs/release_r5.rst``, section 1). B0's tile has setup +19.5 ps and hold
++6.3 ps, IR drop 0.42%, mutants 29 of 30 and 20 of 20, coverage 100% of
+lines and branches, and 3,839.4 um2 of cells in its 80.5 um outline (63.1%
+with the taps). B0's top has setup +4.8 ps and hold +1.9 ps, IR drop 2.03%
+(2.45% with the tile's), mutants 90% and 95%, coverage 99.8% and 99.0%, DRC
+clean on the sampled windows, and 4,885.8 um2 of cells in 138,844.01 um2.
+The B0 top's record row was written by run NW8, a whole run of its own
+configuration with ``--record`` on the same layout (``runs/b0.rst`` section
+9). ``make handoff`` built the 1.3 views in ``build/handoff-1.3`` (abstract
+of 575 signal pins, timing models within 1.56 ps of the flat run).
 
 The project's checks on B0 (``make b0-checks`` in run R5) passed, but for
 flat timing (-9.8 ps at SS): the clock tree with no clock edits (worst slew
@@ -333,6 +606,65 @@ flops, the four-state reset check, the gated share (96.1%), the SLVT shares
 ratios (idle 6.1%, partial 32.3%, ``doc/power_b0.rst``), the spare check at
 both levels and the floorplan check of the lower strip. The checks of
 releases 1.0, 1.1 and 1.2 all passed in the same run.
+
+The targets of revision B0 are compared with the measured results of run R5
+at commit d138b39 in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Target
+     - Specification
+     - Measured, revision B0
+   * - Sign-off of both levels
+     - SIGNOFF PASS
+     - tile PASS (28 checks), top PASS (30 checks), records matched
+   * - Sign-off timing
+     - every mode and corner at 0.8333 ns
+     - tile setup +19.5 ps, hold +6.3 ps, top setup +4.8 ps, hold +1.9 ps
+   * - Flat timing across the hierarchy
+     - no negative slack
+     - setup -9.8 ps on the ``err_tag`` outputs and the skid gates'
+       enables, hold +2.7 ps (open)
+   * - Clock tree, no clock edits
+     - slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the
+       mean
+     - 71.4 ps, 39.6 ps at registers, spread 32.7 ps, strip and tile means
+       8.4 ps apart
+   * - Spare cells
+     - clusters in every cell region and along the strip, inputs tied,
+       scan spares in their chains
+     - tile 18 clusters of 310 cells, registers within 19.0 um, strip 12
+       clusters of 208 cells, registers within 23.0 um
+   * - Strip height
+     - derived from 1.2's wiring, cells and bumps
+     - 20.25 um, bound by the bump row (``flow/b0/strip_height.rpt``)
+   * - Outlines
+     - tile 6,480.25 um², top at most 140,213.87 um²
+     - tile 80.5 um square (63.1%), top 362.394 um x 383.130 um
+       (138,844.01 um²)
+   * - Static IR drop
+     - 0.5% tile, 2.5% top
+     - tile 0.42%, top 2.03% (2.45% in all)
+   * - Idle and partial-load power
+     - 15%, 35% of full load
+     - 6.1%, 32.3% of 355.0 mW (the report ``doc/power_b0.rst`` is from
+       run N15)
+   * - Gated flops, SLVT cells
+     - at least 90%, at most 28%
+     - 96.1%, tile 4.4%, unit 5.5%
+   * - Mutants, coverage
+     - 85% of 30, 70% of 20 control, 90% of lines and branches
+     - tile 96.7% and 100%, 100% and 100%, top 90% and 95%, 99.8% and
+       99.0%
+   * - Retry on the routed netlists
+     - passes
+     - 9,697 cycles
+
+The spares for ECO 2 are listed in ``flow/b0/eco2_spares.rpt``. Every cell
+that ECO 2 needs has a free spare within 20 um of the ring control register
+or the E2 residue error flop.
 
 Known weaknesses and open items of release 1.3:
 
@@ -360,6 +692,115 @@ Known weaknesses and open items of release 1.3:
   between routed runs with the same tree at placement.
 * The strip's M4 is 90% used at its busiest column by the derivation's
   count, so a later change to the strip's wiring has little room there.
-* The spares for ECO 2 are listed, but no trial route of ECO 2's nets was
-  made.
+* No trial route of ECO 2's nets was made.
 * Tile mutant 15 survives as in release 1.2.
+
+8 Release 1.3.1
+===============
+
+Release 1.3.1 is revision B0 with its top placed again: the readout's port
+stage, the error collector's port registers and the retry sequencer's
+``retry_active`` stand in a region of 52.542 um x 20.250 um at the strip's
+west end, next to the ``err_*`` and ``rd_*`` pins (Tournus-MMA
+specification, section 17.6). The RTL, pins, outline, tile, constraints,
+modes and budgets are those of release 1.3, and the tile is unchanged. Its
+runs are recorded in ``runs/b0_131.rst``. Its layout, run N32 of the flow
+at commit b454944, passes the sign-off command (run NW9) and every project
+check of B0 in the project's build.
+
+.. figure:: images/mma_top_b0.png
+
+   The routed top of release 1.3.1 (run N32).
+
+.. figure:: images/mma_top_b0_strip_units.png
+
+   The strip of release 1.3.1 by unit, the west port stage's region framed.
+
+Run NW9 signed off the top of run N32 with ``signoff/mma_top_b0.toml`` and
+``--record``: SIGNOFF PASS with 29 checks, setup +11.7 ps, hold +2.0 ps,
+IR drop 2.02%, mutants 90% and 95%, coverage 99.8% and 99.0%, 298.3 mW and
+4,769.4 um² of cells. The tile is release 1.3's, signed off with 28 checks
+in run R5. The project's checks on B0 passed on run N32 (``make b0-checks``):
+flat timing (+0.5 ps setup, +2.6 ps hold), the clock tree with no clock
+edits, scan shift through all 25 chains, the reset check, the gated and
+SLVT shares, the retry on the routed netlists, the power ratios, the spare
+check at both levels, the floorplan check and the region check.
+
+The targets of release 1.3.1 are compared with the measured results in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Target
+     - Specification
+     - Measured, release 1.3.1
+   * - Sign-off of both levels
+     - SIGNOFF PASS
+     - tile PASS (28 checks, run R5), top PASS (29 checks, run NW9)
+   * - Sign-off timing
+     - every mode and corner at 0.8333 ns
+     - tile setup +19.5 ps, hold +6.3 ps, top setup +11.7 ps, hold
+       +2.0 ps
+   * - Flat timing across the hierarchy
+     - no negative slack
+     - setup +0.5 ps on ``rd_ready`` into the skid buffer's fill counter,
+       hold +2.6 ps
+   * - Clock tree, no clock edits
+     - slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the
+       mean
+     - 76.5 ps, 39.6 ps at registers, spread 34.1 ps, strip and tile means
+       16.4 ps apart
+   * - West port stage
+     - at the strip's west end over its full height, at most 60% used
+     - 52.542 um x 20.250 um (973 sites), 944 registers and 8 clock gates
+       inside, 51.2% used
+   * - Spare cells
+     - clusters in every cell region and along the strip, inputs tied,
+       scan spares in their chains
+     - tile 18 clusters of 310 cells, registers within 19.0 um, strip 12
+       clusters of 208 cells, registers within 24.1 um
+   * - Outlines
+     - tile 6,480.25 um², top at most 138,844.02 um²
+     - tile 80.5 um square (63.1%), top 362.394 um x 383.130 um
+       (138,844.01 um²)
+   * - Static IR drop
+     - 0.5% tile, 2.5% top
+     - tile 0.42%, top 2.02% (2.44% in all)
+   * - Idle and partial-load power
+     - 15%, 35% of full load
+     - 6.1%, 32.3% of 354.2 mW (``doc/power_b0.rst``, run N32)
+   * - Gated flops, SLVT cells
+     - at least 90%, at most 28%
+     - 96.1%, tile 4.4%, unit 5.5%
+   * - Mutants, coverage
+     - 85% of 30, 70% of 20 control, 90% of lines and branches
+     - tile 96.7% and 100%, 100% and 100%, top 90% and 95%, 99.8% and 99.0%
+   * - Retry on the routed netlists
+     - passes
+     - 9,697 cycles
+
+Known weaknesses and open items of release 1.3.1:
+
+* Flat timing meets by 0.5 ps at SS, on ``rd_ready`` into the skid
+  buffer's fill counter, which the top alone meets by 20.5 ps. Flat timing
+  counts that input's budget from a tile register, as in release 1.3.
+* The setup repair on extracted wires aims 15 ps over zero, because
+  sign-off read the south tiles' runs to the capture registers 10.7 ps
+  slower than the flow's extraction (run N30). The cause of that
+  difference was not traced.
+* The error collector, the drain control, the retry sequencer and the ring
+  segment follow the stage to the west end, so the drain's paths from the
+  correction registers of tile column 3 cross the strip twice. They meet
+  by 21.4 ps (issue stage), 22.9 ps (replay entry gates) and 36.3 ps (tile
+  enables) on the final layout, after the placement's net weights and the
+  repairs were changed for them.
+* The ring clock's root, which the tree builder put at the strip's foot,
+  is fed from its tap by four repeaters in the middle channel.
+* A register of the strip stands 24.1 um from its nearest spare cluster,
+  against a bar of 25 um.
+* The strip's M4 keeps 510 bins of 1 um over 90% of its tracks at the west
+  end (681 in release 1.3).
+* No trial route of ECO 2's nets was made, and tile mutant 15 survives as
+  in release 1.2.

@@ -229,3 +229,57 @@ core reset into the output gates (``err_valid``)   +16.8       +21.4
 =================================================  ==========  ==========
 
 No port copy of ``retry_active`` or ``fatal_q`` is needed.
+
+6 Sign-off of the top with its record, run NW9
+----------------------------------------------
+
+Run NW9 signed off the top of run N32 with ``signoff/mma_top_b0.toml`` and
+``--record`` in the project's build folder, beside the tile of run R5
+with its sign-off report. It gave SIGNOFF PASS with 29 checks and wrote
+the top's row in ``runs/signoff.csv``: setup +11.7 ps, hold +2.0 ps,
+298.3 mW, 628,282 um of wire, 4,769.4 um2 of cells in 138,844 um2. The IR
+drop is 2.02% on VDD and 1.81% on VSS, mutants 27 of 30 and 19 of 20 (the
+survivors of release 1.2), and coverage 99.8% of lines and 99.0% of
+branches.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 172 s
+   PASS  slack        42 of 42 items passed, 173 s
+   PASS  clocks       16 of 16 items passed, 488 s
+   PASS  ir           2 of 2 items passed, 857 s
+   PASS  drc          3 of 3 items passed, 2036 s
+   PASS  mutants      2 of 2 items passed, 2236 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS mma_top_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Two earlier sign-off runs of this release failed and were stopped. On run
+N28 the slew limit failed at the ring clock's root (section 4). On run N32
+the first run failed ``levels`` alone, because the tile's GDS in the build
+folder had been merged again from the same tile layout and differed from
+the GDS that run R5 had signed off in its time stamps. Its record row was
+dropped, R5's tile GDS was put back, and run NW9 then passed.
+
+The project's checks on B0 (``make b0-checks`` on run N32) all passed, as
+the following lines show.
+
+.. code-block:: text
+
+   CHECK flat_timing PASS worst setup slack 0.5 ps, worst hold slack 2.6 ps over 4 runs (top routed)
+   CHECK clock_tree PASS spread 34.1 ps (max 41.7, func_ss clk), offset 16.4 ps (max 41.7, func_ss clk),
+         slew 76.5 ps (max 83.3, func_ss clk), register slew 39.6 ps (max 60.0, func_ss clk)
+   CHECK scan_shift PASS 25 chains of 98 to 5368 flops, mma_top
+   CHECK spares PASS reach: 24.1 um from u_input/row_data[52]$_DFF_P_ to cluster strip_03 (max 25 um, 7222 registers) mma_top
+   CHECK retry_gate PASS test=retry passes in 9697 cycles
+   CHECK power_ratios PASS idle 6.1% (max 15%), partial 32.3% (max 35%) of full load
+   PASS region: 52.542 x 20.250 um at the west edge, 973 sites
+   PASS members: 2160 listed, 952 registers and gates found, 0 outside, 97 buffers or logic cells gone by repair
+   PASS utilization: 51.2% (545.25 of 1063.98 um2, 2722 cells), limit 60% (placement density)
+
+Flat timing's worst setup path is ``rd_ready`` into ``u_readout/fill[2]``
+at +0.5 ps (+20.5 ps at the top alone), and its worst hold path
+``u_input/col_data[39]`` into the replay buffer's entry 3 at +2.6 ps at FF.
+At sign-off the top's worst setup path is ``u_tile_3_0/err_busy`` into
+the collector's ``busy_q[12]`` at +11.7 ps (func, SS), and its worst hold
+path is replay buffer entry 0's ``word[29]`` into entry 5's at +2.0 ps
+(FF).

@@ -112,5 +112,6 @@ N28     top     ECO        +4.7         0         +3.9    0         0       --  
 N29     top     ECO        -0.8         -1.7      +2.5    0         0       --          b0_131.rst (ring clock repeaters)
 N30     top     ECO        +5.5         0         +2.6    0         0       --          b0_131.rst (repair margin 5 ps)
 N31     top     ECO        +11.9        0         +2.1    0         0       --          b0_131.rst (margin 15 ps; scan enable slew)
-N32     top     ECO        +15.2        0         +2.6    0         0       @AREA@      b0_131.rst (release 1.3.1 layout)
+N32     top     ECO        +15.2        0         +2.6    0         0       4,769.4     b0_131.rst (release 1.3.1 layout)
+NW9     top     whole run  +11.7        0         +2.0    --        0       4,769.4     b0_131.rst (SIGNOFF PASS, --record)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

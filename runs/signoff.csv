@@ -118,19 +118,19 @@ mma_top_b0,bench_partial_macs_per_cycle,64
 mma_top_b0,bench_partial_start_ns,101.246
 mma_top_b0,bench_steady_end_ns,1100.37
 mma_top_b0,bench_steady_start_ns,101.246
-mma_top_b0,cell_area_um2,4885.83
+mma_top_b0,cell_area_um2,4769.35
 mma_top_b0,core_area_um2,138844
 mma_top_b0,die_area_um2,138844
 mma_top_b0,excepted_endpoints,2008
 mma_top_b0,exceptions,14
-mma_top_b0,hold_slack_ns,0.001851
+mma_top_b0,hold_slack_ns,0.001986
 mma_top_b0,max_delays_ns,0.8333
 mma_top_b0,period_ns,0.8333
-mma_top_b0,power_mw,299.032
-mma_top_b0,setup_slack_ns,0.00478
+mma_top_b0,power_mw,298.284
+mma_top_b0,setup_slack_ns,0.011738
 mma_top_b0,synth_cells,15329
 mma_top_b0,timed_endpoints,32836
-mma_top_b0,wire_length_um,642531
+mma_top_b0,wire_length_um,628282
 mma_top_eco1,bench_cycles,1412
 mma_top_eco1,bench_idle_end_ns,1260
 mma_top_eco1,bench_idle_start_ns,135

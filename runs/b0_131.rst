@@ -111,7 +111,11 @@ ring and crossings                    +181.5       +119.3       +122.4       +10
 ====================================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The skid gates' enables from ``rd_ready`` read +146.2 ps at placement in
-Q9 against +103.2 ps in N21, with the skid gates' delay cells dropped.
+Q9 against +103.2 ps in N21, with the skid gates' delay cells dropped. At
+the tree stage the strip's mean arrival stood 51.7 ps before the tiles'
+(432.3 against 380.6 ps at SS) with the tiles' bias of 48 ps kept, as in
+release 1.3. The register spread was read on the routed tops only, by the
+clock-tree check (section 6), and not at the tree stage.
 
 3 Routed top, run N28
 ---------------------

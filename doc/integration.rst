@@ -645,13 +645,13 @@ left at the ports are small: ``rd_ready`` into the skid buffer's clock gates
 meets by 13.8 ps in flat timing at SS, so an integration that adds delay on
 ``rd_ready`` beyond the budget of section 8.2 should be timed flat.
 
-Release 1.3 (revision B0) is not signed off. One ``make signoff`` from a
-clean checkout gave SIGNOFF PASS at both of its levels, beside releases
-1.0, 1.1 and 1.2, with 4.8 ps of setup margin at the top, and every project
-check passed but flat timing (Tournus-MMA release notes, section 7). Flat
-timing misses by 9.8 ps on the ``err_tag`` output ports, 11 readout outputs
-and the skid gates' enables from ``rd_ready``, whose budgets it counts from
-the die's mean arrival. An integration that times the error and readout
-ports or drives ``rd_ready`` should take these paths from the B0 views as
-they are, and not as met. The item and its cause are in
-``signoff/pending`` and in the release notes, section 7.
+Release 1.3 (revision B0) was not signed off, since flat timing missed by
+9.8 ps on the ``err_tag`` output ports, 11 readout outputs and the skid
+gates' enables from ``rd_ready`` (Tournus-MMA release notes, section 7).
+Release 1.3.1 replaces its top and is signed off: one ``make signoff`` from
+a clean checkout gave SIGNOFF PASS at both of its levels, beside releases
+1.0, 1.1 and 1.2, and every project check passed, flat timing included
+(release notes, section 8). Its views in ``build/handoff-1.3.1`` come from
+that run's databases. The margin left in flat timing is small on
+``rd_ready`` (0.5 ps at SS, section 9.3), so an integration that adds delay
+on ``rd_ready`` beyond its budget should time that path flat.

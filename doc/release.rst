@@ -704,9 +704,15 @@ stage, the error collector's port registers and the retry sequencer's
 west end, next to the ``err_*`` and ``rd_*`` pins (Tournus-MMA
 specification, section 17.6). The RTL, pins, outline, tile, constraints,
 modes and budgets are those of release 1.3, and the tile is unchanged. Its
-runs are recorded in ``runs/b0_131.rst``. Its layout, run N32 of the flow
-at commit b454944, passes the sign-off command (run NW9) and every project
-check of B0 in the project's build.
+runs are recorded in ``runs/b0_131.rst``. It is signed off: release run
+R6 (``runs/release_r6.rst``), one ``make signoff`` from a clean checkout of
+commit 401b554 with an empty build folder and the specification's limits
+beside it, gave SIGNOFF PASS at all eight configurations of releases 1.0
+to 1.3.1 with their records matched, every project check passed, and
+``make handoff`` built the 1.3.1 views in ``build/handoff-1.3.1``
+(abstract of 575 signal pins, timing models within 1.45 ps of the flat
+run). All eight final DEFs were byte-identical to the development runs',
+the B0 top's to run N32's.
 
 .. figure:: images/mma_top_b0.png
 
@@ -716,18 +722,18 @@ check of B0 in the project's build.
 
    The strip of release 1.3.1 by unit, the west port stage's region framed.
 
-Run NW9 signed off the top of run N32 with ``signoff/mma_top_b0.toml`` and
-``--record``: SIGNOFF PASS with 29 checks, setup +11.7 ps, hold +2.0 ps,
+Run NW9 had signed off the top of run N32 with ``signoff/mma_top_b0.toml``
+and ``--record`` before the release run: SIGNOFF PASS with 29 checks, setup +11.7 ps, hold +2.0 ps,
 IR drop 2.02%, mutants 90% and 95%, coverage 99.8% and 99.0%, 298.3 mW and
 4,769.4 um² of cells. The tile is release 1.3's, signed off with 28 checks
-in run R5. The project's checks on B0 passed on run N32 (``make b0-checks``):
+in run R5. The project's checks on B0 passed in run R6 as on run N32 (``make b0-checks``):
 flat timing (+0.5 ps setup, +2.6 ps hold), the clock tree with no clock
 edits, scan shift through all 25 chains, the reset check, the gated and
 SLVT shares, the retry on the routed netlists, the power ratios, the spare
 check at both levels, the floorplan check and the region check.
 
-The targets of release 1.3.1 are compared with the measured results in the
-following table.
+The targets of release 1.3.1 are compared with the measured results of
+run R6 at commit 401b554 in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +744,7 @@ following table.
      - Measured, release 1.3.1
    * - Sign-off of both levels
      - SIGNOFF PASS
-     - tile PASS (28 checks, run R5), top PASS (29 checks, run NW9)
+     - tile PASS (28 checks), top PASS (30 checks), records matched
    * - Sign-off timing
      - every mode and corner at 0.8333 ns
      - tile setup +19.5 ps, hold +6.3 ps, top setup +11.7 ps, hold

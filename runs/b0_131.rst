@@ -287,3 +287,13 @@ At sign-off the top's worst setup path is ``u_tile_3_0/err_busy`` into
 the collector's ``busy_q[12]`` at +11.7 ps (func, SS), and its worst hold
 path is replay buffer entry 0's ``word[29]`` into entry 5's at +2.0 ps
 (FF).
+
+7 Release run R6
+----------------
+
+Release run R6, one ``make signoff`` from a clean checkout of commit
+401b554 with an empty build folder, rebuilt the B0 top of run N32
+byte-identical (final DEF 6f54dbc8), signed it off with its record
+matched (30 checks), and passed every project check of B0, flat timing
+included (``runs/release_r6.rst``). The miss of release 1.3's flat timing
+is closed, and its row in ``signoff/pending`` is removed.

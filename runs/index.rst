@@ -114,4 +114,5 @@ N30     top     ECO        +5.5         0         +2.6    0         0       --  
 N31     top     ECO        +11.9        0         +2.1    0         0       --          b0_131.rst (margin 15 ps; scan enable slew)
 N32     top     ECO        +15.2        0         +2.6    0         0       4,769.4     b0_131.rst (release 1.3.1 layout)
 NW9     top     whole run  +11.7        0         +2.0    --        0       4,769.4     b0_131.rst (SIGNOFF PASS, --record)
+R6      all     release    --           --        --      --        0       --          release_r6.rst (8 of 8 SIGNOFF PASS, every check passes)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

@@ -21,17 +21,19 @@ The picture shows the routed top of release 1.3.1 (run N32), 362.394 um x
 Release 1.3.1 is revision B0 with the strip's west port stage, the
 readout's port stage and the error and retry port registers, placed in a
 region of its own at the strip's west end beside the `err_*` and `rd_*`
-pins (`doc/plan.rst` section 17.6, runs in `runs/b0_131.rst`). Its layout (run N32, flow of commit b454944) passes
-the sign-off command (run NW9) and every project check of B0 in the
-project's build. Release run R6, one `make signoff` from a clean checkout,
-is the release's proof and has not yet ended, so release 1.3.1 is not yet
-signed off.
-The targets of the specification are compared with the measured results in
+pins (`doc/plan.rst` section 17.6, runs in `runs/b0_131.rst`).
+
+Release 1.3.1 is **signed off**. One `make signoff` from a clean checkout of commit 401b554 with an empty
+build folder (release run R6, `runs/release_r6.rst`) gave SIGNOFF PASS at
+all eight configurations of releases 1.0 to 1.3.1 with their records
+matched, every project check passed, and `make handoff` built the 1.3.1
+views in `build/handoff-1.3.1`. Every final DEF, B0's top included, was
+byte-identical to the development runs'. The targets of the specification are compared with the measured results in
 the following table.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off of both levels | SIGNOFF PASS | tile PASS (28 checks, run R5), top PASS (29 checks, run NW9) |
+| Sign-off of both levels | SIGNOFF PASS | tile PASS (28 checks), top PASS (30 checks), records matched |
 | Sign-off timing | every mode and corner at 0.8333 ns | tile setup +19.5 ps, hold +6.3 ps; top setup +11.7 ps, hold +2.0 ps |
 | Flat timing across the hierarchy | no negative slack | setup +0.5 ps (`rd_ready` into the skid buffer's fill counter), hold +2.6 ps |
 | Clock tree, no clock edits | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | 76.5 ps, 39.6 ps at registers, spread 34.1 ps, strip and tile means 16.4 ps apart |
@@ -44,12 +46,10 @@ the following table.
 | Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | tile 96.7% and 100%, 100% and 100%; top 90% and 95%, 99.8% and 99.0% |
 | Retry on the routed netlists | passes | 9,697 cycles |
 
-Figures from runs N32 and NW9 (flow of commit b454944), the tile's from
-release run R5, which rebuilt the B0 tile unchanged; `runs/b0_131.rst`.
+Figures from release run R6 at commit 401b554 (layout of run N32).
 
 ## Open items
 
-- Release run R6 (every release from a clean checkout) has not yet ended.
 - Flat timing meets by 0.5 ps on `rd_ready` into the skid buffer's fill
   counter, and the top's hold by 2.0 ps at sign-off.
 - The setup repair on extracted wires aims 15 ps over zero, because
@@ -72,7 +72,7 @@ and results of each release is in the Tournus-MMA release notes
 | 1.1 | ECO 1, the count clear through the ring | signed off | R2 | 9dd75df | section 5 |
 | 1.2 | speed grade 1200, the function of 1.1 at 1.2 GHz | signed off | R3 | 0e3bcbc | section 6 |
 | 1.3 | revision B0 | not signed off, flat timing -9.8 ps | R5 | d138b39 | section 7 |
-| 1.3.1 | revision B0 with the west port stage | passes in the project build, release run pending | R6 (running) | b454944 | section 8 |
+| 1.3.1 | revision B0 with the west port stage | signed off | R6 | 401b554 | section 8 |
 
 ## Layout of the repository
 

@@ -197,7 +197,7 @@ up is as follows.
    together or in either order.
 3. Release them. Neither release waits for the other.
 4. Offer the first operation once ``op_ready`` is 1. In the error-free case
-   the core first samples ``op_ready`` high at the 19th ``clk`` edge after
+   the core first samples ``op_ready`` high at the 20th ``clk`` edge after
    the first edge that samples ``rst_n`` high, or one edge later when the
    release falls close to an edge. In between, the block runs an internal
    clear that sets every accumulator, residue and checkpoint to zero. An

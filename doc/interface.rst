@@ -208,9 +208,16 @@ The binding rules of the readout are these:
 
 A beat is taken at an edge at which ``rd_valid`` and ``rd_ready`` are both
 1. While ``rd_valid`` is 1 and ``rd_ready`` is 0, ``rd_data``, ``rd_ecc`` and
-``rd_last`` hold the offered beat. Reads are paced by credits, so that no
-beat is lost however ``rd_ready`` toggles. While ``rd_valid`` is 0 the three
-outputs keep the last beat, and they are 0 after ``rst_n``.
+``rd_last`` hold the offered beat, so no beat is lost however ``rd_ready``
+toggles. While ``rd_valid`` is 0 the three outputs keep the last beat, and
+they are 0 after ``rst_n``.
+
+The read strobes are paced by credits. A strobe is issued at exactly the
+edges X from D+6 on (section 3.1) at which fewer than 64 strobes have been
+issued, no retry runs (``err_retry`` is 0 at X-1 and at X), and fewer than 7
+of the beats strobed before X have not been taken before X. ``ctl_drain``,
+which holds off the scrub slots (section 8.3), falls at the edge after the
+last strobe.
 
 4 Errors
 ========
@@ -266,8 +273,9 @@ Q+n+9       ``err_retry`` falls, ``op_ready`` rises
 Every replayed operation has its accumulate edge 6 cycles after it enters I1
 and its E4 edge 4 cycles later, as in section 2.2. The core commits F and the
 operations after it only when ``err_retry`` falls. A checkpoint event starts
-the same sequence. When nothing is in flight (``err_tag`` 0) n is 0, and
-``err_retry`` falls and ``op_ready`` rises at Q.
+the same sequence. When no operation accepted before E is uncommitted
+(``err_tag`` 0), n is 1 when an operation is accepted at E and 0 otherwise.
+With n = 0, ``err_retry`` falls and ``op_ready`` rises at Q.
 
 Every tile holds ``err_busy`` at 1 for the same 17 edges, so Q is always
 E+23. A checkpoint event during the restore, or a residue or checkpoint event
@@ -296,9 +304,13 @@ R+1..        operations accepted and executed as usual
 
 The core must send P and every operation after it again, starting with P.
 The operations it sent between A+1 and R are accepted by the handshake and
-have no effect. ``op_ready`` follows its usual rules in discard mode. The
-resend R can come at any edge after A+10. A parity error on a replayed entry
-behaves the same way, with the later entries of the replay cancelled.
+have no effect. ``op_ready`` follows its usual rules in discard mode. A
+DRAIN that discard mode drops, or that is cancelled behind P, reads no
+checkpoint. ``op_ready`` is then 0 at the DRAIN's acceptance edge and at the
+next edge, and rises at the edge after them unless another rule holds it at
+0. The resend R can come at any edge after A+10. A parity error on a
+replayed entry behaves the same way, with the later entries of the replay
+cancelled.
 
 4.4 Fatal errors
 ----------------
@@ -395,6 +407,12 @@ history      the first MAC with its E0 edge (A+6) at c1+2 or later
 parity       the first MAC with the parity tag and its I1 edge (A+1) at c1+2
              or later
 ===========  ================================================================
+
+When the stage edge in the table is the edge E+1 of a retry, at which the
+tiles sample ``ctl_abort`` (section 4.2), a residue or operand injection is
+not taken by the aborted operation and stays pending for the first eligible
+MAC of the replay. A history injection is taken by the operation whose E0
+edge is E+1 and is lost with the abort.
 
 A checkpoint flip that meets an E6 write of its word at c1+4 is applied at
 c1+5 to the new word. An E6 write at c1+5 or later overwrites the flipped
@@ -528,8 +546,9 @@ accept both outcomes.
    * - Residue error on the same entry during its own retry
      - Fatal (section 4.4).
    * - Checkpoint error during a retry
-     - Reported with kind 2 and the tag of the oldest operation in flight,
-       or 0 while nothing is in flight (during the wait and the restore).
+     - Reported with kind 2 and the tag of the oldest uncommitted operation,
+       which during the wait and the restore is the oldest entry to be
+       replayed, or 0 when there is none.
        The restore is repeated once the one in progress has finished, and
        the replay starts again from the oldest uncommitted entry.
    * - Parity error on a replayed entry
@@ -614,7 +633,8 @@ accept both outcomes.
        the skid buffer or the ``rd_*`` registers, so the held beat stays
        and no beat is lost or repeated. Setting or clearing it is free.
    * - DRAIN or NOP in discard mode
-     - Dropped like a MAC, and resent by the core.
+     - Dropped like a MAC, and resent by the core. ``op_ready`` after a
+       dropped DRAIN is given in section 4.3.
 
 8 Tile ports
 ============

@@ -305,10 +305,10 @@ poisoned, and every younger operation is cancelled and freed (the one in I0,
 and during a replay every later buffer entry).
 
 From the edge at which the poisoned operation leaves I1, the unit is in
-discard mode for its tag. It may keep
-``op_ready`` at 1, and drops every accepted operation until one arrives with
-the poisoned tag. That operation is accepted normally and ends discard mode.
-Because tags of uncommitted operations are unique, the first operation with
+discard mode for its tag. It drives ``op_ready`` by its usual rules
+(Tournus-MMA interface, section 4.3) and drops every accepted operation
+until one arrives with the poisoned tag. That operation is accepted
+normally and ends discard mode. Because tags of uncommitted operations are unique, the first operation with
 that tag is the core's resend.
 
 When the poisoned operation reaches E4 and no older operation has aborted
@@ -341,8 +341,10 @@ that entry.
 
 A checkpoint error is an ``err_ckpt`` pulse from any tile captured at E3. It
 is taken at E4 as an error of the oldest uncommitted operation, which is the
-one at E4 if there is one and otherwise the oldest in flight. When nothing
-is in flight, the retry is a restore alone.
+one at E4 if there is one and otherwise the oldest in flight or waiting for
+replay. When there is none, the error is reported with tag 0, and the retry
+is a restore followed by the replay of an operation accepted at the edge of
+the error, if any (Tournus-MMA interface, section 4.2).
 
 6.4 Priority and fatal errors
 -----------------------------
@@ -371,13 +373,15 @@ Scrubbing starts and ``op_ready`` may rise. When any error is seen for it, it
 is issued again with no restore, and nothing is reported on ``err_*``. The
 repeat is counted in the retry count.
 
-In the error-free case ``op_ready`` is first sampled high at the 19th ``clk``
+In the error-free case ``op_ready`` is first sampled high at the 20th ``clk``
 edge after the first edge that samples ``rst_n`` high, when ``rst_n`` is
-released away from a clock edge (one edge later is possible otherwise). The
-path holds 2 edges in the reset synchronizer, the register stages to the
-tiles and the strip's own reset stage, the initial clear from I1 to E4 and
-the ``op_ready`` register. A repeated initial clear delays it by the time
-of the repeat.
+released away from a clock edge (one edge later is possible otherwise).
+Counted from that edge as edge 0, the reset synchronizer releases at edge 1
+and the strip's own reset stage at edge 2. The strip then waits 6 edges,
+which cover the two register stages to the tiles and the tile's port
+register, and the initial clear enters I1 at edge 9. It reaches E4 at edge
+18, and the ``op_ready`` register takes 1 at edge 19. A repeated initial
+clear delays it by the time of the repeat.
 
 6.6 Checkpoint, restore and scrub
 ---------------------------------
@@ -414,17 +418,17 @@ The controller then reads the checkpoints by tile row. The 4 tiles of tile
 row 0 each return words 0 to 15, then tile rows 1, 2 and 3 follow. The top
 corrects the 4 words of a beat, adds the two readout codes and sends the beat
 through a skid buffer as deep as the drain pipeline. Reads are paced by
-credits, so that with ``rd_ready`` held at 1 the 64 beats leave with no
-bubble, and under back-pressure no beat is lost. Beat b holds the words of
-tile row tr = b / 16 and word w = b mod 16. The 32 bits of tile (tr, tc) sit
-in ``rd_data[32·tc+31:32·tc]`` and hold accumulator (4·tr + w / 4,
-4·tc + w mod 4).
+credits (Tournus-MMA interface, section 3.2), so that with ``rd_ready`` held
+at 1 the 64 beats leave with no bubble, and under back-pressure no beat is
+lost. Beat b holds the words of tile row tr = b / 16 and word w = b mod 16.
+The 32 bits of tile (tr, tc) sit in ``rd_data[32·tc+31:32·tc]`` and hold
+accumulator (4·tr + w / 4, 4·tc + w mod 4).
 
 A single-bit error in a drained word is corrected and counted in the drain
 correction count, with no event. An uncorrectable word is fatal, and its beat
 carries the data bits as read. A drain changes no accumulator or checkpoint.
-``ctl_drain`` falls after the last read, and ``op_ready`` may rise at the
-next edge.
+``ctl_drain`` falls at the edge after the last read strobe, and
+``op_ready`` may rise at the next edge.
 
 7 Control ring
 ==============
@@ -487,11 +491,13 @@ and the injection then waits for its event.
 
 Checkpoint and history flips reach the checkpoint through the tile's shared
 write-back word, so the hist1 to hist5 flops are never flipped themselves. A
-history flip marks its operation in the history and is applied at that
-operation's E6 write, which gives the checkpoint the same word as an upset
-in any history stage would. An aborted operation carries no flip. A flip that
-meets an E6 write of the same word, a restore or a drain read is applied one
-edge later, and a second E6 write of the word drops it.
+history flip marks its operation in the history, and an aborted operation
+carries no flip. The operation's E6 write stores the clean codeword, and the
+flip is written one edge later, which leaves the checkpoint word as an upset
+in any history stage would. Any flip that meets an E6 write of the same word
+is applied one edge later in the same way, and a further E6 write of the
+word while it waits drops it. A restore read, a drain read or a corrected
+write-back holds a flip until the read port is free.
 
 The tile's status bits are given in the following table. Both counts
 saturate at 255 and are cleared by ``rst_n`` and by a count clear

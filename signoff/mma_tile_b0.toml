@@ -4,7 +4,7 @@
 # ============================================================================
 
 include = ["signoff/mma_tile_g1200.limits.toml"]
-design  = "designs/mma_tile_g1200.json"
+design  = "designs/mma_tile_b0.json"
 
 [files]
 synth = "build/b0/tile/synth.v"

@@ -91,7 +91,7 @@ reason = "the override and the parity inject arm cross into clk one bit each"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.control"]
-reason = "the parity inject tag and replay flag are held while the synchronized arm rises, and are copied on its edge"
+reason = "the parity inject tag and replay flag are read live in clk with no copy, a fault of releases 1.0 to 1.3.1 that release 1.3.2 mends; they are stable only while no ring update or ring reset changes them"
 
 [[crossing]]
 scheme = "synchroniser"

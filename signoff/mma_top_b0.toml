@@ -4,7 +4,7 @@
 # ============================================================================
 
 include  = ["signoff/mma_top_g1200.limits.toml", "signoff/mma_top_b0.limits.toml", "signoff/mma_top_bumps.toml"]
-design   = "designs/mma_top_g1200.json"
+design   = "designs/mma_top_b0.json"
 patience = 4
 
 [files]
@@ -73,14 +73,12 @@ reason = "op_data bits 45 to 63 are reserved by the specification and ignored"
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset.u_core_reset_sync.meta", "u_reset.u_core_reset_sync.rst_out_n"]
-modes  = ["func"]
 reason = "core reset, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_reset.u_ring_reset_sync.meta", "u_reset.u_ring_reset_sync.rst_out_n"]
-modes  = ["func"]
 reason = "ring reset, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
@@ -92,7 +90,8 @@ reason = "the override, the parity inject arm and the count clear cross into clk
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.control"]
-reason = "the parity inject tag and replay flag are held while the synchronized arm rises, and are copied on its edge"
+to     = ["u_issue.pending_tag", "u_issue.pending_replay_only"]
+reason = "the parity inject tag and replay flag are held while the synchronized arm rises, and are copied into these clk registers at its firing edge"
 
 [[crossing]]
 scheme = "synchroniser"

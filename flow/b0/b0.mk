@@ -4,6 +4,23 @@
 # ============================================================================
 
 B0_DIR ?= build/b0
+B0_SRC     := $(B0_DIR)/src
+B0_STAMPS  := $(B0_DIR)/stamps
+B0_PATCHES := $(G1200_PATCHES) eco/release132.patch
+
+# ----------------------------------------------------------------------------
+# Sources: the grade's, then the mends of release 1.3.2 with their tests
+# ----------------------------------------------------------------------------
+$(B0_STAMPS)/src: FORCE
+	@$(STAMP) $@ -- $(B0_PATCHES) $(G1200_SOURCES)
+
+$(B0_SRC)/patched: $(B0_STAMPS)/src
+	rm -rf $(B0_SRC)
+	mkdir -p $(B0_SRC)
+	cp -r rtl tb $(B0_SRC)/
+	cd $(B0_SRC) && for patch in $(B0_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch < $(abspath .)/$$patch || exit 1; done
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Settings of the revision
@@ -15,10 +32,13 @@ B0_TILE_SETUP := flow/common/setup.tcl flow/mma_tile/setup.tcl flow/b0/mma_tile.
 B0_TOP_SETUP  := flow/common/setup.tcl flow/mma_top/setup.tcl flow/g1200/mma_top.tcl flow/b0/mma_top.tcl \
                  flow/common/spares.tcl flow/b0/top_spares.tcl flow/b0/top_clock.tcl flow/b0/west_stage.tcl
 
-# Sources, constraints, period and limits are those of speed grade 1200, so
-# the revision runs the grade's level rules with its own folders and layout
-# settings. Later assignments on the command line win over the grade's.
+# Constraints, period and limits are those of speed grade 1200, so the
+# revision runs the grade's level rules with its own sources, folders and
+# layout settings. Later assignments on the command line win over the grade's.
 B0_VARS = $(G1200_VARS) GRADE=b0 \
+    TILE_RTL="$(addprefix $(B0_SRC)/,$(TILE_RTL))" \
+    TOP_RTL="$(addprefix $(B0_SRC)/,$(TOP_RTL))" \
+    BENCH_FILES="$(addprefix $(B0_SRC)/,$(BENCH_FILES))" \
     TILE_DIR=$(B0_DIR)/tile TOP_DIR=$(B0_DIR)/top CHECKS_DIR=build/checks-b0 \
     TILE_GRADE_SETTINGS=flow/b0/mma_tile.tcl TILE_SETUP="$(B0_TILE_SETUP)" \
     TOP_GRADE_SETTINGS=flow/b0/mma_top.tcl TOP_SETUP="$(B0_TOP_SETUP)" \
@@ -32,11 +52,11 @@ B0_VARS = $(G1200_VARS) GRADE=b0 \
 
 # Any level or check target of the revision: make b0-tile-place, b0-checks,
 # or files by path: make b0-files FILES="build/b0/tile/placed.paths"
-b0-%: $(G1200_SRC)/patched FORCE
+b0-%: $(B0_SRC)/patched FORCE
 	$(MAKE) --no-print-directory $(B0_VARS) $*
 
 .PHONY: b0-files
-b0-files: $(G1200_SRC)/patched
+b0-files: $(B0_SRC)/patched
 	$(MAKE) --no-print-directory $(B0_VARS) $(FILES)
 
 # ----------------------------------------------------------------------------
@@ -44,7 +64,7 @@ b0-files: $(G1200_SRC)/patched
 # ----------------------------------------------------------------------------
 .PHONY: signoff-b0 signoff-b0-levels b0-layout
 
-b0-layout: $(G1200_SRC)/patched
+b0-layout: $(B0_SRC)/patched
 	$(MAKE) --no-print-directory $(B0_VARS) tile-gds tile-views top-gds
 
 signoff-b0-levels: b0-layout
@@ -54,7 +74,7 @@ signoff-b0-levels: b0-layout
 # The project's checks on the revision's layouts, with the spare cells and
 # the floorplan of the lower strip
 .PHONY: b0-checks
-b0-checks: $(G1200_SRC)/patched
+b0-checks: $(B0_SRC)/patched
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(B0_VARS) checks || status=1; \
 	$(MAKE) --no-print-directory b0-check-floorplan || status=1; \

@@ -64,7 +64,7 @@ b0_check_floorplan = $(FLOORPLAN_CHECK) \
     --tile-lef $(B0_DIR)/tile/views/mma_tile.lef
 
 .PHONY: b0-check-floorplan b0-check-floorplan-bad
-b0-check-floorplan: $(G1200_SRC)/patched
+b0-check-floorplan: $(B0_SRC)/patched
 	$(MAKE) --no-print-directory $(B0_VARS) $(B0_DIR)/tile/placed.odb $(B0_DIR)/top/placed.odb
 	$(call b0_check_floorplan,$(B0_DIR)/tile/placed.def,$(B0_DIR)/top/placed.def)
 

@@ -37,7 +37,7 @@ WEST_STAGE_CHECK = python3 flow/checks/west_stage_check.py $(foreach lef,$(TECH_
     $(foreach file,$(B0_CHECK_TOP_SETTINGS) flow/b0/west_stage.tcl,--settings $(file))
 
 .PHONY: b0-check-west-stage b0-check-west-stage-bad
-b0-check-west-stage: $(G1200_SRC)/patched flow/checks/west_stage_check.py
+b0-check-west-stage: $(B0_SRC)/patched flow/checks/west_stage_check.py
 	$(MAKE) --no-print-directory $(B0_VARS) $(B0_DIR)/top/final.odb
 	$(WEST_STAGE_CHECK) --def $(B0_DIR)/top/final.def --members $(B0_DIR)/top/west_stage.members
 	@$(call west_stage_query,$(B0_DIR)/top/final.odb,$(B0_DIR)/west_stage_final)

@@ -101,7 +101,9 @@ Clock         func mode  shift mode  Source
 ============  =========  ==========  ===============================================
 
 ``scan_en`` selects the mode. It is 0 in the func mode, where ``scan_in``
-is ignored, and 1 in the shift mode, where it also opens every clock gate.
+is ignored. In the shift mode it is 1 while the chains shift, where it also
+opens every clock gate, and 0 for a capture. From release 1.3.2 on it is
+timed there against ``clk`` with a 4.0 ns budget.
 Both modes are timed with 28 ps of setup uncertainty, 10 ps of hold
 uncertainty and 5% on-chip variation on cells and wires.
 

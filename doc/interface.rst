@@ -21,7 +21,9 @@ specification.
 Every port is sampled or driven on the rising edge of its clock. The ports
 of ``mma_top`` are given in the following table. Budgets are external delays
 in the func mode (Tournus-MMA specification, section 12.2), and scan ports
-take 4.0 ns in the shift mode.
+take 4.0 ns in the shift mode. ``scan_en`` is timed in the shift mode
+alone, against ``clk`` into the scan flops and clock gate test inputs of
+both clocks, from release 1.3.2 on.
 
 ==================  ===  =====  =====  ============  =======  ==============================================
 Port                Dir  Width  Side   Clock         Budget   Meaning
@@ -53,7 +55,7 @@ Port                Dir  Width  Side   Clock         Budget   Meaning
 ``ring_update``     in   1      south  ``ring_clk``  1.6 ns   copy the shift bits into the controls
 ``ring_capture``    in   1      south  ``ring_clk``  1.6 ns   copy the status into the shift bits
 ``ring_out``        out  1      south  ``ring_clk``  1.6 ns   serial data out of the ring
-``scan_en``         in   1      south                         scan enable, 0 in the func mode
+``scan_en``         in   1      south  ``clk``       4.0 ns   scan enable, 0 in the func mode
 ``scan_in``         in   25     south                         scan chain inputs (section 1.3)
 ``scan_out``        out  25     south                         scan chain outputs, tied low in the RTL
 ==================  ===  =====  =====  ============  =======  ==============================================
@@ -678,7 +680,7 @@ Port                Dir  Width  Side   Clock         Budget      Meaning
 ``ring_update``     in   1      south  ``ring_clk``  1.6 ns      broadcast update
 ``ring_capture``    in   1      south  ``ring_clk``  1.6 ns      broadcast capture
 ``ring_out``        out  1      south  ``ring_clk``  1.6 ns      ring output, to the next segment
-``scan_en``         in   1      south                            scan enable
+``scan_en``         in   1      south  ``clk``       4.0 ns      scan enable, timed in the shift mode
 ``scan_in``         in   5      south                            [3:0] ``clk`` chains, [4] ring chain
 ``scan_out``        out  5      south                            tied low in the RTL
 ==================  ===  =====  =====  ============  ==========  ==================================

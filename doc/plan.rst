@@ -597,10 +597,15 @@ Clock         func mode                   shift mode
 ============  ==========================  ==========================
 
 The core clock is one third of the 3.2 GHz memory interface clock. The ring
-clock is asynchronous to it. In the shift mode ``scan_en`` is 1 and every
-clock gate is open through its ``SE`` pin. Both modes are timed at the SS and
-FF corners with 28 ps of setup uncertainty, 10 ps of hold uncertainty and 5%
-on-chip variation.
+clock is asynchronous to it. In the shift mode the tester drives both
+clocks at one period and phase. ``scan_en`` is 1 while the chains shift,
+which opens every clock gate through its ``SE`` pin, and 0 for a capture.
+From release 1.3.2 on, the shift mode times ``scan_en`` as an input of
+``clk`` with a 4.0 ns budget into every scan flop and gate test input of
+both clocks, and the functional paths at the shift period with it. The
+crossings between the clocks start at registers there too, and keep their
+functional bound. Both modes are timed at the SS and FF corners with 28 ps
+of setup uncertainty, 10 ps of hold uncertainty and 5% on-chip variation.
 
 9 Resets
 ========
@@ -797,8 +802,8 @@ see the same mean arrival.
 
 The external delays of the top's ports in the func mode are given in the
 following table. In the shift mode every port takes 40% of the 10 ns period
-(4.0 ns). Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with
-10 fF.
+(4.0 ns), and from release 1.3.2 on this includes ``scan_en``. Every port
+is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
 
 ==========================  ===========================  =========
 Port group                  Ports                        Budget
@@ -822,6 +827,12 @@ synchronized bit qualifies, and the two clocks have no phase relation, so
 hold is not checked on them. The bound of one core period keeps the skew of
 the qualified fields below the two-flop delay of their arm. There are no
 multicycle paths.
+
+In the shift mode of release 1.3.2 the bound and the hold exception start
+at the registers of each clock, and a hardened tile, which takes both
+clocks, is left out of those lists. ``scan_en``, an input of ``clk``, is
+then timed into the ``ring_clk`` flops with setup and hold, as the tester
+drives both clocks at one period and phase.
 
 13 Scan
 =======

@@ -23,9 +23,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable is held high for the whole shift, so every flop takes its scan
-# input and every clock gate is open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is no constant here, so that its switch between the last shift
+# and the capture is timed into every scan flop and clock gate test input.
+# The functional inputs of the flops are then timed at the shift period too.
 
 # ----------------------------------------------------------------------------
 # On-chip variation
@@ -68,15 +68,22 @@ set_input_delay  {*}$ring_outside -min 0            $ring_inputs
 set_output_delay {*}$ring_outside -max $port_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0            $ring_outputs
 
+# Scan enable is an input of clk. The tester drives both clocks at one
+# period and phase in this mode, so it is timed from this budget into the
+# flops of both clocks, with setup and hold.
+set_input_delay {*}$clk_outside -max $port_budget [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0            [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# The two clocks stay asynchronous in shift, and the functional crossings
-# between them keep the bound of the functional mode, one core period.
-set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
-set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# Hold between the asynchronous clocks has no meaning, since their phase drifts.
-set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The functional crossings start at registers and keep the bound of the
+# functional mode, one core period, with no hold check, since the phase of
+# the two clocks drifts in the function.
+set clk_registers  [all_registers -clock clk -clock_pins]
+set ring_registers [all_registers -clock ring_clk -clock_pins]
+set_max_delay $crossing_limit -ignore_clock_latency -from $clk_registers  -to [get_clocks ring_clk]
+set_max_delay $crossing_limit -ignore_clock_latency -from $ring_registers -to [get_clocks clk]
+set_false_path -hold -from $clk_registers  -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks clk]

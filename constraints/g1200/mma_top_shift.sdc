@@ -17,8 +17,9 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan shift is on, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is no constant here, so that its switch between the last shift
+# and the capture is timed into every scan flop and clock gate test input.
+# The functional inputs of the flops are then timed at the shift period too.
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -80,6 +81,12 @@ set_output_delay {*}$ring -min 0    [get_ports ring_out]
 set_output_delay {*}$ring -max 4000 $ring_scan_out
 set_output_delay {*}$ring -min 0    $ring_scan_out
 
+# Scan enable is an input of clk. The tester drives both clocks at one
+# period and phase in this mode, so it is timed from this budget into the
+# flops of both clocks, with setup and hold.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0    [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
@@ -93,10 +100,26 @@ set_false_path -hold -from $reset_ports
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------
-# The two clocks stay asynchronous in shift, and every chain is on one clock.
-# Functional crossings go through synchronisers or a held handshake, so they
-# are bounded to one core period and have no hold check.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Functional crossings start at registers and go through synchronisers or a
+# held handshake, so they are bounded to one core period and have no hold
+# check, since the phase of the two clocks drifts in the function.
+# A hardened tile takes both clocks, and a tile named in -from would take
+# the bound for all its paths, so the lists hold only registers of cells.
+set clk_registers {}
+set ring_registers {}
+foreach clock {clk ring_clk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[$pin instance] cell] name] eq "mma_tile"} {
+            continue
+        }
+        if {$clock eq "clk"} {
+            lappend clk_registers $pin
+        } else {
+            lappend ring_registers $pin
+        }
+    }
+}
+set_max_delay 833.3 -ignore_clock_latency -from $clk_registers  -to [get_clocks ring_clk]
+set_max_delay 833.3 -ignore_clock_latency -from $ring_registers -to [get_clocks clk]
+set_false_path -hold -from $clk_registers  -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks clk]

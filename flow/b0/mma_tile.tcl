@@ -38,3 +38,13 @@ set spare_ring_module u_ring
 set spare_area     core
 set spare_bin_size 4.0
 set spare_search   5.0
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The shift mode of release 1.3.2 times scan enable into every scan flop and
+# gate test input. Its port gets a buffer, and the repairs see its earliest
+# arrival: the first routed tile missed hold by 33 ps at SS from scan_en into
+# two accumulator flops of cell (3, 0), whose gated clock comes late.
+set scan_enable_timed 1

@@ -57,6 +57,17 @@ set timing_driven_nets 30
 set enable_buffers_at_loads 1
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The shift mode of release 1.3.2 times scan enable into every scan flop and
+# gate test input. The top's own flops meet its hold through the enable
+# tree's delay, so the repairs give it no arrival here. With one, the repair
+# on extracted wires counted 2,569 enable pins at the slew limit and undid
+# its later rounds (runs N34 and N36).
+set scan_enable_timed 0
+
+# ----------------------------------------------------------------------------
 # Edits on the routed top
 # ----------------------------------------------------------------------------
 

@@ -48,6 +48,26 @@ proc read_constraints {sdc_file} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable in the repairs
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold scan_en at 0, and a repair frees it. A
+# level whose shift mode times scan enable (scan_enable_timed) also gives it
+# that mode's earliest arrival, so that the hold repair sees its paths into
+# the scan flops and clock gate test inputs. It gets no latest arrival,
+# because the functional period does not apply to it.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    if {$::scan_enable_timed} {
+        set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+    }
+}
+
+proc hold_scan_enable {} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
 # Stage database
 # ----------------------------------------------------------------------------
 proc open_stage {name {corners single}} {

@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 
 # Scan enable is left free for the repairs, so that the shift paths from
 # scan output to scan input get their hold repair with the functional paths.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 estimate_parasitics -placement
 report_clock_skew
@@ -48,7 +48,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # Reports time the functional mode again, with scan shift held off.
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 estimate_parasitics -placement
 report_stage_timing cts
 report_worst_slack -min -digits 1

@@ -13,15 +13,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 
 # Every switching port gets a buffer of its own, so that the top sees one
-# known load and drive at each pin.
+# known load and drive at each pin. The buffering skips a constant input, so
+# scan enable is freed first where the shift mode times it.
+if {$scan_enable_timed} {
+    free_scan_enable
+}
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Scan enable is free for the repair, so that its tree is held to the slew
 # and load limits too.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -18,14 +18,14 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/route.congestion.rpt
 
 # Scan enable is free again for the repairs, as after the clock trees.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 estimate_parasitics -global_routing
 report_stage_timing groute

@@ -89,6 +89,14 @@ set route_bottom_layer     M2
 set route_top_layer        M6
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The shift mode of the released constraints holds scan enable at 1, so the
+# repairs give it no arrival.
+set scan_enable_timed 0
+
+# ----------------------------------------------------------------------------
 # Speed grade
 # ----------------------------------------------------------------------------
 

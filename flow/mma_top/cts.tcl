@@ -54,14 +54,14 @@ report_clock_balance cts_balance
 
 # Scan enable is left free, so that the shift paths between the top's own
 # flops get their hold repair with the functional paths.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 join_strip_fence
 detailed_placement
 check_placement -verbose
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 # ----------------------------------------------------------------------------
 # Reports and database

@@ -20,14 +20,14 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/route.congestion.rpt
 
 # Scan enable is free again for the setup repair, as after the clock trees.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $groute_setup_margin
 join_strip_fence
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route.congestion_incremental.rpt
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 estimate_parasitics -global_routing
 report_stage_timing groute

@@ -61,12 +61,12 @@
       "+test=idle,clear_tiles +period_ns=0.8333",
       "+test=partial +period_ns=0.8333",
       "+test=retry,clear_cases +period_ns=0.8333",
-      "+test=parity,clear_edges +period_ns=0.8333",
-      "+test=checkpoint +period_ns=0.8333",
+      "+test=parity,clear_edges,parity_pending +period_ns=0.8333",
+      "+test=checkpoint,checkpoint_tag +period_ns=0.8333",
       "+test=drain,clear_intervals +period_ns=0.8333",
-      "+test=reset +period_ns=0.8333",
-      "+test=masks,clear_hold +period_ns=0.8333",
-      "+test=init,clear_resets +period_ns=0.8333",
+      "+test=reset,reset_levels +period_ns=0.8333",
+      "+test=masks,clear_hold,residue_count +period_ns=0.8333",
+      "+test=init,clear_resets,parity_arm_init +period_ns=0.8333",
       "+test=random +seed=1 +period_ns=0.8333",
       "+test=random +seed=2 +period_ns=0.8333"
     ]

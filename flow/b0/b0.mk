@@ -6,7 +6,7 @@
 B0_DIR ?= build/b0
 B0_SRC     := $(B0_DIR)/src
 B0_STAMPS  := $(B0_DIR)/stamps
-B0_PATCHES := $(G1200_PATCHES) eco/release132.patch
+B0_PATCHES := $(G1200_PATCHES) eco/release132.patch eco/release132_tests.patch
 
 # ----------------------------------------------------------------------------
 # Sources: the grade's, then the mends of release 1.3.2 with their tests
@@ -144,3 +144,51 @@ b0-gate-trees: flow/b0/gate_trees.tcl
 	GATE_TREES_PATTERN='^u_replay_buffer/g_entry..[12]...u_entry_gate.u_icg$$' \
 	    $(call run_layout,flow/b0/gate_trees.tcl,$(B0_DIR)/gate_trees.log) > /dev/null
 	@cat $(B0_DIR)/gate_trees.rpt
+
+# ----------------------------------------------------------------------------
+# Tests of the mends of release 1.3.2
+# ----------------------------------------------------------------------------
+
+# Each test that release 1.3.2 adds runs alone on release 1.3.1's RTL with
+# the new testbench, where it must fail in its own test, and on B0's
+# sources, where it must pass.
+B0_MEND_DIR     := $(B0_DIR)/mend
+B0_MEND_PATCHES := $(G1200_PATCHES) eco/release132_tests.patch
+B0_MEND_TESTS   := reset_levels residue_count checkpoint_tag parity_arm_init parity_pending
+B0_MEND_SOURCES  = $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_RTL)) $(BENCH_FILES)
+
+$(B0_MEND_DIR)/before/src/patched: $(B0_STAMPS)/src
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	cd $(@D) && for patch in $(B0_MEND_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch < $(abspath .)/$$patch || exit 1; done
+	touch $@
+
+# One folder a test and source tree, with the test's verdict line in result
+$(B0_MEND_DIR)/before/%/result: $(B0_MEND_DIR)/before/src/patched
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath tests/formal/g1200/icg_model.sv) \
+	    $(addprefix $(abspath $(B0_MEND_DIR)/before/src)/,$(B0_MEND_SOURCES)) > $(@D)/files.f
+	@$(call run_check_sim,$(@D),mma_tb,+test=$* +period_ns=0.8333) || true
+	@grep -h -m1 "^BENCH" $(@D)/sim.log > $@ || echo "BENCH NONE: the simulation ended with no verdict" > $@
+
+$(B0_MEND_DIR)/after/%/result: $(B0_SRC)/patched
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath tests/formal/g1200/icg_model.sv) \
+	    $(addprefix $(abspath $(B0_SRC))/,$(B0_MEND_SOURCES)) > $(@D)/files.f
+	@$(call run_check_sim,$(@D),mma_tb,+test=$* +period_ns=0.8333) || true
+	@grep -h -m1 "^BENCH" $(@D)/sim.log > $@ || echo "BENCH NONE: the simulation ended with no verdict" > $@
+
+.PHONY: b0-mend-tests
+b0-mend-tests: $(foreach test,$(B0_MEND_TESTS),$(B0_MEND_DIR)/before/$(test)/result $(B0_MEND_DIR)/after/$(test)/result)
+	@status=0; \
+	for test in $(B0_MEND_TESTS); do \
+	  before=$$(cat $(B0_MEND_DIR)/before/$$test/result); after=$$(cat $(B0_MEND_DIR)/after/$$test/result); \
+	  if echo "$$before" | grep -q "^BENCH FAIL .*(test $$test," && [ "$$after" = "BENCH PASS" ]; then \
+	    echo "PASS $$test: fails on release 1.3.1 ($$before), passes on release 1.3.2"; \
+	  else \
+	    echo "FAIL $$test: release 1.3.1 gave '$$before', release 1.3.2 gave '$$after'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

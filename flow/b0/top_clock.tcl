@@ -518,6 +518,42 @@ proc build_top_clock {} {
         }
     }
 
+    # The builder can leave a wire of the tap's tree longer than the strip's
+    # distance: in run N37 its root buffer drove two first-level buffers
+    # 80.6 um and 122.2 um away, whose inputs saw 97.4 ps and 103.8 ps of
+    # slew at SS (limit 83.3 ps). Each such load of a builder's buffer gets
+    # a repeater midway, and the trunk's own cells keep their wires. The
+    # gates' trees are left as built, since a repeater below a gate moves
+    # the registers behind it against the strip's spread.
+    set queue [list [list $tap_net $::strip_buffer_distance]]
+    set repeats 0
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net distance
+        set queue [lrange $queue 1 end]
+        set driver [trunk_net_driver $net]
+        lassign [$driver getLocation] driver_x driver_y
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            if {[string match BUF* [[$load getMaster] getName]] && $load ni $::trunk_cells} {
+                lappend queue [list [[$load findITerm Y] getNet] $distance]
+            }
+            if {$driver in $::trunk_cells || ![string match BUF* [[$driver getMaster] getName]]} {
+                continue
+            }
+            lassign [$load getLocation] load_x load_y
+            if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu) <= $distance} {
+                continue
+            }
+            set repeat_net [trunk_buffer strip_clk_repeat_$repeats $::strip_tap_buffer $net \
+                [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+            $iterm disconnect
+            $iterm connect $repeat_net
+            incr repeats
+        }
+    }
+    puts "Clock trunk: $repeats repeaters on long wires of the tap's tree"
+
     # Trunk nets take the rule of the strip's root net.
     set rule [$tap_net getNonDefaultRule]
     if {$rule eq "NULL"} {

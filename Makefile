@@ -60,16 +60,20 @@ CI_TOP_THREADS    ?= 9
 CI_TILE_THREADS   ?= 3
 CI_LAYOUT_THREADS ?= 3
 
+# Both run on the sources of the release delivered, revision B0 at release
+# 1.3.2, and the top's run starts with the tests of its mends, each seen to
+# fail on release 1.3.1's RTL.
 .PHONY: ci-function ci-function-tile ci-function-top
 ci-function: ci-function-tile ci-function-top
 
-ci-function-tile:
+ci-function-tile: $(B0_SRC)/patched
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF_TOOL) run signoff/mma_tile.toml --only $(CI_CHECKS) -j $(CI_TILE_THREADS) --out $(CI_DIR)/tile-function
+	$(SIGNOFF_TOOL) run signoff/mma_tile_b0.toml --only $(CI_CHECKS) -j $(CI_TILE_THREADS) --out $(CI_DIR)/tile-function
 
-ci-function-top:
+ci-function-top: $(B0_SRC)/patched
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF_TOOL) run signoff/mma_top.toml --only $(CI_CHECKS) -j $(CI_TOP_THREADS) --out $(CI_DIR)/top-function
+	$(MAKE) --no-print-directory b0-mend-tests
+	$(SIGNOFF_TOOL) run signoff/mma_top_b0.toml --only $(CI_CHECKS) -j $(CI_TOP_THREADS) --out $(CI_DIR)/top-function
 
 # Floorplan and scan targets on both placed levels, and the check's own
 # bad input
@@ -90,6 +94,7 @@ ci-layout:
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.status
+	@$(MAKE) --no-print-directory $(B0_SRC)/patched > $(CI_DIR)/sources.log 2>&1 || { cat $(CI_DIR)/sources.log; exit 1; }
 	@for step in ci-function-tile ci-function-top; do \
 	  ( if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then status=0; else status=1; fi; \
 	    echo $$status > $(CI_DIR)/$$step.status ) & \
@@ -135,18 +140,24 @@ model:
 # ----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command, then the own checks
 # ----------------------------------------------------------------------------
-# Release 1.0 first, then ECO 1 on its routed databases, and beside them the
-# speed grade 1200 and its revision B0. The checks of all four run at the
-# end, so that a miss in one does not hide another.
-.PHONY: signoff signoff-chains signoff-1.0 signoff-eco1
+# Release 1.3.2, revision B0 with the mends of release 1.3.2, is the release
+# delivered: both levels to GDS, the sign-off command on each, then the
+# project's checks.
+.PHONY: signoff signoff-earlier signoff-chains signoff-1.0 signoff-eco1
 signoff:
-	$(MAKE) -j 3 signoff-chains
+	$(MAKE) signoff-b0-levels
+	$(MAKE) -k b0-checks
+
+# Releases 1.0 to 1.2 stay buildable from this tree, outside the release
+# build. Release 1.0 first, then ECO 1 on its routed databases, and beside
+# them the speed grade 1200. Their sign-off of record ran at commit e45ab46.
+signoff-earlier:
+	$(MAKE) -j 2 signoff-chains
 	$(MAKE) -k checks
 	$(MAKE) -k eco1-checks
 	$(MAKE) -k g1200-checks
-	$(MAKE) -k b0-checks
 
-signoff-chains: signoff-eco1 signoff-g1200-levels signoff-b0-levels
+signoff-chains: signoff-eco1 signoff-g1200-levels
 
 signoff-1.0: tile-gds tile-views top-gds
 	$(SIGNOFF_TOOL) run signoff/mma_tile.toml -j $(THREADS)

@@ -67,9 +67,12 @@ b0-files: $(B0_SRC)/patched
 b0-layout: $(B0_SRC)/patched
 	$(MAKE) --no-print-directory $(B0_VARS) tile-gds tile-views top-gds
 
+# SIGNOFF_FLAGS=--record renews the configurations' rows in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-b0-levels: b0-layout
-	$(SIGNOFF_TOOL) run signoff/mma_tile_b0.toml -j $(THREADS)
-	$(SIGNOFF_TOOL) run signoff/mma_top_b0.toml -j $(THREADS)
+	$(SIGNOFF_TOOL) run signoff/mma_tile_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_TOOL) run signoff/mma_top_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The project's checks on the revision's layouts, with the spare cells and
 # the floorplan of the lower strip

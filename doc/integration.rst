@@ -631,6 +631,35 @@ closest path is ``rd_ready`` into the skid buffer's fill counter at
 +0.5 ps at SS, so an integration that adds delay on ``rd_ready`` beyond its
 budget should time that path flat.
 
+9.4 Release 1.3.2
+-----------------
+
+Release 1.3.2 keeps B0's pins, outline, clocks and port budgets, and
+changes what is seen at the ports in five cases, in which releases 1.0 to
+1.3.1 depart from the Tournus-MMA interface. Its behaviour is the one that
+the interface states. The cases are given in the following table.
+
+==============================================  ==========================================================
+Case                                            Releases 1.0 to 1.3.1
+==============================================  ==========================================================
+``rst_n`` falls while ``err_retry`` or          the flag stays 1 through the first ``clk`` edge in reset
+``err_fatal`` is 1                              and falls at the second
+one residue error, with younger MACs on the     the tile's residue count rises by up to 4
+same cell before the abort
+checkpoint event with a MAC accepted at E-1     ``err_tag`` is 0, not the MAC's tag
+and nothing older in flight
+top parity arm reaching ``clk`` before the      the injection fires on the next MAC with the tag
+initial clear has committed
+ring update or ring reset while a top parity    the MAC compared against the ring's current tag and
+injection is pending                            replay bit takes the injection
+==============================================  ==========================================================
+
+In the shift mode ``scan_en`` is timed against ``clk`` with 4.0 ns of
+external delay into every scan flop and clock gate test input of both
+clocks (Tournus-MMA interface, section 1). Releases 1.0 to 1.3.1 hold it at
+a constant in both modes, so their switch between the last shift and the
+capture has no figure.
+
 10 Open items
 =============
 

@@ -1546,3 +1546,60 @@ of reach.
 The skid gates' delay cells of release 1.3 are dropped, because
 ``rd_ready`` now runs a few tens of um to them. The tiles' bias of the
 strip's tap stays at 48 ps.
+
+17.7 Release 1.3.2
+------------------
+
+Release 1.3.2 is revision B0 with five mends of the RTL at the ports and
+scan enable timed in the shift mode. The mends are a patch
+(``eco/release132.patch``) that make applies after ECO 1 and the grade's
+patch to B0's own copy of the sources, with their tests in a patch of the
+testbench (``eco/release132_tests.patch``). They are given in the
+following table.
+
+===================  ==========================================  =====================================
+Unit                 Mend                                        Rule
+===================  ==========================================  =====================================
+``mma_top``          ``err_retry`` and ``err_fatal`` masked by   interface, section 6
+                     the synchronized core reset
+``mma_tile``         the residue count steps for the first       interface, section 5.3
+                     failure since the last abort, and after
+                     the first commit only once per error
+error collector      a checkpoint event with no live buffer      specification, section 6.3
+                     entry takes the tag of the operation kept
+                     in I0
+issue stage          the parity injection fires only once the    integration notes, section 4.3
+                     initial clear has committed
+issue stage          tag and replay flag copied into ``clk``     interface, section 5.3
+                     registers at the firing edge
+===================  ==========================================  =====================================
+
+Before the first commit only the initial clear is in flight, and a
+failure repeats it with no abort, so the tile counts every such failure.
+After it, every counted residue error is followed by an abort (or by a
+fatal error), which clears the tile's mark. The copies of the parity fields
+are the ``to`` registers of the crossing from the ring's control register,
+so no comparison reads the ring's bits live.
+
+In the shift mode ``scan_en`` is an input of ``clk`` with the 4.0 ns budget
+(section 8), and the crossing bound starts at each clock's registers. The
+tile's repairs give ``scan_en`` the shift mode's earliest arrival
+(``scan_enable_timed``), and its port gets a buffer of its own, since the
+first routed tile missed hold by 33 ps at SS from ``scan_en`` into two
+accumulator flops behind a late gated clock. The top's flops meet that
+hold through the enable tree's delay, and an earliest arrival there made
+the repair on extracted wires count some 2,600 enable pins at the slew
+limit, so the top leaves it out.
+
+Every wire of the strip tap's tree longer than the strip's buffer distance
+(80 um) gets a repeater midway, because the tree builder left two
+first-level buffers 80.6 um and 122.2 um from the tree's root buffer, with
+up to 103.8 ps of slew at SS. The trees below the clock gates are left as
+built.
+
+The tile's spare clusters stand at the cell modules' centroids of the first
+global placement, as in release 1.3.1. With the netlist of release 1.3.2
+the history flops of cells (2, 3) and (3, 3) at the tile's east edge lie up
+to 26.9 um from the nearest cluster, beyond the tile's bar of 20 um (section 17.5).
+Added clusters closed that gap but moved the top's clock tree over its
+spread and slew limits, so the miss stands open.

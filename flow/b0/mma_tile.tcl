@@ -39,6 +39,14 @@ set spare_area     core
 set spare_bin_size 4.0
 set spare_search   5.0
 
+# The cells' centroids leave the tile's east and west edges without a
+# cluster: the history flops of cell (2, 3) stood 26.9 um from the nearest
+# one in run N37, where the check allows 20 um. Clusters are added until
+# every register of the first global placement, a register at a port taken
+# at its pin, lies within 18 um of a placed cluster.
+set spare_reach       18.0
+set spare_reach_limit 6
+
 # ----------------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------------

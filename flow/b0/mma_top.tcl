@@ -62,9 +62,9 @@ set enable_buffers_at_loads 1
 
 # The shift mode of release 1.3.2 times scan enable into every scan flop and
 # gate test input. The top's own flops meet its hold through the enable
-# tree's delay, so the repairs give it no arrival here. With one, the repair
-# on extracted wires counted 2,569 enable pins at the slew limit and undid
-# its later rounds (runs N34 and N36).
+# tree's delay (sign-off of runs N33 and N35), so the repairs give it no
+# arrival here. With one (run N34), the repair on extracted wires undid
+# its later rounds and left hold at -1.2 ps at sign-off.
 set scan_enable_timed 0
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,8 @@
 
 # Needs: spare_area (core, or one or more region names side by side), spare_bin_size and spare_search
 # in um, spare_ring_module, and spare_clusters, spare_line or both. A level
-# with a fence names its group in spare_group.
+# with a fence names its group in spare_group. spare_reach (um) with
+# spare_reach_limit adds clusters where registers lie beyond the reach.
 
 # ----------------------------------------------------------------------------
 # Cluster contents
@@ -128,6 +129,69 @@ proc spare_points {block} {
         }
     }
     return $points
+}
+
+# Where a register will stand, in database units. The first placement
+# leaves the ports out, and the later one pulls a register whose data
+# input or output meets a port to its pin, so such a register is taken at
+# the pin.
+proc spare_register_point {inst} {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [[$term getMTerm] getName] ni {D Q QN}} {
+            continue
+        }
+        foreach port [$net getBTerms] {
+            set box [$port getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    spare_inst_center $inst
+}
+
+# A level with spare_reach gives every register a placed cluster within
+# that distance. The next point is the centroid of the uncovered registers
+# near the farthest one, or none once all are covered. Registers and
+# cluster centres are {x y} in database units.
+proc spare_reach_point {registers centers index} {
+    if {![info exists ::spare_reach]} {
+        return {}
+    }
+    set reach [expr {$::spare_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set uncovered {}
+    foreach register $registers {
+        lassign $register x y
+        set nearest ""
+        foreach center $centers {
+            lassign $center center_x center_y
+            set distance [expr {hypot($x - $center_x, $y - $center_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $reach} {
+            lappend uncovered [list $nearest $x $y]
+        }
+    }
+    if {![llength $uncovered]} {
+        return {}
+    }
+    if {$index >= $::spare_reach_limit} {
+        error "Spares: [llength $uncovered] registers beyond $::spare_reach um after $index added clusters"
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $uncovered] 0] distance far_x far_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach register $uncovered {
+        lassign $register distance x y
+        if {hypot($x - $far_x, $y - $far_y) <= $reach} {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    list "reach_$index" [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -527,8 +591,20 @@ proc insert_spare_cells {} {
     set fixed_gates {}
     set total_gates 0
     set total_flops 0
-    foreach point $points {
-        lassign $point name x y
+    set registers [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isSequential] ? [spare_register_point $inst] : [continue]}
+    }]
+    set centers {}
+    set configured [llength $points]
+    for {set index 0} {1} {incr index} {
+        if {$index == [llength $points]} {
+            set point [spare_reach_point $registers $centers [expr {$index - $configured}]]
+            if {![llength $point]} {
+                break
+            }
+            lappend points $point
+        }
+        lassign [lindex $points $index] name x y
         lassign [spare_pick_bin $bin_use $x $y $search] bin_x bin_y use
         lassign [spare_build_cluster $block $name $bin_x $bin_y [expr {$name eq $ring_cluster}] occupancy $area] \
             gates flops
@@ -542,6 +618,7 @@ proc insert_spare_cells {} {
             incr sum_x $gate_x
             incr sum_y $gate_y
         }
+        lappend centers [list [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]]
         set line [format "%-10s %8.2f %8.2f  %8.2f %8.2f  %4.0f%%  %5d %5d" $name \
             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
             [expr {double($sum_x) / [llength $gates] / $dbu}] [expr {double($sum_y) / [llength $gates] / $dbu}] \

@@ -17,7 +17,7 @@ endif
 # apart at the mid-height of its 20.25 um, so the farthest corner of a
 # point's share is 18.2 um away, and the bin choice moves a cluster up to
 # one 6.75 um bin from its point.
-SPARE_TILE_CLUSTERS := 18
+SPARE_TILE_CLUSTERS ?= 18
 SPARE_TILE_CHAINS   := 0-4
 SPARE_TILE_REACH    := 20
 SPARE_TOP_CLUSTERS  := 12

@@ -523,8 +523,8 @@ proc build_top_clock {} {
     # 80.6 um and 122.2 um away, whose inputs saw 97.4 ps and 103.8 ps of
     # slew at SS (limit 83.3 ps). Each such load of a builder's buffer gets
     # a repeater midway, and the trunk's own cells keep their wires. The
-    # gates' trees are left as built, since a repeater below a gate moves
-    # the registers behind it against the strip's spread.
+    # gates' trees are left as built: the same rule below the gates, at their
+    # 100 um, found no such wire in run N40.
     set queue [list [list $tap_net $::strip_buffer_distance]]
     set repeats 0
     while {[llength $queue]} {

@@ -1432,12 +1432,13 @@ the strip's routing has little spare capacity on that layer.
 ``make b0-eco2-spares`` lists, from the routed B0 tile, the free spares
 within 20 um of the ring segment's control register and of the E2 residue
 error flop, with the share of M2 to M4 that routed wires already use
-between them (``flow/b0/eco2_spares.rpt``). The ring cluster lies 7 to 10 um
-from the control register and holds the ``ring_clk`` flop, the AO22 and the
-unscanned pair that ECO 2 needs. The cluster of cell (2,2) lies 6 um from the
-E2 flop and holds its NOR2 and inverter. Routes between them use at most 29%
-of the track length on M2 to M4, so a fix is expected to stay on M1 to M4
-and their vias. No trial route of the ECO nets was made.
+between them (``flow/b0/eco2_spares.rpt``). On the tile of release 1.3.2
+the ring cluster lies 7 to 13 um from the control register and holds the
+``ring_clk`` flop, the AO22 and the unscanned pair that ECO 2 needs. The
+cluster of cell (2,3) lies 9 um from the E2 flop and holds its NOR2 and
+inverter. Routes between them use at most 39% of the track length on M2 to
+M4, so a fix is expected to stay on M1 to M4 and their vias. No trial route
+of the ECO nets was made.
 
 17.5 Verification and sign-off
 ------------------------------
@@ -1587,19 +1588,25 @@ tile's repairs give ``scan_en`` the shift mode's earliest arrival
 (``scan_enable_timed``), and its port gets a buffer of its own, since the
 first routed tile missed hold by 33 ps at SS from ``scan_en`` into two
 accumulator flops behind a late gated clock. The top's flops meet that
-hold through the enable tree's delay, and an earliest arrival there made
-the repair on extracted wires count some 2,600 enable pins at the slew
-limit, so the top leaves it out.
+hold through the enable tree's delay, so the top leaves it out. With it,
+the top's repair on extracted wires undid its later rounds and left hold
+at -1.2 ps at sign-off.
 
 Every wire of the strip tap's tree longer than the strip's buffer distance
 (80 um) gets a repeater midway, because the tree builder left two
 first-level buffers 80.6 um and 122.2 um from the tree's root buffer, with
 up to 103.8 ps of slew at SS. The trees below the clock gates are left as
-built.
+built. On the final top the spread is 42.3 ps at FF and the worst slew
+83.4 ps at SS, on a 72.8 um wire of the tap's tree, just over their
+limits of section 16.1.
 
-The tile's spare clusters stand at the cell modules' centroids of the first
-global placement, as in release 1.3.1. With the netlist of release 1.3.2
-the history flops of cells (2, 3) and (3, 3) at the tile's east edge lie up
-to 26.9 um from the nearest cluster, beyond the tile's bar of 20 um (section 17.5).
-Added clusters closed that gap but moved the top's clock tree over its
-spread and slew limits, so the miss stands open.
+The tile adds spare clusters where the cell modules' centroids leave
+registers out of reach. Once the configured clusters are placed at the
+first global placement, a cluster is added at the centroid of the
+uncovered registers near the farthest one, until every register lies
+within 18 um of a placed cluster (``spare_reach``), a register whose data
+pin meets a port being taken at the pin. The tile of release 1.3.2 gets
+five such clusters at its east and west edges, 23 in all. Its ring reset
+register, whose data input is the ``ring_rst_n`` pin, is then placed at the
+south-west corner beside its loads and stands 23.8 um from a cluster,
+beyond the tile's bar of 20 um (section 17.5).

@@ -714,11 +714,11 @@ to 1.3.1 with their records matched, every project check passed, and
 run). All eight final DEFs were byte-identical to the development runs',
 the B0 top's to run N32's.
 
-.. figure:: images/mma_top_b0.png
+.. figure:: images/mma_top_b0_release131.png
 
    The routed top of release 1.3.1 (run N32).
 
-.. figure:: images/mma_top_b0_strip_units.png
+.. figure:: images/mma_top_b0_release131_strip_units.png
 
    The strip of release 1.3.1 by unit, the west port stage's region framed.
 

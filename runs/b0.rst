@@ -43,7 +43,7 @@ top: tile enable decode         +24.6 ps     +54.2 ps
 The strip held 3,919.9 um2 of placed cells in 20.25 um (53.5% with the
 spares, 43.9% in release 1.2's 24 um). The only miss at placement was a scan
 input into tile (0,3), which the tree stage's repair takes. The placement
-of the spares is shown in ``doc/images/mma_tile_b0_units.png`` and
+of the spares is shown in ``doc/images/mma_tile_b0_release13_units.png`` and
 ``doc/images/mma_top_b0_release13_strip_units.png`` (spare cells in cyan). No global
 route of the trial was run beside the strip height's own derivation, whose
 worst column would use 90% of M4's kept free tracks at this height.

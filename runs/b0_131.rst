@@ -166,7 +166,7 @@ M6     15.6    109                 78
    (half) and yellow (90%) to red (full), the region framed in white.
 
 The placement picture with the region framed is
-``doc/images/mma_top_b0_strip_units.png``.
+``doc/images/mma_top_b0_release131_strip_units.png``.
 
 4 Closure after run N28, runs N29 to N32
 ----------------------------------------

@@ -115,4 +115,19 @@ N31     top     ECO        +11.9        0         +2.1    0         0       --  
 N32     top     ECO        +15.2        0         +2.6    0         0       4,769.4     b0_131.rst (release 1.3.1 layout)
 NW9     top     whole run  +11.7        0         +2.0    --        0       4,769.4     b0_131.rst (SIGNOFF PASS, --record)
 R6      all     release    --           --        --      --        0       --          release_r6.rst (8 of 8 SIGNOFF PASS, every check passes)
+N33     both    ECO        +34.6        0         +2.0    --        --      --          b0_132.rst (mends, release 1.3.1's flow)
+NW10    top     sign-off   --           --        --      --        --      --          b0_132.rst (scan enable on both clocks; crossings fail)
+NW11    tile    whole run  --           --        -33.3   --        --      --          b0_132.rst (scan enable hold, port buffer fail)
+NW13    top     sign-off   -3,581.0     --        --      --        --      --          b0_132.rst (tiles in the bound's lists)
+NW15    top     sign-off   +45.6        0         +1.1    --        --      --          b0_132.rst (registers of cells; passes)
+N34     both    ECO        +41.2        0         +0.5    --        --      --          b0_132.rst (scan enable arrival at both levels)
+NW17    top     sign-off   --           --        -1.2    --        --      --          b0_132.rst (N34 misses hold)
+N35     top     ECO        +19.8        0         +2.2    --        --      --          b0_132.rst (no arrival at the top)
+N37     both    rebuild    +19.8        0         +2.2    --        --      --          b0_132.rst (clock slew, tile spare reach fail)
+N38     both    ECO        +49.8        0         +1.9    --        --      --          b0_132.rst (tap repeaters, reach clusters)
+N40     both    ECO        +16.6        0         +2.4    --        --      --          b0_132.rst (reach by data pins; spread fails)
+N41     both    ECO        +54.6        0         +1.7    --        --      --          b0_132.rst (1.3.1's tile; flat hold -11.9 ps)
+N42     both    ECO        +16.6        0         +2.4    --        --      --          b0_132.rst (N40's tile, tap repeaters alone)
+NW20    top     sign-off   +26.9        0         +2.1    --        --      --          b0_132.rst (N40 and N42's top; passes)
+N44     both    rebuild    +16.6        0         +2.4    --        --      --          b0_132.rst (release 1.3.2 layout, same DEFs as N42)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

@@ -134,6 +134,7 @@ the 80 um rule). A run with the trunk's bias at 50 ps left the balance as
 it was (47.2 ps, inside the 3 ps window) and was stopped. Run N44 is
 N42's settings by ``make`` in the project's build folder, with equal DEFs
 (tile 08c814fd, top a110eaae), and is the layout of release 1.3.2.
+Release run R7 rebuilt both byte-identical (``runs/release_r7.rst``).
 
 4 Not run or left open
 ----------------------

@@ -130,4 +130,5 @@ N41     both    ECO        +54.6        0         +1.7    --        --      --  
 N42     both    ECO        +16.6        0         +2.4    --        --      --          b0_132.rst (N40's tile, tap repeaters alone)
 NW20    top     sign-off   +26.9        0         +2.1    --        --      --          b0_132.rst (N40 and N42's top; passes)
 N44     both    rebuild    +16.6        0         +2.4    --        --      --          b0_132.rst (release 1.3.2 layout, same DEFs as N42)
+R7      both    release    +26.9 (top)  0         +2.1    --        0       4,999.4     release_r7.rst (2 of 2 SIGNOFF PASS, 2 checks miss)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

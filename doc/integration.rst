@@ -686,3 +686,13 @@ a clean checkout gave SIGNOFF PASS at both of its levels, beside releases
 that run's databases. The margin left in flat timing is small on
 ``rd_ready`` (0.5 ps at SS, section 9.3), so an integration that adds delay
 on ``rd_ready`` beyond its budget should time that path flat.
+
+Release 1.3.2 mends five faults at the ports that releases 1.0 to 1.3.1
+carry (section 9.4) and times ``scan_en`` in the shift mode. It is not
+signed off: one ``make signoff`` from a clean checkout gave SIGNOFF PASS at
+both of its levels, and every project check passed but the strip's clock
+tree, 0.6 ps over its spread and 0.1 ps over its slew limit, and the reach
+of the tile's spare cells, which leaves one register 23.8 um from a
+cluster (release notes, section 9). Neither touches the ports or their
+budgets. Its views in ``build/handoff-1.3.2`` come from that run's
+databases. Flat timing meets by 15.7 ps (setup) and 2.4 ps (hold).

@@ -810,3 +810,132 @@ Known weaknesses and open items of release 1.3.1:
   end (681 in release 1.3).
 * No trial route of ECO 2's nets was made, and tile mutant 15 survives as
   in release 1.2.
+* Like releases 1.0 to 1.3, release 1.3.1 carries five faults at the ports
+  and leaves ``scan_en`` untimed in every mode. Release 1.3.2 mends them
+  (section 9).
+
+9 Release 1.3.2
+===============
+
+Release 1.3.2 is revision B0 with five mends of the RTL at the ports and
+``scan_en`` timed in the shift mode (Tournus-MMA specification, section
+17.7). Its pins, outline, clocks and port budgets are those of release
+1.3.1. Releases 1.0 to 1.3.1 carry the five faults and hold ``scan_en`` at
+a constant in both modes, and the Tournus-MMA integration notes, section
+9.4, list what they show at the ports. Both levels were laid out again from the
+mended sources, and the runs are recorded in ``runs/b0_132.rst``.
+
+The mends and the test that each got are given in the following table.
+Each test fails on release 1.3.1's RTL and passes on release 1.3.2's
+(``make b0-mend-tests``, also the first step of CI's top run).
+
+===============================================  =====================  ==========================================
+Mend                                             Test                   Run of the testbench
+===============================================  =====================  ==========================================
+``err_retry`` and ``err_fatal`` fall with        ``reset_levels``       ``reset,reset_levels``
+``rst_n``
+one residue error counts once in the tile        ``residue_count``      ``masks,clear_hold,residue_count``
+checkpoint event tag of an operation in I0       ``checkpoint_tag``     ``checkpoint,checkpoint_tag``
+no top parity injection before the initial       ``parity_arm_init``    ``init,clear_resets,parity_arm_init``
+clear has committed
+top parity tag and replay flag copied at the     ``parity_pending``     ``parity,clear_edges,parity_pending``
+arm's firing edge
+===============================================  =====================  ==========================================
+
+Release run R7 (``runs/release_r7.rst``), one ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit c368fc3 with an
+empty build folder and the specification's limits beside it, gave SIGNOFF
+PASS at both levels of release 1.3.2 (tile 27 checks, top 29 checks), and
+wrote their rows of ``runs/signoff.csv``. Its final DEFs were byte-identical
+to those of run N44. Of the project's checks on B0 (``make b0-checks``)
+all passed but two: the tile's spare reach and the top's clock tree, each
+short by less than a picosecond or one register, so ``make signoff`` ended
+with exit status 2 and release 1.3.2 is not signed off. ``make handoff``
+built its views in ``build/handoff-1.3.2``.
+
+.. figure:: images/mma_top_b0.png
+
+   The routed top of release 1.3.2 (run N44, rebuilt in run R7).
+
+.. figure:: images/mma_top_b0_strip_units.png
+
+   The strip of release 1.3.2 by unit, the west port stage's region framed.
+
+The targets of release 1.3.2 are compared with the measured results of run
+R7 at commit c368fc3 in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Target
+     - Specification
+     - Measured, release 1.3.2
+   * - Sign-off of both levels
+     - SIGNOFF PASS
+     - tile PASS (27 checks), top PASS (29 checks), records written
+   * - Sign-off timing
+     - every mode and corner at 0.8333 ns, ``scan_en`` timed in the shift
+       mode
+     - tile setup +23.3 ps, hold +7.6 ps, top setup +26.9 ps, hold
+       +2.1 ps
+   * - Flat timing across the hierarchy
+     - no negative slack
+     - setup +15.7 ps, hold +2.4 ps
+   * - Clock tree, no clock edits
+     - slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the
+       mean
+     - **missed**: slew 83.4 ps, 38.9 ps at registers, spread 42.3 ps,
+       strip and tile means 5.7 ps apart
+   * - West port stage
+     - at the strip's west end over its full height, at most 60% used
+     - 52.542 um x 20.250 um, every register and gate of the stage inside,
+       51.1% used
+   * - Spare cells
+     - clusters in every cell region and along the strip, inputs tied,
+       scan spares in their chains, registers within 20 um (tile) and 25 um
+       (strip)
+     - tile 23 clusters of 395 cells, **missed**: one register at 23.8 um,
+       the others within 20 um; strip 12 clusters of 208 cells, within
+       24.3 um
+   * - Outlines
+     - tile 6,480.25 um², top at most 138,844.02 um²
+     - tile 80.5 um square (63.9%), top 362.394 um x 383.130 um
+       (138,844.01 um²)
+   * - Static IR drop
+     - 0.5% tile, 2.5% top
+     - tile 0.41%, top 2.03% (2.44% in all)
+   * - Idle and partial-load power
+     - 15%, 35% of full load
+     - 6.1%, 32.5% (``doc/power_b0.rst``)
+   * - Gated flops, SLVT cells
+     - at least 90%, at most 28%
+     - 95.9%, tile 2.9%, unit 4.0%
+   * - Mutants, coverage
+     - 85% of 30, 70% of 20 control, 90% of lines and branches
+     - tile 96.7% and 100%, 100% and 100%, top 90% and 95%, 99.8% and 99.0%
+   * - Retry on the routed netlists
+     - passes
+     - 9,697 cycles
+
+Known weaknesses and open items of release 1.3.2:
+
+* The strip's clock spread is 42.3 ps at FF against 41.67 ps, and the slew
+  83.4 ps at SS against 83.3 ps, on a 72.8 um wire of the tap's tree below
+  the 80 um at which the flow adds a repeater. The layout with release
+  1.3.1's tile met both (run N41) but missed flat hold by 11.9 ps at three
+  output ports.
+* The tile's ring reset register stands 23.8 um from its nearest spare
+  cluster. The reach clusters cover it at its pin, where its data input
+  is, but the timing-driven placement puts it at the tile's south-west
+  corner.
+* The top's repair on extracted wires undoes most of its rounds in some
+  layouts, each undone round having lost 150 to 300 ps of setup while
+  mending slew at the tiles' operand inputs. The cause was not traced.
+* After the initial clear the tile's residue count steps once until the
+  next abort. Every counted error is followed by an abort or by a fatal
+  error today, but ECO 2's plan (design review RB-4) counts every failing
+  operation of a tile whose errors go unreported, with no abort, and must
+  take this rule into account.
+* Tile mutant 15 survives as in release 1.2, and no trial route of ECO 2's
+  nets was made.

@@ -11,50 +11,61 @@ built in ASAP7 at 1.0667 GHz (0.9375 ns, SS, 0.63 V, 100 C) as 16 copies of
 one hardened tile (`mma_tile`) under a top level (`mma_top`) with a control
 strip along its north edge.
 
-![Routed top of release 1.3.1](doc/images/mma_top_b0.png)
+![Routed top of release 1.3.2](doc/images/mma_top_b0.png)
 
-The picture shows the routed top of release 1.3.1 (run N32), 362.394 um x
-383.130 um, with the 16 tiles under the control strip.
+The picture shows the routed top of release 1.3.2 (run N44, rebuilt
+byte-identical in release run R7), 362.394 um x 383.130 um, with the 16
+tiles under the control strip.
 
-## Release 1.3.1
+## Release 1.3.2
 
-Release 1.3.1 is revision B0 with the strip's west port stage, the
-readout's port stage and the error and retry port registers, placed in a
-region of its own at the strip's west end beside the `err_*` and `rd_*`
-pins (`doc/plan.rst` section 17.6, runs in `runs/b0_131.rst`).
+Release 1.3.2 is revision B0 (speed grade 1200, 0.8333 ns) with five
+mends of the RTL at the ports and `scan_en` timed in the shift mode
+(`doc/plan.rst` section 17.7, `doc/integration.rst` section 9.4, runs in
+`runs/b0_132.rst`). Releases 1.0 to 1.3.1 carry the five faults and leave
+`scan_en` untimed; the mends are in release 1.3.2 alone. Each mend has a
+test that fails on release 1.3.1's RTL and passes on release 1.3.2's
+(`make b0-mend-tests`).
 
-Release 1.3.1 is **signed off**. One `make signoff` from a clean checkout of commit 401b554 with an empty
-build folder (release run R6, `runs/release_r6.rst`) gave SIGNOFF PASS at
-all eight configurations of releases 1.0 to 1.3.1 with their records
-matched, every project check passed, and `make handoff` built the 1.3.1
-views in `build/handoff-1.3.1`. Every final DEF, B0's top included, was
-byte-identical to the development runs'. The targets of the specification are compared with the measured results in
-the following table.
+Release 1.3.2 is **not signed off**: one `make signoff` from a clean
+checkout of commit c368fc3 with an empty build folder (release run R7,
+`runs/release_r7.rst`) gave SIGNOFF PASS at both levels and wrote their
+records, and every project check passed but two, which miss by less than a
+picosecond or by one register (open items below). `make handoff` built the
+1.3.2 views in `build/handoff-1.3.2`. The targets of the specification are
+compared with the measured results in the following table.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off of both levels | SIGNOFF PASS | tile PASS (28 checks), top PASS (30 checks), records matched |
-| Sign-off timing | every mode and corner at 0.8333 ns | tile setup +19.5 ps, hold +6.3 ps; top setup +11.7 ps, hold +2.0 ps |
-| Flat timing across the hierarchy | no negative slack | setup +0.5 ps (`rd_ready` into the skid buffer's fill counter), hold +2.6 ps |
-| Clock tree, no clock edits | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | 76.5 ps, 39.6 ps at registers, spread 34.1 ps, strip and tile means 16.4 ps apart |
-| West port stage | at the strip's west end over its height, at most 60% | 52.542 um x 20.250 um, 944 registers and 8 clock gates inside, 51.2% used |
-| Spare cells | clusters in every cell region and along the strip, inputs tied, scan spares in their chains | tile 18 clusters, registers within 19.0 um; strip 12 clusters, within 24.1 um |
-| Outlines | tile 6,480.25 um2; top at most 138,844.02 um2 | tile 80.5 um square (63.1%); top 138,844.01 um2 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.42%; top 2.02% (2.44% in all) |
-| Idle and partial-load power | 15%, 35% of full load | 6.1%, 32.3% of 354.2 mW (`doc/power_b0.rst`) |
-| Gated flops, SLVT cells | at least 90%, at most 28% | 96.1%; tile 4.4%, unit 5.5% |
+| Sign-off of both levels | SIGNOFF PASS | tile PASS (27 checks), top PASS (29 checks) |
+| Sign-off timing | every mode and corner at 0.8333 ns, `scan_en` timed in the shift mode | tile setup +23.3 ps, hold +7.6 ps; top setup +26.9 ps, hold +2.1 ps |
+| Flat timing across the hierarchy | no negative slack | setup +15.7 ps, hold +2.4 ps |
+| Clock tree, no clock edits | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | **missed**: slew 83.4 ps, spread 42.3 ps; 38.9 ps at registers, strip and tile means 5.7 ps apart |
+| West port stage | at the strip's west end over its height, at most 60% | 52.542 um x 20.250 um, every register and gate of the stage inside, 51.1% used |
+| Spare cells | clusters in every cell region and along the strip, inputs tied, scan spares in their chains, registers within 20 um (tile) and 25 um (strip) | tile 23 clusters, **missed** by one register at 23.8 um; strip 12 clusters, within 24.3 um |
+| Outlines | tile 6,480.25 um2; top at most 138,844.02 um2 | tile 80.5 um square (63.9%); top 138,844.01 um2 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 2.03% (2.44% in all) |
+| Idle and partial-load power | 15%, 35% of full load | 6.1%, 32.5% of 356.2 mW (`doc/power_b0.rst`) |
+| Gated flops, SLVT cells | at least 90%, at most 28% | 95.9%; tile 2.9%, unit 4.0% |
 | Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | tile 96.7% and 100%, 100% and 100%; top 90% and 95%, 99.8% and 99.0% |
 | Retry on the routed netlists | passes | 9,697 cycles |
 
-Figures from release run R6 at commit 401b554 (layout of run N32).
+Figures from release run R7 at commit c368fc3 (layout of run N44).
 
 ## Open items
 
-- Flat timing meets by 0.5 ps on `rd_ready` into the skid buffer's fill
-  counter, and the top's hold by 2.0 ps at sign-off.
-- The setup repair on extracted wires aims 15 ps over zero, because
-  sign-off read the south tiles' runs 10.7 ps slower than the flow's
-  extraction; the cause of the difference was not traced.
+- The tile's ring reset register stands 23.8 um from its nearest spare
+  cluster (bar 20 um), the one register of 5,396 beyond it.
+- The strip's clock tree is 0.6 ps over its spread limit (42.3 ps at FF
+  against 41.67 ps) and 0.1 ps over its slew limit (83.4 ps at SS against
+  83.3 ps). The layout that met both (run N41) missed flat hold by 11.9 ps
+  at three output ports.
+- The top's repair on extracted wires undoes most of its rounds in some
+  layouts; the cause was not traced.
+- After the initial clear the tile's residue count steps once until the
+  next abort; ECO 2's plan (design review RB-4), which counts every failing
+  operation of a tile whose errors go unreported, must take this into
+  account.
 - Tile mutant 15 of the grade survives (`signoff/pending`); ECO 2 (release
   1.4) is the next job, and no trial route of its nets was made.
 
@@ -64,7 +75,10 @@ The open items of earlier releases are in `doc/release.rst`.
 
 The releases are listed in the following table. The full table of targets
 and results of each release is in the Tournus-MMA release notes
-(`doc/release.rst`), in the section that the last column gives.
+(`doc/release.rst`), in the section that the last column gives. `make
+signoff` builds the release delivered, 1.3.2; releases 1.0 to 1.3.1 were
+signed off by release run R6, at commit 401b554, where `make signoff`
+rebuilds all of them.
 
 | Release | Content | State | Release run | Commit | Release notes |
 |---|---|---|---|---|---|
@@ -73,6 +87,7 @@ and results of each release is in the Tournus-MMA release notes
 | 1.2 | speed grade 1200, the function of 1.1 at 1.2 GHz | signed off | R3 | 0e3bcbc | section 6 |
 | 1.3 | revision B0 | not signed off, flat timing -9.8 ps | R5 | d138b39 | section 7 |
 | 1.3.1 | revision B0 with the west port stage | signed off | R6 | 401b554 | section 8 |
+| 1.3.2 | B0 with five mends at the ports and `scan_en` timed | not signed off, clock tree and tile spare reach | R7 | c368fc3 | section 9 |
 
 ## Layout of the repository
 
@@ -102,22 +117,24 @@ the checkout. The make commands are given in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which runs lock, design, bench, mutants and coverage of both levels beside the tile through global placement with its stage checks and equivalence, early sign-off of both levels and the floorplan checks with their bad inputs, and ends with a line 'N passed, N failed' (21 minutes from a clean checkout on 15 cores) |
+| `make ci` | the test command, which runs the tests of release 1.3.2's mends against release 1.3.1 and lock, design, bench, mutants and coverage of both B0 levels, beside release 1.0's tile through global placement with its stage checks and equivalence, early sign-off of both levels and the floorplan checks with their bad inputs, and ends with a line 'N passed, N failed' (26 minutes from a clean checkout on 15 cores, with a release run beside it) |
 | `make model` | the Murphi models (outside CI) |
 | `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |
-| `make signoff` | release 1.0 to GDS with its ECO stages and sign-off at both levels, then ECO 1 on those databases with its sign-off, the speed grade 1200 chain (`signoff-g1200-levels`) and the B0 chain (`signoff-b0-levels`) beside them, and last the project's own checks on all four (`make checks`, `make eco1-checks`, `make g1200-checks`, `make b0-checks`) |
+| `make signoff` | release 1.3.2 (revision B0) to GDS at both levels, its sign-off at both levels (`SIGNOFF_FLAGS=--record` renews their rows of `runs/signoff.csv`), then the project's own checks on it (`make b0-checks`) |
+| `make signoff-earlier` | releases 1.0 to 1.2 as this tree builds them: release 1.0 with ECO 1 on its databases and the speed grade 1200 beside them, with their sign-off and checks (their sign-off of record is release run R6 at commit 401b554) |
+| `make b0-mend-tests` | each test of release 1.3.2's mends alone on release 1.3.1's RTL, where it must fail, and on release 1.3.2's, where it must pass |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on its bad input |
 | `make eco1` | ECO 1: the patched sources in `build/eco1/src`, synthesis, the ECO stage of the tile, its views and abstract check, then the top's ECO stage and both GDS |
 | `make signoff-g1200` | speed grade 1200 alone, with both levels to GDS, their sign-off and the project checks at the grade (`make g1200-checks`) |
 | `make g1200-proof`, `make g1200-proof-bad` | the grade's RTL proof against release 1.1, and its bad case |
-| `make signoff-b0` | revision B0 alone, with both levels to GDS, their sign-off and the project checks on B0 with the spare-cell and floorplan checks (`make b0-checks`) |
+| `make signoff-b0` | revision B0 (release 1.3.2) alone, with both levels to GDS, their sign-off and the project checks on B0 with the spare-cell and floorplan checks (`make b0-checks`) |
 | `make b0-strip-height`, `make b0-eco2-spares`, `make b0-gate-trees`, `make b0-doc-images` | B0's strip height, spares for ECO 2, gate trees and pictures |
 | `make b0-check-west-stage` | the place, width, members and utilization of the west port stage's region on the routed B0 top, while `make b0-check-west-stage-bad` fails on a register planted outside it |
 | `make b0-west-stage-size` | the stage's size by query on a routed top, which gave the region's width in `flow/b0/west_stage_size.rpt` |
 | `make b0-west-congestion` | the routed track use over the strip's west end (`doc/images/mma_top_b0_west_congestion.png`) |
 | `make g1200-TARGET`, `make b0-TARGET` | any level or check target at the grade or on B0 |
-| `make handoff` | the hand-off views of each release from its routed levels in `build/handoff/`, `build/handoff-1.1/`, `build/handoff-1.2/` and `build/handoff-1.3.1/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and of the top's Liberty models against flat timing at the ports (`compare.rpt`) |
+| `make handoff` | the hand-off views of release 1.3.2 from B0's routed levels in `build/handoff-1.3.2/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and of the top's Liberty models against flat timing at the ports (`compare.rpt`); `make handoff-earlier` writes those of releases 1.0 to 1.2 |
 | `make handoff-bad` | both hand-off checks on broken copies, where they must fail |
 | `make power-report` | `doc/power.rst` from the workload power runs of `make checks` |
 | `make doc-images`, `make doc-placement` | the layout pictures and the placement pictures by unit |

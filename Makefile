@@ -150,7 +150,10 @@ signoff:
 
 # Releases 1.0 to 1.2 stay buildable from this tree, outside the release
 # build. Release 1.0 first, then ECO 1 on its routed databases, and beside
-# them the speed grade 1200. Their sign-off of record ran at commit e45ab46.
+# them the speed grade 1200. Their sign-off of record is release run R6 at
+# commit 401b554. The grade's shift constraints here are release 1.3.2's,
+# which time scan_en, so the grade's sign-off from this tree differs from
+# that record.
 signoff-earlier:
 	$(MAKE) -j 2 signoff-chains
 	$(MAKE) -k checks

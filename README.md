@@ -122,7 +122,7 @@ the checkout. The make commands are given in the following table.
 | `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |
 | `make signoff` | release 1.3.2 (revision B0) to GDS at both levels, its sign-off at both levels (`SIGNOFF_FLAGS=--record` renews their rows of `runs/signoff.csv`), then the project's own checks on it (`make b0-checks`) |
-| `make signoff-earlier` | releases 1.0 to 1.2 as this tree builds them: release 1.0 with ECO 1 on its databases and the speed grade 1200 beside them, with their sign-off and checks (their sign-off of record is release run R6 at commit 401b554) |
+| `make signoff-earlier` | releases 1.0 to 1.2 as this tree builds them: release 1.0 with ECO 1 on its databases and the speed grade 1200 beside them, with their sign-off and checks; the grade reads release 1.3.2's shift constraints here, and the sign-off of record of all three is release run R6 at commit 401b554 |
 | `make b0-mend-tests` | each test of release 1.3.2's mends alone on release 1.3.1's RTL, where it must fail, and on release 1.3.2's, where it must pass |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on its bad input |
 | `make eco1` | ECO 1: the patched sources in `build/eco1/src`, synthesis, the ECO stage of the tile, its views and abstract check, then the top's ECO stage and both GDS |

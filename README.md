@@ -117,7 +117,7 @@ the checkout. The make commands are given in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which runs the tests of release 1.3.2's mends against release 1.3.1 and lock, design, bench, mutants and coverage of both B0 levels, beside release 1.0's tile through global placement with its stage checks and equivalence, early sign-off of both levels and the floorplan checks with their bad inputs, and ends with a line 'N passed, N failed' (26 minutes from a clean checkout on 15 cores, with a release run beside it) |
+| `make ci` | the test command, which runs the tests of release 1.3.2's mends against release 1.3.1 and lock, design, bench, mutants and coverage of both B0 levels, beside release 1.0's tile through global placement with its stage checks and equivalence, early sign-off of both levels and the floorplan checks with their bad inputs, and ends with a line 'N passed, N failed' (19 minutes from a clean checkout on 15 cores) |
 | `make model` | the Murphi models (outside CI) |
 | `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |

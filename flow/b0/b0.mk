@@ -46,7 +46,7 @@ B0_VARS = $(G1200_VARS) GRADE=b0 \
     TOP_TILE_LIB=$(B0_DIR)/tile/views/mma_tile_ss.lib \
     TOP_TILE_FAST_LIB=$(B0_DIR)/tile/views/mma_tile_ff.lib \
     TILE_SIGNOFF=signoff/mma_tile_b0.toml TOP_SIGNOFF=signoff/mma_top_b0.toml SPARE_CHECKS=1 \
-    SPARE_TILE_CLUSTERS=23 \
+    SPARE_TILE_CLUSTERS=25 \
     SIGNOFF_TOP_REPORT=build/signoff/mma_top_b0/report.json \
     SIGNOFF_TILE_REPORT=build/signoff/mma_tile_b0/report.json \
     POWER_REPORT=doc/power_b0.rst

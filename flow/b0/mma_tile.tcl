@@ -39,13 +39,16 @@ set spare_area     core
 set spare_bin_size 4.0
 set spare_search   5.0
 
-# The cells' centroids leave the tile's east and west edges without a
-# cluster: the history flops of cell (2, 3) stood 26.9 um from the nearest
-# one in run N37, where the check allows 20 um. Clusters are added until
-# every register of the first global placement, a register at a port taken
-# at its pin, lies within 18 um of a placed cluster.
+# The cells' centroids leave the tile's edges and corners without a
+# cluster, and the timing-driven placement moves registers after the
+# clusters are placed: the ring reset register went to the south-west
+# corner beside its load, 23.8 um from the nearest cluster (run N42, check
+# limit 20 um), where the first placement had left it within reach. So
+# clusters are added until every point of the core, on a 1 um grid, lies
+# within 18 um of a placed cluster, wherever a register ends up.
 set spare_reach       18.0
-set spare_reach_limit 6
+set spare_reach_grid  1.0
+set spare_reach_limit 10
 
 # ----------------------------------------------------------------------------
 # Scan enable

@@ -37,6 +37,25 @@ set trunk_wire_bias       48.0
 set gated_buffer_distance 100
 set strip_buffer_distance 80
 
+# Longest wire of the tap's tree once built, from a builder's buffer to a
+# load (um). A wire of 72.8 um there gave 83.4 ps of slew at SS in run N42
+# (limit 83.3 ps), one of 80.6 um 97.4 ps in run N37.
+set strip_repeat_distance 60
+
+# The builder balances the gates' clock pins against the ungated registers
+# only to within a buffer level. In run N42, five of the replay buffer's
+# twelve entry gates had their clock pins one level lower than the other
+# entries' (21 ps later at FF), and entries 1 and 9 set the die's latest
+# registers, 42.3 ps after its mean (limit 41.67 ps). Each entry gate whose
+# registers' mean comes more than the window (ps, slow corner, placement
+# estimate) after the mean of the strip's registers takes its clock from
+# the net ahead of its driving buffer. On N42's tree the estimate put
+# entries 1, 9, 7, 0, 3 and 5 11 to 28 ps late. The error collector's
+# small gates read 16 to 28 ps late there too, but their registers were
+# among the strip's earliest once routed (mean 227 ps at FF against the
+# strip's 244 ps), so only the entry gates are balanced.
+set gate_balance {{^u_replay_buffer/g_entry\[\d+\]\.u_entry_gate\.u_icg$} 10.0}
+
 # Clock gates whose subtrees take larger leaves, by name, with the cluster
 # size and diameter of their leaves. The readout's six skid gates drive
 # 129 registers each across the readout's width, and their enables come
@@ -495,6 +514,8 @@ proc build_top_clock {} {
             {*}$::clock_tree_options
     }
 
+    trunk_gate_balance $tap_net
+
     # The builder puts the ring clock's root where its sinks pull it. Where
     # that stands far above the tap beside the pin, the tap's net gets a
     # repeater at each channel that it crosses in the tap's channel.
@@ -521,11 +542,11 @@ proc build_top_clock {} {
     # The builder can leave a wire of the tap's tree longer than the strip's
     # distance: in run N37 its root buffer drove two first-level buffers
     # 80.6 um and 122.2 um away, whose inputs saw 97.4 ps and 103.8 ps of
-    # slew at SS (limit 83.3 ps). Each such load of a builder's buffer gets
-    # a repeater midway, and the trunk's own cells keep their wires. The
-    # gates' trees are left as built: the same rule below the gates, at their
-    # 100 um, found no such wire in run N40.
-    set queue [list [list $tap_net $::strip_buffer_distance]]
+    # slew at SS (limit 83.3 ps). Each load of a builder's buffer beyond
+    # strip_repeat_distance gets a repeater midway, and the trunk's own cells
+    # keep their wires. The gates' trees are left as built: the same rule
+    # below the gates, at their 100 um, found no such wire in run N40.
+    set queue [list [list $tap_net $::strip_repeat_distance]]
     set repeats 0
     while {[llength $queue]} {
         lassign [lindex $queue 0] net distance
@@ -683,6 +704,120 @@ proc trunk_gate_skew {} {
         $delay_cell setDoNotTouch 1
         lappend ::trunk_cells $delay_cell
         puts [format "Clock gate skew: %s later by %.1f ps through %s" $name [lindex $best 1] [lindex $best 0]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Balance of the clock gates
+# ----------------------------------------------------------------------------
+
+# Register clock pins below a net, through buffers and clock gates
+proc trunk_register_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+            set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+            if {[$output getNet] ne "NULL"} {
+                lappend pins {*}[trunk_register_pins [$output getNet]]
+            }
+        } elseif {[$master isSequential]} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+# Clock gates below a net through buffers, not through other gates
+proc trunk_tree_gates {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match ICG* $cell]} {
+            lappend gates $inst
+        } elseif {[string match BUF* $cell] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend gates {*}[trunk_tree_gates [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $gates
+}
+
+# Mean arrival of pins at the slow corner, by the placement estimate
+proc trunk_mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [trunk_arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Each clock gate below the tap that gate_balance names and whose registers
+# come later than the strip's mean by more than its window moves its clock
+# pin one level up the builder's tree, and a buffer left without loads goes.
+proc trunk_gate_balance {tap_net} {
+    if {![info exists ::gate_balance]} {
+        return
+    }
+    lassign $::gate_balance pattern window
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set strip_mean [trunk_mean_arrival [trunk_register_pins $tap_net]]
+    set moves {}
+    foreach gate [trunk_tree_gates $tap_net] {
+        if {![regexp $pattern [string map {\\ {}} [$gate getName]]]} {
+            continue
+        }
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pins [trunk_register_pins $net]
+        if {![llength $pins]} {
+            continue
+        }
+        set late [expr {[trunk_mean_arrival $pins] - $strip_mean}]
+        if {$late <= $window} {
+            puts [format "Gate balance: %s %+.1f ps from the strip's mean, kept" [$gate getName] $late]
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        set driver [trunk_net_driver [$clock_pin getNet]]
+        if {![string match BUF* [[$driver getMaster] getName]] || $driver in $::trunk_cells} {
+            puts [format "Gate balance: %s %.1f ps late, driven by %s, left" [$gate getName] $late [$driver getName]]
+            continue
+        }
+        lappend moves [list $gate $late $driver]
+    }
+    foreach move $moves {
+        lassign $move gate late driver
+        set clock_pin [$gate findITerm CLK]
+        set old_net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+        set loads [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set removed ""
+        if {![llength $loads]} {
+            set removed " and [$driver getName] removed"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+        }
+        puts [format "Gate balance: %s %.1f ps late, clock from ahead of %s%s" [$gate getName] $late \
+            [expr {$removed eq "" ? [$driver getName] : "its buffer"}] $removed]
+    }
+    estimate_parasitics -placement
+    foreach move $moves {
+        set gate [lindex $move 0]
+        set late [expr {[trunk_mean_arrival [trunk_register_pins [[$gate findITerm GCLK] getNet]]] - $strip_mean}]
+        puts [format "Gate balance: %s now %.1f ps from the strip's mean" [$gate getName] $late]
     }
 }
 

@@ -48,6 +48,22 @@ proc read_constraints {sdc_file} {
 }
 
 # ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+
+# The SDC counts the port budgets from the register whose clock arrival lies
+# nearest the tree's mean at every corner, and picks it as it is read. Read
+# before the wires are priced, it picks by the cells' delays alone: in run
+# N45 the top's budgets counted from a register 38 ps after the mean at FF,
+# so the repairs padded three error outputs for hold by 95 ps, which flat
+# timing then missed at SS by 5.8 ps. Each stage reads the SDC again once
+# its wires are priced, ahead of its repairs.
+proc count_budgets_from_wires {} {
+    read_sdc $::design_sdc
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
 # Scan enable in the repairs
 # ----------------------------------------------------------------------------
 

@@ -6,7 +6,9 @@
 # Needs: spare_area (core, or one or more region names side by side), spare_bin_size and spare_search
 # in um, spare_ring_module, and spare_clusters, spare_line or both. A level
 # with a fence names its group in spare_group. spare_reach (um) with
-# spare_reach_limit adds clusters where registers lie beyond the reach.
+# spare_reach_limit adds clusters where registers lie beyond the reach, or
+# with spare_reach_grid (um) wherever points of the spare area on a grid of
+# that pitch lie beyond it.
 
 # ----------------------------------------------------------------------------
 # Cluster contents
@@ -147,6 +149,19 @@ proc spare_register_point {inst} {
         }
     }
     spare_inst_center $inst
+}
+
+# Points of a box on a square grid of the given pitch, from half a pitch in,
+# in database units
+proc spare_grid_points {box pitch} {
+    lassign $box x0 y0 x1 y1
+    set points {}
+    for {set y [expr {$y0 + $pitch / 2}]} {$y < $y1} {incr y $pitch} {
+        for {set x [expr {$x0 + $pitch / 2}]} {$x < $x1} {incr x $pitch} {
+            lappend points [list $x $y]
+        }
+    }
+    return $points
 }
 
 # A level with spare_reach gives every register a placed cluster within
@@ -591,9 +606,13 @@ proc insert_spare_cells {} {
     set fixed_gates {}
     set total_gates 0
     set total_flops 0
-    set registers [lmap inst [$block getInsts] {
-        expr {[[$inst getMaster] isSequential] ? [spare_register_point $inst] : [continue]}
-    }]
+    if {[info exists ::spare_reach_grid]} {
+        set registers [spare_grid_points $area [expr {round($::spare_reach_grid * $dbu)}]]
+    } else {
+        set registers [lmap inst [$block getInsts] {
+            expr {[[$inst getMaster] isSequential] ? [spare_register_point $inst] : [continue]}
+        }]
+    }
     set centers {}
     set configured [llength $points]
     for {set index 0} {1} {incr index} {

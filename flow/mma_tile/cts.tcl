@@ -23,8 +23,8 @@ clock_tree_synthesis \
 
 # Port budgets count from the mean arrival of the built tree from here on.
 set ::clock_tree_built 1
-read_sdc $design_sdc
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+count_budgets_from_wires
 
 # Scan enable is left free for the repairs, so that the shift paths from
 # scan output to scan input get their hold repair with the functional paths.

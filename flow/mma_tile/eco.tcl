@@ -15,6 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Extracted timing before the repair
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+count_budgets_from_wires
 report_stage_timing routed
 
 # ----------------------------------------------------------------------------
@@ -44,6 +45,7 @@ extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef -corner ss $::env(BUILD_DIR)/final.spef
 read_spef -corner ff $::env(BUILD_DIR)/final.spef
+count_budgets_from_wires
 report_stage_timing route
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

@@ -17,9 +17,11 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 # ----------------------------------------------------------------------------
 global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/route.congestion.rpt
 
+estimate_parasitics -global_routing
+count_budgets_from_wires
+
 # Scan enable is free again for the repairs, as after the clock trees.
 free_scan_enable
-estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

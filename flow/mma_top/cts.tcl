@@ -34,8 +34,8 @@ if {[llength [info procs build_top_clock]]} {
 
 # Port budgets count from the mean arrival of the built tree from here on.
 set ::clock_tree_built 1
-read_sdc $design_sdc
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+count_budgets_from_wires
 
 # Chains walk leaf by leaf, so that a shift path sees no skew of the tree.
 estimate_parasitics -placement

@@ -21,6 +21,7 @@ extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/routed.spef
 read_spef -corner ss $::env(BUILD_DIR)/routed.spef
 read_spef -corner ff $::env(BUILD_DIR)/routed.spef
+count_budgets_from_wires
 report_stage_timing routed
 report_corner_slacks routed
 
@@ -51,6 +52,7 @@ extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef -corner ss $::env(BUILD_DIR)/final.spef
 read_spef -corner ff $::env(BUILD_DIR)/final.spef
+count_budgets_from_wires
 report_stage_timing route
 report_corner_slacks route
 report_clock_balance route_balance

@@ -19,9 +19,11 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # ----------------------------------------------------------------------------
 global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/route.congestion.rpt
 
+estimate_parasitics -global_routing
+count_budgets_from_wires
+
 # Scan enable is free again for the setup repair, as after the clock trees.
 free_scan_enable
-estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $groute_setup_margin
 join_strip_fence

@@ -28,12 +28,9 @@ ifneq ($(wildcard flow/mma_top/mma_top.mk),)
 include flow/mma_top/mma_top.mk
 endif
 
-# ECO 1 on the released databases of both levels. The checks of the ECO
-# databases run in a second make that points the level folders at them, and
-# leaves these rules out.
-ifeq ($(ECO1_CHECKING)$(GRADE),)
-include flow/mma_tile/eco1.mk
-include flow/mma_top/eco1.mk
+# Release 1.3.2 builds on the speed grade's sources and settings. A second
+# make with the revision's settings leaves these rules out.
+ifeq ($(GRADE),)
 include flow/g1200/g1200.mk
 include flow/b0/b0.mk
 endif
@@ -48,7 +45,7 @@ include flow/handoff/handoff.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow
-ci-flow: tile-ci
+ci-flow: b0-tile-ci
 
 # Function checks of each level: lock, design, bench, mutants and, from RTL
 # freeze on, coverage
@@ -78,13 +75,14 @@ ci-function-top: $(B0_SRC)/patched
 # Floorplan and scan targets on both placed levels, and the check's own
 # bad input
 .PHONY: ci-floorplan
-ci-floorplan: check-floorplan check-floorplan-bad b0-check-west-stage-bad
+ci-floorplan: b0-check-floorplan check-floorplan-bad b0-check-west-stage-bad
 
-# The layout steps build on each other and run in order, beside the two
-# function checks. Each step's log is printed once all have ended.
+# The layout steps of release 1.3.2 build on each other and run in order,
+# beside the two function checks. Each step's log is printed once all have
+# ended.
 .PHONY: ci-layout
 ci-layout:
-	@for step in ci-flow tile-early top-early ci-floorplan; do \
+	@for step in ci-flow b0-tile-early b0-top-early ci-floorplan; do \
 	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then status=0; else status=1; fi; \
 	  echo $$status > $(CI_DIR)/$$step.status; \
 	done
@@ -102,7 +100,7 @@ ci:
 	$(MAKE) --no-print-directory ci-layout THREADS=$(CI_LAYOUT_THREADS) TOP_THREADS=$(CI_LAYOUT_THREADS); \
 	wait; \
 	passed=0; failed=0; \
-	for step in ci-function-tile ci-function-top ci-flow tile-early top-early ci-floorplan; do \
+	for step in ci-function-tile ci-function-top ci-flow b0-tile-early b0-top-early ci-floorplan; do \
 	  echo "=== $$step"; cat $(CI_DIR)/$$step.log; \
 	  if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); echo "CI step $$step: passed"; \
@@ -141,31 +139,9 @@ model:
 # Sign-off: every level to GDS, the sign-off command, then the own checks
 # ----------------------------------------------------------------------------
 # Release 1.3.2, revision B0 with the mends of release 1.3.2, is the release
-# delivered: both levels to GDS, the sign-off command on each, then the
+# offered: both levels to GDS, the sign-off command on each, then the
 # project's checks.
-.PHONY: signoff signoff-earlier signoff-chains signoff-1.0 signoff-eco1
+.PHONY: signoff
 signoff:
 	$(MAKE) signoff-b0-levels
 	$(MAKE) -k b0-checks
-
-# Releases 1.0 to 1.2 stay buildable from this tree, outside the release
-# build. Release 1.0 first, then ECO 1 on its routed databases, and beside
-# them the speed grade 1200. Their sign-off of record is release run R6 at
-# commit 401b554. The grade's shift constraints here are release 1.3.2's,
-# which time scan_en, so the grade's sign-off from this tree differs from
-# that record.
-signoff-earlier:
-	$(MAKE) -j 2 signoff-chains
-	$(MAKE) -k checks
-	$(MAKE) -k eco1-checks
-	$(MAKE) -k g1200-checks
-
-signoff-chains: signoff-eco1 signoff-g1200-levels
-
-signoff-1.0: tile-gds tile-views top-gds
-	$(SIGNOFF_TOOL) run signoff/mma_tile.toml -j $(THREADS)
-	$(SIGNOFF_TOOL) run signoff/mma_top.toml -j $(THREADS)
-
-signoff-eco1: signoff-1.0 eco1 eco1-frozen
-	$(SIGNOFF_TOOL) run signoff/mma_tile_eco1.toml -j $(THREADS)
-	$(SIGNOFF_TOOL) run signoff/mma_top_eco1.toml -j $(THREADS)

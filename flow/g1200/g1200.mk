@@ -64,19 +64,4 @@ g1200-%: $(G1200_SRC)/patched FORCE
 g1200-files: $(G1200_SRC)/patched
 	$(MAKE) --no-print-directory $(G1200_VARS) $(FILES)
 
-# ----------------------------------------------------------------------------
-# Sign-off of the grade
-# ----------------------------------------------------------------------------
-.PHONY: signoff-g1200 signoff-g1200-levels g1200-layout
-
-g1200-layout: $(G1200_SRC)/patched
-	$(MAKE) --no-print-directory $(G1200_VARS) tile-gds tile-views top-gds
-
-signoff-g1200-levels: g1200-layout
-	$(SIGNOFF_TOOL) run signoff/mma_tile_g1200.toml -j $(THREADS)
-	$(SIGNOFF_TOOL) run signoff/mma_top_g1200.toml -j $(THREADS)
-
-# The grade alone: layout, sign-off and the project's checks
-signoff-g1200: signoff-g1200-levels
-	$(MAKE) -k g1200-checks
 include tests/formal/g1200/g1200_proof.mk

@@ -126,7 +126,7 @@ HANDOFF_TABLES := $(foreach corner,ss ff,$(corner) $(HANDOFF_WORK)/model_$(corne
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: handoff handoff-earlier handoff-views handoff-bad
+.PHONY: handoff handoff-views handoff-bad
 
 # Release 1.3.2 from revision B0's databases, into a folder of its own
 B0_BUILT := $(addprefix $(B0_DIR)/tile/,final.odb final.def final.spef final.gds views/mma_tile.lef \
@@ -136,20 +136,6 @@ B0_BUILT := $(addprefix $(B0_DIR)/tile/,final.odb final.def final.spef final.gds
 handoff:
 	@for file in $(B0_BUILT); do test -s $$file || { echo "handoff: $$file is missing, run make b0-layout"; exit 1; }; done
 	$(MAKE) --no-print-directory handoff-views $(B0_VARS) HANDOFF_DIR=build/handoff-1.3.2 $(addprefix -o ,$(B0_BUILT))
-
-# Releases 1.0 to 1.2, outside the release build: 1.0 from the levels' own
-# databases, 1.1 from the ECO 1 databases and 1.2 from the grade's. The
-# second make may not remake the ECO layouts or views: with the level
-# folders pointed at build/eco1 the 1.0 stage rules would build 1.0 there.
-ECO1_BUILT  := $(subst $(B0_DIR)/,build/eco1/,$(B0_BUILT))
-G1200_BUILT := $(subst $(B0_DIR)/,build/g1200/,$(B0_BUILT))
-
-handoff-earlier: handoff-views
-	@for file in $(ECO1_BUILT); do test -s $$file || { echo "handoff: $$file is missing, run make eco1"; exit 1; }; done
-	$(MAKE) --no-print-directory handoff-views ECO1_CHECKING=1 TILE_DIR=build/eco1/tile TOP_DIR=build/eco1/top \
-	    HANDOFF_DIR=build/handoff-1.1 $(addprefix -o ,$(ECO1_BUILT))
-	@for file in $(G1200_BUILT); do test -s $$file || { echo "handoff: $$file is missing, run make g1200-layout"; exit 1; }; done
-	$(MAKE) --no-print-directory handoff-views $(G1200_VARS) HANDOFF_DIR=build/handoff-1.2 $(addprefix -o ,$(G1200_BUILT))
 
 # Every view present, the abstract's pins, then the model against flat timing
 handoff-views: $(HANDOFF_VIEWS) $(filter %.txt,$(HANDOFF_TABLES)) flow/handoff/check_abstract.tcl flow/handoff/compare.tcl

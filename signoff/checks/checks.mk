@@ -306,20 +306,3 @@ checks-bad-retry_gate:
 	@mkdir -p $(CHECKS_BAD)/retry_gate
 	@cp $(CHECK_CASES)/retry_gate_bad.log $(CHECKS_BAD)/retry_gate/sim.log
 	@$(call expect_fail,$(CHECK_PY)/power_report.py retry --out $(CHECKS_BAD)/retry_gate,retry_gate)
-
-# ----------------------------------------------------------------------------
-# The same checks on the ECO 1 databases and the patched sources
-# ----------------------------------------------------------------------------
-ECO1_CHECK_SRC  := build/eco1/src
-ECO1_CHECK_VARS  = ECO1_CHECKING=1 TILE_DIR=build/eco1/tile TOP_DIR=build/eco1/top CHECKS_DIR=build/checks-eco1 \
-                   TILE_RTL="$(addprefix $(ECO1_CHECK_SRC)/,$(TILE_RTL))" \
-                   TOP_RTL="$(addprefix $(ECO1_CHECK_SRC)/,$(TOP_RTL))" \
-                   BENCH_FILES="$(addprefix $(ECO1_CHECK_SRC)/,$(BENCH_FILES))" \
-                   SIGNOFF_TOP_REPORT=build/signoff/mma_top_eco1/report.json \
-                   SIGNOFF_TILE_REPORT=build/signoff/mma_tile_eco1/report.json
-
-.PHONY: eco1-checks
-eco1-checks:
-	@test -f $(ECO1_CHECK_SRC)/rtl/mma_ring_tile.sv || { echo "checks: the patched sources are missing"; exit 1; }
-	$(MAKE) --no-print-directory -k checks $(ECO1_CHECK_VARS) \
-	    $(addprefix -o ,$(wildcard build/eco1/tile/*.odb build/eco1/top/*.odb build/eco1/*/synth.v))

@@ -243,8 +243,8 @@ one and the stage by which that test exists.
        the level's ``ring_clk`` chain, the other new flops join the nearest
        chain of their clock, and the synchronizer flops stay off the chains
        (section 13). The frozen clock-tree exceptions name the new sinks.
-     - ``make eco1-checks`` (scan shift on the ECO databases), frozen check
-       of each ECO sign-off configuration
+     - ``make eco1-checks`` at commit 401b554 (scan shift on the ECO
+       databases), frozen check of each ECO sign-off configuration
      - ECO 1
    * - ECO-4
      - The replaced count cones are swept, fill and decap cells are taken

@@ -9,13 +9,34 @@ Tournus-MMA integration notes
 
 Tournus-MMA is the residue-checked INT8 outer-product unit of one core. The
 chip holds eight copies of it, one in each core, and every copy is the same
-hard block ``mma_top``. The block is built in ASAP7 for 1.0667 GHz at the SS
-corner (0.63 V, 100 C). It contains a control strip along its north edge and
-a 4 x 4 grid of one hardened tile, ``mma_tile``. There are no memory macros,
-and all storage is flip-flops. The function and the cycle timing of the
-ports are given in the Tournus-MMA specification and the Tournus-MMA
-interface. These notes give what the chip needs to place, clock, reset,
-program, test and supply the block.
+hard block ``mma_top``. It contains a control strip along its north edge
+and a 4 x 4 grid of one hardened tile, ``mma_tile``. There are no memory
+macros, and all storage is flip-flops. The block is built in ASAP7 and
+timed at the SS corner (0.63 V, 100 C) with ``clk`` at 0.8333 ns (1.2 GHz).
+The function and the cycle timing of the ports are given in the
+Tournus-MMA specification and the Tournus-MMA interface. These notes give
+what the chip needs to place, clock, reset, program, test and supply the
+block.
+
+These notes describe release 1.3.2, the one release offered for
+integration. It serves cores at 1.2 GHz and cores at 1.0667 GHz. Its
+sign-off runs time it at 0.8333 ns with the port budgets of 1.2 GHz cores,
+each of which is the budget of a 1.0667 GHz core scaled by 8/9
+(section 2.2). A 1.0667 GHz core runs ``clk`` at 0.9375 ns with its own
+budgets. There every port path keeps at least as much time inside the block
+(0.5625 ns against 0.4993 ns on the operand inputs, for example), every
+internal path has 104 ps more, hold does not depend on the period, and the
+limit on the clock tree's spread, 5% of the period, is looser. For these
+reasons the timing at 0.8333 ns covers cores at 1.0667 GHz, but no sign-off
+of release 1.3.2 at 1.0667 GHz was run. Release 1.3.2 is not signed off,
+for the two open items of section 8.
+
+Releases 1.0 to 1.3.1 are withdrawn from integration, because they carry
+five faults at the ports that release 1.3.2 mends (Tournus-MMA release
+notes, section 9). One of them can lose data. In those releases the top's
+pending parity injection reads the ring's tag and replay flag live on
+``ring_clk``, so a ring update near a ``clk`` edge while an injection is
+pending can make the tiles accumulate a MAC twice with no error.
 
 1 Outline and pins
 ==================
@@ -31,11 +52,11 @@ are given in the following table.
 ==============================  =============================================
 Item                            Value
 ==============================  =============================================
-Die                             362.394 um x 386.910 um
+Die                             362.394 um x 383.130 um (138,844.01 um2)
 Tile                            80.5 um x 80.5 um, 16 copies, orientation R0
 Tile pitch                      88.560 um in x and in y
 Lower-left corner of (r, c)     x = 8.208 + 88.56·c, y = 8.640 + 88.56·(3 - r)
-Control strip                   y = 362.880 to 386.910 um (24.03 um), full width
+Control strip                   y = 362.880 to 383.130 um (20.25 um), full width
 Channels                        8.006 um (east) to 8.640 um (south)
 Signal routing                  M1 to M7
 Supply mesh                     M8 and M9
@@ -57,11 +78,11 @@ Group                 Ports                                                 Edge
 ====================  ====================================================  =====  =====  =====  ==================
 operation link        ``op_valid``, ``op_ready``, ``op_data[63:0]``         north  M5     66     x 74.3 to 105.0
 row operands          ``opnd_row_data[127:0]``, ``opnd_row_par[15:0]``      north  M5     144    x 105.1 to 178.2
-clock and reset       ``clk``, ``rst_n``                                    north  M5     2      x 179.4 and 179.5
-column operands       ``opnd_col_data[127:0]``, ``opnd_col_par[15:0]``      north  M5     144    x 184.2 to 248.2
-readout               ``rd_valid``, ``rd_ready``, ``rd_last``,              west   M4     147    y 342.9 to 356.9
+clock and reset       ``clk``, ``rst_n``                                    north  M5     2      x 180.2 and 180.3
+column operands       ``opnd_col_data[127:0]``, ``opnd_col_par[15:0]``      north  M5     144    x 184.2 to 259.9
+readout               ``rd_valid``, ``rd_ready``, ``rd_last``,              west   M4     147    y 339.2 to 353.2
                       ``rd_ecc[15:0]``, ``rd_data[127:0]``
-error and retry       ``err_valid``, ``err_tag[7:0]``, ``err_kind[1:0]``,   west   M4     14     y 378.9 to 380.2
+error and retry       ``err_valid``, ``err_tag[7:0]``, ``err_kind[1:0]``,   west   M4     14     y 375.2 to 376.4
                       ``err_retry``, ``err_resend``, ``err_fatal``
 scan, tile column 0   ``scan_in`` and ``scan_out`` 0 to 3 and 16            south  M5     10     x 47.4 to 48.3
 scan, tile column 1   ``scan_in`` and ``scan_out`` 4 to 7 and 17            south  M5     10     x 136.0 to 136.9
@@ -75,12 +96,45 @@ scan, tile column 3   ``scan_in`` and ``scan_out`` 12 to 15 and 19          sout
 
 This gives 575 signal pins, 356 on the north edge, 161 on the west and 58 on
 the south, besides the supply pins of section 6. The pins of a north group
-are placed freely within its span and are not in bit order, and the chip
-takes each position from the abstract. The west and south groups are in
-order. The operand pins lie over the strip's input registers, and their
-budget (section 2.2) assumes the core's vector register file next to the
-north edge. The readout and error pins lie at the north end of the west
-edge, next to the strip's readout and error logic.
+are placed freely within its span and are not in bit order. The west and
+south groups are in order. The chip takes every pin position from the
+abstract that ``make handoff`` writes into ``build/handoff-1.3.2``
+(section 7). The operand pins lie over the strip's input registers, and
+their budget (section 2.2) assumes the core's vector register file next to
+the north edge. The readout and error pins lie at the north end of the west
+edge, next to the west port stage (section 1.3).
+
+1.3 West port stage
+-------------------
+
+The readout's port stage, the error collector's port registers and the
+retry sequencer's ``retry_active`` are placed in a region of 52.542 um x
+20.250 um at the strip's west end, over the strip's full height and next to
+the ``err_*`` and ``rd_*`` pins (Tournus-MMA specification, section 17.6).
+The region holds the six skid entries with their clock gates, the port
+registers of ``rd_data``, ``rd_ecc``, ``rd_valid``, ``rd_last`` and
+``err_*``, the output multiplexer, the two ECC encoders and the reset
+gating, 944 registers and 8 clock gates in all, and 51.1% of its area is
+used on the routed top. The readout's capture and correction registers lie
+between the tiles and the region.
+
+Flat timing (section 2.3) counts the port budgets from the register
+nearest the die's mean clock arrival, which is a tile register. An
+integration that adds delay on ``rd_ready`` or on the west outputs beyond
+their budgets should therefore time those paths flat.
+
+1.4 Spare cells
+---------------
+
+Each tile holds 23 clusters of spare cells, 395 cells in all, and the strip
+12 clusters of 208 cells, for metal-only fixes (Tournus-MMA specification,
+sections 17.1 and 17.7). Spare inputs are tied inside the block and spare
+outputs are open, so they add no port, no path and no load at the block's
+pins. The spare scan flops sit in the scan chains of their clock and are
+counted in the chain lengths of section 5. The cluster beside each ring
+segment also holds two unscanned flops on ``clk``, which stay off the
+chains. The spare flops are on the ungated root of their clock, so they add
+a little clock power in every workload.
 
 2 Clocks, modes and timing views
 ================================
@@ -91,19 +145,24 @@ edge, next to the strip's readout and error logic.
 The block has two clocks and two modes, as given in the following table.
 The clocks are asynchronous to each other in both modes. Every crossing
 between them lies inside the block, behind a synchronizer or a handshake
-whose data is held.
+whose data is held, and its paths are bounded to 0.8333 ns.
 
-============  =========  ==========  ===============================================
-Clock         func mode  shift mode  Source
-============  =========  ==========  ===============================================
-``clk``       0.9375 ns  10 ns       one third of the 3.2 GHz memory interface clock
-``ring_clk``  4.0 ns     10 ns       asynchronous to ``clk``
-============  =========  ==========  ===============================================
+==========================  =========  ==========  ===============================================
+Clock                       func mode  shift mode  Source
+==========================  =========  ==========  ===============================================
+``clk``, 1.2 GHz cores      0.8333 ns  10 ns       one third of the 3.6 GHz memory interface clock
+``clk``, 1.0667 GHz cores   0.9375 ns  10 ns       one third of the 3.2 GHz memory interface clock
+``ring_clk``                4.0 ns     10 ns       asynchronous to ``clk``
+==========================  =========  ==========  ===============================================
+
+The sign-off runs and the hand-off views take ``clk`` at 0.8333 ns.
+``ring_clk`` runs at 250 MHz in the func mode for cores of either clock.
 
 ``scan_en`` selects the mode. It is 0 in the func mode, where ``scan_in``
 is ignored. In the shift mode it is 1 while the chains shift, where it also
-opens every clock gate, and 0 for a capture. From release 1.3.2 on it is
-timed there against ``clk`` with a 4.0 ns budget.
+opens every clock gate, and 0 for a capture. In the shift mode it is timed
+against ``clk`` with 4.0 ns of external delay into every scan flop and
+clock gate test input of both clocks (Tournus-MMA interface, section 1).
 Both modes are timed with 28 ps of setup uncertainty, 10 ps of hold
 uncertainty and 5% on-chip variation on cells and wires.
 
@@ -115,47 +174,74 @@ the clock edge that the core may take before the input is stable at the
 pin. For an output it is the time that the core needs after the pin before
 its capturing edge. The minimum external delay is 0 on every port, which
 means that hold is met with any delay outside the block that is not
-negative. The budgets of the func mode are given in the following table.
+negative.
 
-===================  =================================================  ============  ======
-Group                Ports                                              Clock         Budget
-===================  =================================================  ============  ======
-operation link       ``op_valid``, ``op_data``, ``op_ready``            ``clk``       420 ps
-operand vectors      ``opnd_row_data``, ``opnd_row_par``,               ``clk``       375 ps
+The block is timed with the budgets of 1.2 GHz cores, and the hand-off
+constraints carry them. The core's units next to the block are closed at
+the same clock, so each of these budgets is the budget of a 1.0667 GHz core
+scaled by 8/9, the ratio of the two periods, and rounded up to the ps. The
+budgets of the func mode for 1.2 GHz cores are given in the following
+table, with the time that each leaves inside the block at 0.8333 ns.
+
+===================  =================================================  ============  ======  ========
+Group                Ports                                              Clock         Budget  In block
+===================  =================================================  ============  ======  ========
+operation link       ``op_valid``, ``op_data``, ``op_ready``            ``clk``       374 ps  459.3 ps
+operand vectors      ``opnd_row_data``, ``opnd_row_par``,               ``clk``       334 ps  499.3 ps
                      ``opnd_col_data``, ``opnd_col_par``
-readout              ``rd_valid``, ``rd_data``, ``rd_ecc``,             ``clk``       470 ps
+readout              ``rd_valid``, ``rd_data``, ``rd_ecc``,             ``clk``       418 ps  415.3 ps
                      ``rd_last``, ``rd_ready``
-error and retry      ``err_*``                                          ``clk``       515 ps
-ring                 ``ring_in``, ``ring_shift``, ``ring_update``,      ``ring_clk``  1.6 ns
+error and retry      ``err_*``                                          ``clk``       458 ps  375.3 ps
+ring                 ``ring_in``, ``ring_shift``, ``ring_update``,      ``ring_clk``  1.6 ns  2.4 ns
                      ``ring_capture``, ``ring_out``
-scan, ``clk``        ``scan_in`` and ``scan_out`` 0 to 15, 20 to 23     ``clk``       375 ps
-scan, ``ring_clk``   ``scan_in`` and ``scan_out`` 16 to 19, 24          ``ring_clk``  1.6 ns
-===================  =================================================  ============  ======
+scan, ``clk``        ``scan_in`` and ``scan_out`` 0 to 15, 20 to 23     ``clk``       334 ps  499.3 ps
+scan, ``ring_clk``   ``scan_in`` and ``scan_out`` 16 to 19, 24          ``ring_clk``  1.6 ns  2.4 ns
+===================  =================================================  ============  ======  ========
+
+A core at 1.0667 GHz may take the budgets of the following table with
+``clk`` at 0.9375 ns. Each of them leaves at least as much time inside the
+block as the budget of its group in the table above.
+
+===================  =================================================  ============  ======  ========
+Group                Ports                                              Clock         Budget  In block
+===================  =================================================  ============  ======  ========
+operation link       ``op_valid``, ``op_data``, ``op_ready``            ``clk``       420 ps  517.5 ps
+operand vectors      ``opnd_row_data``, ``opnd_row_par``,               ``clk``       375 ps  562.5 ps
+                     ``opnd_col_data``, ``opnd_col_par``
+readout              ``rd_valid``, ``rd_data``, ``rd_ecc``,             ``clk``       470 ps  467.5 ps
+                     ``rd_last``, ``rd_ready``
+error and retry      ``err_*``                                          ``clk``       515 ps  422.5 ps
+ring                 ``ring_in``, ``ring_shift``, ``ring_update``,      ``ring_clk``  1.6 ns  2.4 ns
+                     ``ring_capture``, ``ring_out``
+scan, ``clk``        ``scan_in`` and ``scan_out`` 0 to 15, 20 to 23     ``clk``       375 ps  562.5 ps
+scan, ``ring_clk``   ``scan_in`` and ``scan_out`` 16 to 19, 24          ``ring_clk``  1.6 ns  2.4 ns
+===================  =================================================  ============  ======  ========
 
 In the shift mode every port takes 4.0 ns, which is 40% of the 10 ns
-period. The scan ports carry no data in the func mode, and their budgets
-there only keep every path timed. The error outputs have the largest budget
-because the recovery unit sits across the core. Every port is timed with a
-``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+period, for cores of either clock. The scan ports carry no data in the func
+mode, and their budgets there only keep every path timed. The error outputs
+have the largest budget because the recovery unit sits across the core.
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
 Each budget counts from the mean arrival of its clock at the block's own
 registers, not from the clock pin. In the routed block that arrival is
-404.0 ps after the pin for ``clk`` and 324.8 ps for ``ring_clk`` at SS, and
-253.9 ps and 203.7 ps at FF. The chip's clock tree must therefore reach the
-block's clock pins earlier than the core registers that talk to the block,
-by about these figures. The Liberty views of section 7 carry the arcs from
-the pins.
+387.8 ps after the pin for ``clk`` and 388.4 ps for ``ring_clk`` at SS, and
+244.3 ps and 238.8 ps at FF. The hand-off constraints name the register
+nearest the mean arrival at SS, from which the budgets count. The chip's
+clock tree must therefore reach the block's clock pins earlier than the
+core registers that talk to the block, by about these figures. The Liberty
+views of section 7 carry the arcs from the pins.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Inside the block the path
-from each of them to its synchronizer is held within 0.9375 ns, with no hold
-check.
+from each of them to its synchronizer is bounded to 0.8333 ns, with no
+hold check.
 
 2.3 Timing views
 ----------------
 
-The views are written at the corners given in the following table. Setup and
-hold are signed off at the slow and the fast corner in both modes. Power and
-the static IR drop are taken at the typical corner.
+The views are written at the corners given in the following table.
+Sign-off times setup and hold at the slow and the fast corner in both
+modes. Power and the static IR drop are taken at the typical corner.
 
 =====  =======  ======  ===========  =================================
 View   Corner   Supply  Temperature  Views written
@@ -165,11 +251,20 @@ FF     fast     0.77 V  0 C          Liberty and SPEF of top and tile
 TT     typical  0.70 V  25 C         Liberty of the tile
 =====  =======  ======  ===========  =================================
 
-The release sign-off run of the top (run R1 of the run table) gave a worst
-setup slack of +45.9 ps and a worst hold slack of +4.2 ps over both modes
-and corners. Flat timing across the hierarchy, with the tile netlists and
-their parasitics in place of the tile views and the clocks propagated
-through both levels' trees, gave +30.3 ps and +3.9 ps.
+The sign-off runs of release run R7, at 0.8333 ns, gave a worst setup slack
+of +23.3 ps and a worst hold slack of +7.6 ps at the tile, and +26.9 ps and
++2.1 ps at the top, over both modes and corners. Flat timing across the
+hierarchy, with the tile netlists and their parasitics in place of the tile
+views and the clocks propagated through both levels' trees, gave +15.7 ps
+and +2.4 ps.
+
+Each tile takes an enable, ``ctl_enable``, among its control pins on its
+west edge. The strip drives it from a register, and it enables the tile's
+input clock gate with no logic between (Tournus-MMA interface, sections 8.1
+and 8.4). The pin lies inside the block, and the chip sees it only in flat
+analysis. There the path from the strip's ``tile_enable`` register to the
+gate is timed against the gate's own clock pin, as every clock-gate enable
+is.
 
 3 Resets
 ========
@@ -336,7 +431,9 @@ operand     bit ``bit[3:0]`` of the T1 operand register is  residue event and a 
 ==========  ==============================================  ==========================================
 
 The parity injection of the top poisons the first MAC at I1 whose tag equals
-the parity tag. The core then sees a resend event (``err_kind`` 1 with
+the parity tag. The parity tag and the replay only bit are copied into
+``clk`` registers at the edge at which the arm fires, so a later update or
+ring reset leaves a pending injection as it is. The core then sees a resend event (``err_kind`` 1 with
 ``err_resend``) and must resend from that tag, as the Tournus-MMA interface,
 section 4.3, gives.
 
@@ -351,33 +448,34 @@ exact result.
 5 Scan
 ======
 
-Every flop is a scan flop except those of the synchronizers. The flow
-stitches the chains after synthesis. The RTL ties ``scan_out`` low, and only
-the netlists of section 7 carry the chains. The 25 chains are given in the
-following table, with their lengths as traced in the routed netlist by the
-shift simulation. Chains 0 to 19 each run down one tile column c, from tile
-row 0 to tile row 3. Inverted means that ``scan_out`` gives the complement
-of the bit shifted in.
+Every flop is a scan flop except those of the synchronizers and the
+unscanned spare flops of section 1.4. The flow stitches the chains after
+synthesis. The RTL ties ``scan_out`` low, and only the netlists of section 7
+carry the chains. The 25 chains are given in the following table, with their
+lengths as traced in the routed netlist by the shift simulation, spare flops
+included. Chains 0 to 19 each run down one tile column c, from tile row 0 to
+tile row 3. Inverted means that ``scan_out`` gives the complement of the bit
+shifted in.
 
 =================  ============  ==================================  =====  ========
 Chains             Clock         Contents                            Flops  Inverted
 =================  ============  ==================================  =====  ========
-4·c + k, k ≤ 2     ``clk``       tile chain k of tile column c       5,328  no
-4·c + 3            ``clk``       tile chain 3 of tile column c       5,332  no
-16 + c             ``ring_clk``  tile ring chain of tile column c    204    no
-20                 ``clk``       the top's own flops                 1,773  yes
-21 to 23           ``clk``       the top's own flops                 1,774  no
-24                 ``ring_clk``  the top's own ring flops            94     no
+4·c                ``clk``       tile chain 0 of tile column c       5,376  no
+4·c + k, k ≥ 1     ``clk``       tile chain k of tile column c       5,380  no
+16 + c             ``ring_clk``  tile ring chain of tile column c    220    no
+20                 ``clk``       the top's own flops                 1,786  no
+21 to 23           ``clk``       the top's own flops                 1,787  yes
+24                 ``ring_clk``  the top's own ring flops            98     no
 =================  ============  ==================================  =====  ========
 
-A tile holds 1,332 flops in each of its chains 0 to 2, 1,333 in chain 3 and
-51 in its ring chain. Tile chain 3 and the tile ring chain invert, and four
-tiles in series cancel that. The block scans 93,269 flops in all.
+A tile holds 1,344 flops in its chain 0, 1,345 in each of its chains 1 to 3
+and 55 in its ring chain. Tile chains 1 to 3 and the tile ring chain invert,
+and four tiles in series cancel that. The block scans 94,189 flops in all.
 
 In the shift mode both clocks run at 100 MHz with ``scan_en`` at 1, and the
 clock gates are open through their test enable. The longest chain holds
-5,332 flops. One load, overlapped with the unload of the previous pattern,
-therefore takes 5,332 shifts or 53.3 us at 10 ns. The shift simulation holds
+5,380 flops. One load, overlapped with the unload of the previous pattern,
+therefore takes 5,380 shifts or 53.8 us at 10 ns. The shift simulation holds
 both resets high and pulses both clocks together, and that is the tested
 condition.
 
@@ -426,6 +524,9 @@ routed layout for the top's sign-off configuration. The chip's bump map must
 place the block's bumps at these positions, or the analysis must be rerun
 with the feed points of the chip's own map.
 
+Every pad and feed point lies on the die. The north row of VDD pads ends at
+y = 383.0 um, 0.13 um below the die's north edge.
+
 6.3 IR drop
 -----------
 
@@ -435,25 +536,30 @@ measured at the power of the full-load workload are given in the following
 table. The drops are taken at the typical corner, and the percentages are
 of its 0.70 V supply.
 
-=======  =====  ===============  ==================
-Level    Share  Measured         Run
-=======  =====  ===============  ==================
-tile     0.5%   0.38% (2.7 mV)   R1
-top      2.5%   1.83% (12.8 mV)  R1
-in all   3%     2.2% (15.5 mV)   R1, both added
-=======  =====  ===============  ==================
+=======  =====  ========  ==================
+Level    Share  Measured  Run
+=======  =====  ========  ==================
+tile     0.5%   0.41%     R7
+top      2.5%   2.03%     R7
+in all   3%     2.44%     R7, both added
+=======  =====  ========  ==================
 
-In run R1 the block draws 269.0 mW at full load over the whole run, of
-which each tile draws 16.0 mW. The power report gives the three workloads.
+At full load the block draws 356.15 mW at the typical corner with ``clk``
+at 0.8333 ns, of which each tile draws 20.93 to 21.12 mW. Idle and partial
+load draw 6.1% and 32.5% of full load. The Tournus-MMA power report of
+release 1.3.2 gives the three workloads. No power figure was taken with
+``clk`` at 0.9375 ns.
 
 7 Hand-off views
 ================
 
-``make handoff`` writes the views into ``build/handoff/``. It takes them
-from the routed databases of both levels that ``make signoff`` signs off,
-and it fails when any view cannot be written. A hand-off is valid only with
-a passing sign-off run of the same databases. The views are given in the
-following table.
+``make handoff`` writes the views of release 1.3.2 into
+``build/handoff-1.3.2/``. It takes them from the routed databases of both
+levels that ``make signoff`` builds and checks, and it fails when any
+view cannot be written. A hand-off rests on a sign-off run of the same
+databases. For release 1.3.2 that is release run R7, which gave SIGNOFF
+PASS at both levels and left the two open items of section 8. The views are
+given in the following table.
 
 =============================================================  ============================================
 Files                                                          Contents
@@ -470,229 +576,34 @@ Files                                                          Contents
 ``mma_top_func.sdc``, ``mma_top_shift.sdc``                    constraints of the func and the shift mode
 ``mma_tile.lef``                                               abstract of the tile
 ``mma_tile_ss.lib``, ``mma_tile_tt.lib``, ``mma_tile_ff.lib``  timing model of the tile
+``compare.rpt``                                                the top's timing models against flat timing
+                                                               at the ports
 =============================================================  ============================================
 
 Each Liberty view is written in a session of its own corner, and the top's
 views time the tiles through the tile's view of the same corner. The kit's
 extraction rules hold one RC corner. The SS and FF parasitics of a level
 therefore come from one extraction, and each level has one SPEF file for
-both corners. For flat
-analysis the two netlists are read together, with the top's parasitics on
-the top and the tile's on each tile instance, as the flat timing of section
-2.3 does. The netlists carry the scan chains of section 5, and the
-constraints carry the clocks, budgets and exceptions of section 2.
+both corners. For flat analysis the two netlists are read together, with
+the top's parasitics on the top and the tile's on each tile instance, as
+the flat timing of section 2.3 does. The netlists carry the scan chains of
+section 5.
 
-8 Speed grade 1200 (release 1.2)
-================================
+The constraints carry the 0.8333 ns period, the budgets of 1.2 GHz cores
+and the exceptions of section 2. A chip at 1.0667 GHz times the views with
+its own period of 0.9375 ns and may take the budgets of 1.0667 GHz cores
+(section 2.2). The abstract holds the 575 signal pins of section 1.2 on
+their edges, and the top's timing models agree with flat timing at the
+ports within 1.47 ps, against a limit of 10 ps.
 
-Release 1.2 is the block at 1.2 GHz, for cores whose memory interface runs
-DDR5-7200. It has the function, the ports and the cycle timing of release
-1.1, and it is a layout of its own, built by the same flow at the shorter
-period. Sections 1 to 7 hold for it except where this section differs. The
-views of releases 1.0 and 1.1 stay valid for cores at 1.0667 GHz.
+8 Open items
+============
 
-8.1 Clocks
-----------
-
-The clocks of the grade are given in the following table. The corner, the
-uncertainties and the on-chip variation are those of section 2.1.
-
-============  =========  ==========  ===============================================
-Clock         func mode  shift mode  Source
-============  =========  ==========  ===============================================
-``clk``       0.8333 ns  10 ns       one third of the 3.6 GHz memory interface clock
-``ring_clk``  4.0 ns     10 ns       asynchronous to ``clk``
-============  =========  ==========  ===============================================
-
-Inside the block the paths from ``rst_n`` and ``ring_rst_n`` to their
-synchronizers, and every crossing between the two clocks, are held within
-0.8333 ns.
-
-8.2 Port budgets
-----------------
-
-The core's units next to the block are closed at the same grade, so each
-budget of section 2.2 is scaled by 8/9, the ratio of the two periods, and
-rounded up to the ps. The ring ports and the shift mode keep their budgets.
-The budgets of the func mode are given in the following table.
-
-===================  =================================================  ============  ======
-Group                Ports                                              Clock         Budget
-===================  =================================================  ============  ======
-operation link       ``op_valid``, ``op_data``, ``op_ready``            ``clk``       374 ps
-operand vectors      ``opnd_row_data``, ``opnd_row_par``,               ``clk``       334 ps
-                     ``opnd_col_data``, ``opnd_col_par``
-readout              ``rd_valid``, ``rd_data``, ``rd_ecc``,             ``clk``       418 ps
-                     ``rd_last``, ``rd_ready``
-error and retry      ``err_*``                                          ``clk``       458 ps
-ring                 ``ring_in``, ``ring_shift``, ``ring_update``,      ``ring_clk``  1.6 ns
-                     ``ring_capture``, ``ring_out``
-scan, ``clk``        ``scan_in`` and ``scan_out`` 0 to 15, 20 to 23     ``clk``       334 ps
-scan, ``ring_clk``   ``scan_in`` and ``scan_out`` 16 to 19, 24          ``ring_clk``  1.6 ns
-===================  =================================================  ============  ======
-
-As in section 2.2, each budget counts from the mean arrival of its clock at
-the block's registers, and the minimum external delay is 0. The grade's
-clock trees are its own, and its Liberty views carry the arcs from the
-clock pins.
-
-8.3 Tile enable pin
--------------------
-
-The grade's tile has one more input than the tile of release 1.1,
-``ctl_enable``, among its control pins on the west edge. The strip drives it
-from a register, and it enables the tile's input clock gate with no logic
-between (Tournus-MMA interface, sections 8.1 and 8.4). The pin lies inside
-the block, so the chip sees no change at the block's pins. In flat analysis
-with the hand-off netlists the path from the strip's ``tile_enable``
-register to the gate is timed against the gate's own clock pin, as every
-clock-gate enable is.
-
-8.4 Outline, pins and hand-off
-------------------------------
-
-The outline, the tile grid and the supply pins are those of release 1.1,
-and the figures of sections 1.1 and 6.1 hold unchanged. The tile stays an
-80.5 um square. The pin plan is that of release 1.1 as well, with the same
-groups, edges, layers, counts and order as in section 1.2. The flow places
-the pins again for the grade, so the positions of the pins and the spans of
-some groups can differ from those of release 1.1. The chip takes every
-position from the grade's abstract. Dynamic power rises by the ratio of the
-clocks, 1.125, in every workload, and the grade's power report gives its
-three workloads.
-
-``make handoff`` writes the grade's views into ``build/handoff-1.2``, with
-the files of section 7, from the grade's routed databases in
-``build/g1200/tile`` and ``build/g1200/top``. The views of releases 1.0 and
-1.1 go to ``build/handoff`` and ``build/handoff-1.1``.
-
-9 Revision B0 (release 1.3)
-===========================
-
-Revision B0 is a new layout of release 1.2's function at 1.2 GHz. Its ports,
-pin groups and edges, clocks, budgets, resets, ring and scan chains are
-those of section 8, and its chains hold spare flops as well (section 9.2).
-Release 1.3.1 is B0 with the top placed again (section 9.3). Its views are
-written into ``build/handoff-1.3.1`` by ``make handoff``, and release 1.3's
-top stays in the records only (section 10).
-
-9.1 Outline
------------
-
-The strip along the north edge is 20.25 um high instead of 24 um, so the
-block is 362.394 um x 383.130 um (138,844.01 um2), 3.78 um lower than
-release 1.2. The tile grid, the channels, the supply pins on M8 and M9 and
-the bump array of section 6.1 are unchanged, and the north row of VDD bumps
-stays on the die, whose edge is 0.13 um above its pads. The pins of the
-north edge move down with the die's edge, and the chip takes every position
-from the abstract of ``build/handoff-1.3.1``.
-
-9.2 Spare cells
----------------
-
-Each tile holds 18 clusters of spare cells and the strip 12, for
-metal-only fixes (Tournus-MMA specification, section 17.1). Spare inputs are
-tied inside the block and spare outputs are open, so they add no port, no
-path and no load at the block's pins. The spare scan flops sit in the scan
-chains of their clock, so the chains grow as given in the following table.
-A chain's flop count is what a test program shifts through.
-
-=========  =====================  ===========  =====  ===========
-Chains     Clock                  Release 1.2  B0     Spare flops
-=========  =====================  ===========  =====  ===========
-0 to 15    ``clk``, tiles         5,332        5,368  36
-16 to 19   ``ring_clk``, tiles    212          220    8
-20 to 23   ``clk``, strip         1,779        1,785  6
-24         ``ring_clk``, strip    96           98     2
-=========  =====================  ===========  =====  ===========
-
-The spare flops are on the ungated root of their clock, so they add a
-little clock power in every workload. The gated share falls from 96.8% to
-96.1% and the idle and partial loads read 6.1% and 32.3% of full load.
-
-9.3 West port stage (release 1.3.1)
------------------------------------
-
-Release 1.3.1 keeps B0's pins, outline, tile, clocks and budgets, and places
-the readout's port stage, the error collector's port registers and the
-retry sequencer's ``retry_active`` in a region of 52.542 um x 20.250 um at
-the strip's west end, next to the ``err_*`` and ``rd_*`` pins (Tournus-MMA
-specification, section 17.6). The region holds the six skid entries with
-their gates, the port registers of ``rd_data``, ``rd_ecc``, ``rd_valid``,
-``rd_last`` and ``err_*``, the output multiplexer, the two ECC encoders
-and the reset gating, 944 registers and 8 clock gates in all, and stands
-at about half its area on the routed top. The readout's capture and
-correction registers stay between the tiles and the region. The port
-timing is unchanged in form, and the margins inside the block at the ports
-grow: ``rd_ready`` into the skid gates' enables meets by 70.5 ps at the
-block alone (3.3 ps in release 1.3), and the error outputs by 41.5 ps. In
-flat timing, which counts the port budgets from a tile register, the
-closest path is ``rd_ready`` into the skid buffer's fill counter at
-+0.5 ps at SS, so an integration that adds delay on ``rd_ready`` beyond its
-budget should time that path flat.
-
-9.4 Release 1.3.2
------------------
-
-Release 1.3.2 keeps B0's pins, outline, clocks and port budgets, and
-changes what is seen at the ports in five cases, in which releases 1.0 to
-1.3.1 depart from the Tournus-MMA interface. Its behaviour is the one that
-the interface states. The cases are given in the following table.
-
-==============================================  ==========================================================
-Case                                            Releases 1.0 to 1.3.1
-==============================================  ==========================================================
-``rst_n`` falls while ``err_retry`` or          the flag stays 1 through the first ``clk`` edge in reset
-``err_fatal`` is 1                              and falls at the second
-one residue error, with younger MACs on the     the tile's residue count rises by up to 4
-same cell before the abort
-checkpoint event with a MAC accepted at E-1     ``err_tag`` is 0, not the MAC's tag
-and nothing older in flight
-top parity arm reaching ``clk`` before the      the injection fires on the next MAC with the tag
-initial clear has committed
-ring update or ring reset while a top parity    the MAC compared against the ring's current tag and
-injection is pending                            replay bit takes the injection
-==============================================  ==========================================================
-
-In the shift mode ``scan_en`` is timed against ``clk`` with 4.0 ns of
-external delay into every scan flop and clock gate test input of both
-clocks (Tournus-MMA interface, section 1). Releases 1.0 to 1.3.1 hold it at
-a constant in both modes, so their switch between the last shift and the
-capture has no figure.
-
-10 Open items
-=============
-
-Release 1.0 is signed off: one ``make signoff`` from a clean checkout gave
-SIGNOFF PASS at both levels, and every project check passed (Tournus-MMA
-release notes, sections 1 and 2). No item is open. The known weaknesses of
-the verification are given in section 4 of the release notes.
-
-Release 1.2 is signed off: one ``make signoff`` from a clean checkout gave
-SIGNOFF PASS at both of the grade's levels, beside releases 1.0 and 1.1, and
-every project check passed (Tournus-MMA release notes, section 6). Its
-views in ``build/handoff-1.2`` come from that run's databases. The margins
-left at the ports are small: ``rd_ready`` into the skid buffer's clock gates
-meets by 13.8 ps in flat timing at SS, so an integration that adds delay on
-``rd_ready`` beyond the budget of section 8.2 should be timed flat.
-
-Release 1.3 (revision B0) was not signed off, since flat timing missed by
-9.8 ps on the ``err_tag`` output ports, 11 readout outputs and the skid
-gates' enables from ``rd_ready`` (Tournus-MMA release notes, section 7).
-Release 1.3.1 replaces its top and is signed off: one ``make signoff`` from
-a clean checkout gave SIGNOFF PASS at both of its levels, beside releases
-1.0, 1.1 and 1.2, and every project check passed, flat timing included
-(release notes, section 8). Its views in ``build/handoff-1.3.1`` come from
-that run's databases. The margin left in flat timing is small on
-``rd_ready`` (0.5 ps at SS, section 9.3), so an integration that adds delay
-on ``rd_ready`` beyond its budget should time that path flat.
-
-Release 1.3.2 mends five faults at the ports that releases 1.0 to 1.3.1
-carry (section 9.4) and times ``scan_en`` in the shift mode. It is not
-signed off: one ``make signoff`` from a clean checkout gave SIGNOFF PASS at
-both of its levels, and every project check passed but the strip's clock
-tree, 0.6 ps over its spread and 0.1 ps over its slew limit, and the reach
-of the tile's spare cells, which leaves one register 23.8 um from a
-cluster (release notes, section 9). Neither touches the ports or their
-budgets. Its views in ``build/handoff-1.3.2`` come from that run's
-databases. Flat timing meets by 15.7 ps (setup) and 2.4 ps (hold).
+Release 1.3.2 is not signed off: one ``make signoff`` from a clean checkout
+(release run R7) gave SIGNOFF PASS at both of its levels, and every project
+check passed but the strip's clock tree, 0.6 ps over its spread and 0.1 ps
+over its slew limit, and the reach of the tile's spare cells, which leaves
+one register 23.8 um from a cluster (Tournus-MMA release notes, section 9).
+Neither touches the ports or their budgets. Its views in
+``build/handoff-1.3.2`` come from that run's databases. Flat timing meets by
+15.7 ps (setup) and 2.4 ps (hold).

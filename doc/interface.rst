@@ -20,15 +20,17 @@ specification.
 
 Every port is sampled or driven on the rising edge of its clock. The ports
 of ``mma_top`` are given in the following table. Budgets are external delays
-in the func mode (Tournus-MMA specification, section 12.2), and scan ports
+in the func mode (Tournus-MMA specification, section 12.2) of a core at
+1.0667 GHz. A core at 1.2 GHz (0.8333 ns) takes 8/9 of each, rounded up to
+the picosecond (Tournus-MMA integration notes, section 2.2). Scan ports
 take 4.0 ns in the shift mode. ``scan_en`` is timed in the shift mode
 alone, against ``clk`` into the scan flops and clock gate test inputs of
-both clocks, from release 1.3.2 on.
+both clocks.
 
 ==================  ===  =====  =====  ============  =======  ==============================================
 Port                Dir  Width  Side   Clock         Budget   Meaning
 ==================  ===  =====  =====  ============  =======  ==============================================
-``clk``             in   1      north                         core clock, 0.9375 ns
+``clk``             in   1      north                         core clock, 0.9375 ns or 0.8333 ns
 ``rst_n``           in   1      north  async                  core reset, active low
 ``op_valid``        in   1      north  ``clk``       420 ps   operation valid
 ``op_data``         in   64     north  ``clk``       420 ps   operation word (section 1.1)

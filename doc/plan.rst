@@ -1281,11 +1281,7 @@ The make targets of the grade are given in the following table.
 =====================  ===================================================================
 Target                 Content
 =====================  ===================================================================
-``signoff-g1200``      the grade alone: layout, sign-off of both levels and its checks
-``signoff``            releases 1.0 and 1.1 and the grade, the grade's chain beside the
-                       chain of 1.0 and ECO 1, then the checks of all three
-``handoff``            the views of every release, those of the grade in
-                       ``build/handoff-1.2``
+``g1200-TARGET``       any level or check target with the grade's sources and settings
 ``g1200-proof``        the four checks of the grade's RTL
 ``g1200-proof-bad``    the same checks on the faulty copy, which must fail
 =====================  ===================================================================
@@ -1468,10 +1464,9 @@ Target                    Content
                           and utilization
 ``b0-west-congestion``    the routed track use over the strip's west end
 ``b0-doc-images``         the routed top and the placement of both levels with the spares
-``signoff``               every release, the chain of B0 beside those of the grade and of
-                          1.0 and ECO 1, then the checks of all four
-``handoff``               the views of every release, those of B0 (release 1.3.1) in
-                          ``build/handoff-1.3.1``
+``signoff``               release 1.3.2: both levels to GDS, their sign-off and the checks
+                          of ``b0-checks``
+``handoff``               the views of release 1.3.2 in ``build/handoff-1.3.2``
 ========================  ===================================================================
 
 17.6 West port stage (release 1.3.1)

@@ -7,22 +7,58 @@
 Tournus-MMA release notes
 =========================
 
-Release 1.0 is the Tournus-MMA unit of commit e0e4421: 16 copies of the
-hardened tile ``mma_tile`` under the top ``mma_top``, in ASAP7 at
-1.0667 GHz (SS, 0.63 V, 100 C). It was built by one ``make signoff`` from a
-clean checkout of that commit, with an empty build folder, and the hand-off
-views by ``make handoff`` from the same build (run R1). The run took
-57 minutes for ``make signoff`` (layout of both levels, sign-off of both levels and the project checks) and 25 s for ``make handoff`` on 15 cores.
-Release 1.0 is signed off. A release is signed off only when the sign-off
+Tournus-MMA is the residue-checked INT8 outer-product unit of a server core,
+built in ASAP7 as 16 copies of the hardened tile ``mma_tile`` under the top
+``mma_top``. Release 1.3.2 is the one release offered for integration. It
+is revision B0 at 1.2 GHz (0.8333 ns at SS, 0.63 V, 100 C) with five mends
+at the ports and ``scan_en`` timed in the shift mode, and it serves cores at
+1.0667 GHz as well as cores at 1.2 GHz, for the reason that the Tournus-MMA
+integration notes give at their head. It is not signed off, because two
+project checks missed in release run R7 by less than a picosecond or by one
+register (section 9). A release is signed off only when the sign-off
 command gives SIGNOFF PASS at both of its levels and every project check
-passes, as both did in run R1.
+passes.
 
-Each later release run rebuilt the earlier releases beside the new one, so
-run R2 built releases 1.0 and 1.1, run R3 releases 1.0 to 1.2 and run R5
-releases 1.0 to 1.3.
+Releases 1.0 to 1.3.1 are withdrawn from integration, because they carry
+the five faults at the ports that section 9 lists. One of them can lose
+data. In those releases the top's pending parity injection reads the ring's
+tag and replay flag live on ``ring_clk``, so a ring update near a ``clk``
+edge while an injection is pending can make the tiles accumulate a MAC
+twice with no error. The state of each release is given in the following
+table.
 
-1 Sign-off and targets
-======================
+=======  =====================================  ==============  ======================  ========
+Release  Content                                Integration     Cores                   Sections
+=======  =====================================  ==============  ======================  ========
+1.0      the unit at 1.0667 GHz                 withdrawn       none                    1 to 4
+1.1      ECO 1, the count clear through the     withdrawn       none                    5
+         ring
+1.2      speed grade 1200, the function of 1.1  withdrawn       none                    6
+         at 1.2 GHz
+1.3      revision B0                            withdrawn       none                    7
+1.3.1    revision B0 with the west port stage   withdrawn       none                    8
+1.3.2    revision B0 with five mends at the     offered         1.0667 GHz and 1.2 GHz  9
+         ports and ``scan_en`` timed
+=======  =====================================  ==============  ======================  ========
+
+Release runs R2 to R6 rebuilt the earlier releases beside the new one, so
+run R2 built releases 1.0 and 1.1, run R3 releases 1.0 to 1.2, run R5
+releases 1.0 to 1.3 and run R6 releases 1.0 to 1.2 and 1.3.1. Run R7 built
+release 1.3.2 alone.
+
+1 Sign-off and targets of release 1.0
+=====================================
+
+Release 1.0 is the Tournus-MMA unit of commit e0e4421, in ASAP7 at
+1.0667 GHz (SS, 0.63 V, 100 C). It is withdrawn from integration, because
+it carries the five faults of section 9 (see the table at the head of these
+notes). It was built by one ``make signoff`` from a clean checkout of that
+commit, with an empty build folder, and the hand-off views by ``make
+handoff`` from the same build (run R1). The run took 57 minutes for ``make
+signoff`` (layout of both levels, sign-off of both levels and the project
+checks) and 25 s for ``make handoff`` on 15 cores. Release 1.0 is signed
+off, since both levels gave SIGNOFF PASS and every project check passed in
+run R1.
 
 The verdicts of the sign-off command at both levels are given in the
 following table.
@@ -196,8 +232,8 @@ The routed tile is shown in ``doc/images/mma_tile.png``. The placement of
 the tile and of the strip, with cells coloured by unit, is shown in
 ``doc/images/mma_tile_units.png`` and ``doc/images/mma_top_strip_units.png``.
 
-2 Project checks
-================
+2 Project checks of release 1.0
+===============================
 
 ``make signoff`` ends with the project's own checks (``make checks``).
 Their results in run R1 are given in the following table.
@@ -216,8 +252,8 @@ retry_gate          ``test=retry`` passes on both routed netlists in 8,703 cycle
 power_ratios        idle 6.5% (max 15%), partial 32.3% (max 35%) of full load
 ==================  ==============================================================
 
-3 Deliverables
-==============
+3 Deliverables of release 1.0
+=============================
 
 ``make handoff`` wrote the views of the following table into
 ``build/handoff/`` from the routed databases that run R1 signed off. None of
@@ -260,8 +296,8 @@ Release 1.0 completes the following work:
 * the project's own checks (``signoff/checks/``, ``make checks``), each seen
   to fail on a bad input (``make checks-bad``).
 
-4 Open items
-============
+4 Open items of release 1.0
+===========================
 
 No check of the sign-off command or of the project is open, and
 ``signoff/pending`` is empty. The following weaknesses are known and listed
@@ -295,7 +331,9 @@ here.
 
 Release 1.1 is the unit of commit 9dd75df with the count clear through the
 ring (Tournus-MMA specification, section 7.5, and interface, section 5.4),
-built as ECO 1 on the routed databases of release 1.0. One ``make signoff``
+built as ECO 1 on the routed databases of release 1.0. It is withdrawn from
+integration, because it carries the five faults of section 9 (see the table
+at the head of these notes). One ``make signoff``
 from a clean checkout of that commit, with an empty build folder and the
 specification's limits beside it, rebuilt release 1.0, signed it off, built
 ECO 1 on its databases, signed that off and ran the project checks on both
@@ -417,7 +455,9 @@ top in runs E4 and E5, against the bench's budget of 40 s.
 
 Release 1.2 is the unit at speed grade 1200, 1.2 GHz at the SS corner, with
 the function of release 1.1 (Tournus-MMA specification, section 16), in the
-unit of commit 0e3bcbc. It is signed off. Both levels were laid out afresh
+unit of commit 0e3bcbc. It is signed off. It is withdrawn from integration,
+because it carries the five faults of section 9 (see the table at the head
+of these notes). Both levels were laid out afresh
 from the 1.1 sources with ``eco/g1200.patch``, which decodes each tile's T0
 gate enable in the strip and drives it on the tile pin ``ctl_enable``, and
 which ``make g1200-proof`` proves equal to the 1.1 RTL. The top's ECO stage
@@ -572,7 +612,9 @@ Release 1.3 is revision B0 (Tournus-MMA specification, section 17): the
 function of release 1.2, laid out again with spare-cell clusters at both
 levels, a top ``clk`` trunk and H-tree built by script, and a strip
 lowered from 24 um to 20.25 um, which gives a top of 362.394 um x
-383.130 um. It is not signed off, because one project check misses. Its
+383.130 um. It is not signed off, because one project check misses. It is
+withdrawn from integration, because it carries the five faults of section 9
+(see the table at the head of these notes). Its
 settings are in ``flow/b0/`` and its build folders in ``build/b0/``, its
 sign-off configurations are ``signoff/mma_tile_b0.toml`` and
 ``signoff/mma_top_b0.toml``, and its runs are recorded in ``runs/b0.rst``.
@@ -703,7 +745,9 @@ stage, the error collector's port registers and the retry sequencer's
 ``retry_active`` stand in a region of 52.542 um x 20.250 um at the strip's
 west end, next to the ``err_*`` and ``rd_*`` pins (Tournus-MMA
 specification, section 17.6). The RTL, pins, outline, tile, constraints,
-modes and budgets are those of release 1.3, and the tile is unchanged. Its
+modes and budgets are those of release 1.3, and the tile is unchanged. It
+is withdrawn from integration, because it carries the five faults of
+section 9 (see the table at the head of these notes). Its
 runs are recorded in ``runs/b0_131.rst``. It is signed off: release run
 R6 (``runs/release_r6.rst``), one ``make signoff`` from a clean checkout of
 commit 401b554 with an empty build folder and the specification's limits
@@ -820,10 +864,32 @@ Known weaknesses and open items of release 1.3.1:
 Release 1.3.2 is revision B0 with five mends of the RTL at the ports and
 ``scan_en`` timed in the shift mode (Tournus-MMA specification, section
 17.7). Its pins, outline, clocks and port budgets are those of release
-1.3.1. Releases 1.0 to 1.3.1 carry the five faults and hold ``scan_en`` at
-a constant in both modes, and the Tournus-MMA integration notes, section
-9.4, list what they show at the ports. Both levels were laid out again from the
-mended sources, and the runs are recorded in ``runs/b0_132.rst``.
+1.3.1. It is the one release offered for integration, for cores at
+1.0667 GHz and at 1.2 GHz (see the table at the head of these notes). Both
+levels were laid out again from the mended sources, and the runs are
+recorded in ``runs/b0_132.rst``.
+
+Releases 1.0 to 1.3.1 carry five faults at the ports, in which they depart
+from the Tournus-MMA interface, and they hold ``scan_en`` at a constant in
+both modes, so their switch between the last shift and the capture has no
+figure. What they show at the ports is given in the following table.
+Release 1.3.2 behaves as the interface states. The last case can lose data,
+as the head of these notes explains.
+
+==============================================  ==========================================================
+Case                                            Releases 1.0 to 1.3.1
+==============================================  ==========================================================
+``rst_n`` falls while ``err_retry`` or          the flag stays 1 through the first ``clk`` edge in reset
+``err_fatal`` is 1                              and falls at the second
+one residue error, with younger MACs on the     the tile's residue count rises by up to 4
+same cell before the abort
+checkpoint event with a MAC accepted at E-1     ``err_tag`` is 0, not the MAC's tag
+and nothing older in flight
+top parity arm reaching ``clk`` before the      the injection fires on the next MAC with the tag
+initial clear has committed
+ring update or ring reset while a top parity    the MAC compared against the ring's current tag and
+injection is pending                            replay bit takes the injection
+==============================================  ==========================================================
 
 The mends and the test that each got are given in the following table.
 Each test fails on release 1.3.1's RTL and passes on release 1.3.2's

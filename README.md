@@ -7,9 +7,12 @@ sixteen signed bytes and adds their outer product into a 16 x 16 array of
 modulo-3 residue, every operand byte by parity, and every committed value is
 kept in a SEC-DED checkpoint, so that an error is repaired by a restore and a
 replay. Results drain over a 128-bit readout with ECC in 64 beats. The unit is
-built in ASAP7 at 1.0667 GHz (0.9375 ns, SS, 0.63 V, 100 C) as 16 copies of
-one hardened tile (`mma_tile`) under a top level (`mma_top`) with a control
-strip along its north edge.
+built in ASAP7 as 16 copies of one hardened tile (`mma_tile`) under a top
+level (`mma_top`) with a control strip along its north edge. Release 1.3.2,
+the one release offered, is built and timed for sign-off at 1.2 GHz
+(0.8333 ns, SS, 0.63 V, 100 C), and it serves cores at 1.0667 GHz as well
+as cores at 1.2 GHz, for the reason given at the head of
+`doc/integration.rst`.
 
 ![Routed top of release 1.3.2](doc/images/mma_top_b0.png)
 
@@ -21,11 +24,11 @@ tiles under the control strip.
 
 Release 1.3.2 is revision B0 (speed grade 1200, 0.8333 ns) with five
 mends of the RTL at the ports and `scan_en` timed in the shift mode
-(`doc/plan.rst` section 17.7, `doc/integration.rst` section 9.4, runs in
+(`doc/plan.rst` section 17.7, `doc/release.rst` section 9, runs in
 `runs/b0_132.rst`). Releases 1.0 to 1.3.1 carry the five faults and leave
-`scan_en` untimed; the mends are in release 1.3.2 alone. Each mend has a
-test that fails on release 1.3.1's RTL and passes on release 1.3.2's
-(`make b0-mend-tests`).
+`scan_en` untimed, so they are withdrawn from integration. The mends are in
+release 1.3.2 alone. Each mend has a test that fails on release 1.3.1's RTL
+and passes on release 1.3.2's (`make b0-mend-tests`).
 
 Release 1.3.2 is **not signed off**: one `make signoff` from a clean
 checkout of commit c368fc3 with an empty build folder (release run R7,
@@ -73,21 +76,24 @@ The open items of earlier releases are in `doc/release.rst`.
 
 ## Releases
 
-The releases are listed in the following table. The full table of targets
-and results of each release is in the Tournus-MMA release notes
+Release 1.3.2 is the one release offered for integration, for cores at
+1.0667 GHz and at 1.2 GHz. Releases 1.0 to 1.3.1 are withdrawn from
+integration, because they carry the five faults at the ports that release
+1.3.2 mends. The releases are listed in the following table. The full table
+of targets and results of each release is in the Tournus-MMA release notes
 (`doc/release.rst`), in the section that the last column gives. `make
-signoff` builds the release delivered, 1.3.2; releases 1.0 to 1.3.1 were
+signoff` builds release 1.3.2. Releases 1.0 to 1.2 and 1.3.1 were last
 signed off by release run R6, at commit 401b554, where `make signoff`
-rebuilds all of them.
+rebuilds them.
 
 | Release | Content | State | Release run | Commit | Release notes |
 |---|---|---|---|---|---|
-| 1.0 | the unit at 1.0667 GHz | signed off | R1 | e0e4421 | sections 1 to 4 |
-| 1.1 | ECO 1, the count clear through the ring | signed off | R2 | 9dd75df | section 5 |
-| 1.2 | speed grade 1200, the function of 1.1 at 1.2 GHz | signed off | R3 | 0e3bcbc | section 6 |
-| 1.3 | revision B0 | not signed off, flat timing -9.8 ps | R5 | d138b39 | section 7 |
-| 1.3.1 | revision B0 with the west port stage | signed off | R6 | 401b554 | section 8 |
-| 1.3.2 | B0 with five mends at the ports and `scan_en` timed | not signed off, clock tree and tile spare reach | R7 | c368fc3 | section 9 |
+| 1.0 | the unit at 1.0667 GHz | signed off in R1; withdrawn from integration (five faults, release notes section 9) | R1 | e0e4421 | sections 1 to 4 |
+| 1.1 | ECO 1, the count clear through the ring | signed off in R2; withdrawn from integration (five faults, release notes section 9) | R2 | 9dd75df | section 5 |
+| 1.2 | speed grade 1200, the function of 1.1 at 1.2 GHz | signed off in R3; withdrawn from integration (five faults, release notes section 9) | R3 | 0e3bcbc | section 6 |
+| 1.3 | revision B0 | not signed off in R5, flat timing -9.8 ps; withdrawn from integration (five faults, release notes section 9) | R5 | d138b39 | section 7 |
+| 1.3.1 | revision B0 with the west port stage | signed off in R6; withdrawn from integration (five faults, release notes section 9) | R6 | 401b554 | section 8 |
+| 1.3.2 | B0 with five mends at the ports and `scan_en` timed | offered for cores at 1.0667 GHz and 1.2 GHz; not signed off, clock tree and tile spare reach | R7 | c368fc3 | section 9 |
 
 ## Layout of the repository
 
@@ -117,24 +123,24 @@ the checkout. The make commands are given in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which runs the tests of release 1.3.2's mends against release 1.3.1 and lock, design, bench, mutants and coverage of both B0 levels, beside release 1.0's tile through global placement with its stage checks and equivalence, early sign-off of both levels and the floorplan checks with their bad inputs, and ends with a line 'N passed, N failed' (19 minutes from a clean checkout on 15 cores) |
+| `make ci` | the test command: the tests of release 1.3.2's mends against release 1.3.1's RTL, then lock, design, bench, mutants and coverage of both levels, beside the tile through global placement with its stage checks and equivalence, early sign-off of both levels and the floorplan checks with their bad inputs, all on release 1.3.2; it ends with a line 'N passed, N failed' |
 | `make model` | the Murphi models (outside CI) |
-| `make tile-route`, `make tile-eco`, `make tile-gds`, `make tile-views` | the tile to routing, through its ECO stage, to GDS, and its LEF and Liberty views |
-| `make top-place`, `make top-route`, `make top-eco`, `make top-gds` | the top through placement, routing, its ECO stage and GDS |
-| `make signoff` | release 1.3.2 (revision B0) to GDS at both levels, its sign-off at both levels (`SIGNOFF_FLAGS=--record` renews their rows of `runs/signoff.csv`), then the project's own checks on it (`make b0-checks`) |
-| `make signoff-earlier` | releases 1.0 to 1.2 as this tree builds them: release 1.0 with ECO 1 on its databases and the speed grade 1200 beside them, with their sign-off and checks; the grade reads release 1.3.2's shift constraints here, and the sign-off of record of all three is release run R6 at commit 401b554 |
+| `make signoff` | release 1.3.2 to GDS at both levels, its sign-off at both levels (`SIGNOFF_FLAGS=--record` renews their rows of `runs/signoff.csv`), then the project's own checks on it (`make b0-checks`) |
+| `make handoff` | the hand-off views of release 1.3.2 in `build/handoff-1.3.2/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and of the top's Liberty models against flat timing at the ports (`compare.rpt`) |
+| `make handoff-bad` | both hand-off checks on broken copies, where they must fail |
+| `make b0-layout` | both levels of release 1.3.2 to GDS, with the tile's views |
+| `make b0-TARGET` | any level or check target of release 1.3.2, such as `b0-tile-route`, `b0-top-eco`, `b0-checks` or `b0-checks-bad` |
 | `make b0-mend-tests` | each test of release 1.3.2's mends alone on release 1.3.1's RTL, where it must fail, and on release 1.3.2's, where it must pass |
-| `make checks`, `make checks-bad` | the project's own checks, and each of them on its bad input |
-| `make eco1` | ECO 1: the patched sources in `build/eco1/src`, synthesis, the ECO stage of the tile, its views and abstract check, then the top's ECO stage and both GDS |
-| `make signoff-g1200` | speed grade 1200 alone, with both levels to GDS, their sign-off and the project checks at the grade (`make g1200-checks`) |
-| `make g1200-proof`, `make g1200-proof-bad` | the grade's RTL proof against release 1.1, and its bad case |
-| `make signoff-b0` | revision B0 (release 1.3.2) alone, with both levels to GDS, their sign-off and the project checks on B0 with the spare-cell and floorplan checks (`make b0-checks`) |
-| `make b0-strip-height`, `make b0-eco2-spares`, `make b0-gate-trees`, `make b0-doc-images` | B0's strip height, spares for ECO 2, gate trees and pictures |
-| `make b0-check-west-stage` | the place, width, members and utilization of the west port stage's region on the routed B0 top, while `make b0-check-west-stage-bad` fails on a register planted outside it |
+| `make b0-power-report` | `doc/power_b0.rst` from the workload power runs of `make b0-checks` |
+| `make b0-strip-height`, `make b0-eco2-spares`, `make b0-gate-trees`, `make b0-doc-images` | the strip height, the spares for ECO 2, the gate trees and the pictures |
+| `make b0-check-west-stage` | the place, width, members and utilization of the west port stage's region on the routed top, while `make b0-check-west-stage-bad` fails on a register planted outside it |
 | `make b0-west-stage-size` | the stage's size by query on a routed top, which gave the region's width in `flow/b0/west_stage_size.rpt` |
 | `make b0-west-congestion` | the routed track use over the strip's west end (`doc/images/mma_top_b0_west_congestion.png`) |
-| `make g1200-TARGET`, `make b0-TARGET` | any level or check target at the grade or on B0 |
-| `make handoff` | the hand-off views of release 1.3.2 from B0's routed levels in `build/handoff-1.3.2/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and of the top's Liberty models against flat timing at the ports (`compare.rpt`); `make handoff-earlier` writes those of releases 1.0 to 1.2 |
-| `make handoff-bad` | both hand-off checks on broken copies, where they must fail |
-| `make power-report` | `doc/power.rst` from the workload power runs of `make checks` |
-| `make doc-images`, `make doc-placement` | the layout pictures and the placement pictures by unit |
+| `make g1200-proof`, `make g1200-proof-bad` | the four checks of the grade's RTL, on which release 1.3.2 builds, and the same checks on a faulty copy, which must fail |
+
+The make rules of releases 1.0 to 1.3.1, which are withdrawn, are not part
+of this tree's build. They run at commit 401b554, where `make signoff`
+rebuilds releases 1.0 to 1.2 and 1.3.1 (release run R6), and at commit
+d138b39 for release 1.3 (release run R5). The scripts of ECO 1's metal
+change (`flow/mma_tile/eco1.mk`, `eco1.tcl` and their twins under
+`flow/mma_top/`) stay in the tree, outside the build and CI.

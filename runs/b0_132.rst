@@ -136,12 +136,58 @@ N42's settings by ``make`` in the project's build folder, with equal DEFs
 (tile 08c814fd, top a110eaae), and is the layout of release 1.3.2.
 Release run R7 rebuilt both byte-identical (``runs/release_r7.rst``).
 
-4 Not run or left open
+4 Reach over the core, the tap tree's wires and the budgets' reference, run N45
+-------------------------------------------------------------------------------
+
+Run N45 is ``make b0-layout`` at 8 threads in a folder of its own, with
+three changes against N44:
+
+* the tile adds spare clusters until every point of the core, on a 1 um
+  grid, lies within 18 um of a placed cluster (25 clusters in place of 23),
+  since the timing-driven placement had moved the ring reset register out of
+  the reach that the first placement gave it;
+* the strip tap's tree gets a repeater on every wire from a builder's buffer
+  over 60 um (two wires in N45), since N44's 72.8 um wire gave 83.4 ps;
+* each replay buffer entry gate whose registers come over 10 ps after the
+  strip's mean, by the placement estimate, takes its clock from one level up
+  the builder's tree. On N42's tree the estimate put entries 1, 9, 7, 0, 3
+  and 5 11 to 28 ps late. N45's tree, read at the end of its clock tree
+  stage, had all twelve within -8.4 to +0.2 ps, and no gate moved.
+
+The spare and clock checks passed, and flat timing missed setup::
+
+    CHECK spares PASS reach: 15.8 um from g_row[3].g_col[0].u_cell/hist2[12]$_DFF_P_ to cluster cell_3_0 (max 20 um, 5396 registers) mma_tile
+    CHECK spares PASS reach: 21.9 um from u_input/col_data[33]$_DFF_P_ to cluster strip_05 (max 25 um, 7231 registers) mma_top
+    CHECK clock_tree PASS spread 39.3 ps (max 41.7, func_ss clk), offset 12.3 ps (max 41.7, func_ss clk), slew 79.9 ps (max 83.3, func_ss clk), ...
+    CHECK flat_timing FAIL worst setup slack -5.8 ps, worst hold slack 2.4 ps over 4 runs (top routed)
+
+The misses were ``err_retry`` (-5.8 ps) and ``err_fatal`` (-3.1 ps) at
+SS, from the core reset synchronizer through the mask of release 1.3.2 and
+three hold buffers (95 ps) that the global route stage had put on each
+output. The SDC counts the port budgets from the register whose arrival
+lies nearest the tree's mean at every corner, and picks it as the SDC is
+read. The routing and ECO stages read it on opening, before any wire was
+priced, so the pick went by cell delays alone. With the extracted wires
+that register (``u_readout/g_capture[3].g_tile[0].word[10]``) stood at
+274.3 ps at FF against the strip's mean of 236.2 ps, and the output hold
+checks were 38 ps too strict: the route stage's repair saw ``err_resend``
+28.7 ps short of hold and padded the error outputs. Read again after
+extraction, the SDC picks ``u_replay_buffer/g_entry[2].row_data[83]``
+(252.9 ps at FF), and the top's own timing of ``err_retry`` agrees with
+flat timing (-4.1 ps against -5.8 ps). Every stage of both levels now
+reads the SDC again once its wires are priced, ahead of its repairs
+(``count_budgets_from_wires``). The next layout of these settings is that
+of release run R8 (``runs/release_r8.rst``).
+
+5 Not run or left open
 ----------------------
 
-The misses of N42 stand in ``signoff/pending``. A slew-driven repair of the
-strip's tree and a balance of the trunk that takes the tiles' insertion
-into the spread were not tried. Why the top's repair on extracted wires
+Release run R8 laid out release 1.3.2 with the changes of section 4 and
+passed every check, so the misses of N42 left ``signoff/pending``. A
+slew-driven repair of the strip's tree and a balance of the trunk that
+takes the tiles' insertion into the spread were not tried. The entry
+gates' balance moved no gate in N45 or R8, so it has not been seen to act
+on a routed top. Why the top's repair on extracted wires
 undoes most rounds in some layouts (N34, N36, N38, N41) and keeps them in
 others (N35, N40) was not traced; its undone rounds each lost 150 to
 300 ps of setup while mending slew at the tiles' operand inputs.

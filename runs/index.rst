@@ -131,4 +131,6 @@ N42     both    ECO        +16.6        0         +2.4    --        --      --  
 NW20    top     sign-off   +26.9        0         +2.1    --        --      --          b0_132.rst (N40 and N42's top; passes)
 N44     both    rebuild    +16.6        0         +2.4    --        --      --          b0_132.rst (release 1.3.2 layout, same DEFs as N42)
 R7      both    release    +26.9 (top)  0         +2.1    --        0       4,999.4     release_r7.rst (2 of 2 SIGNOFF PASS, 2 checks miss)
+N45     both    rebuild    +23.6        0         +2.4    --        --      --          b0_132.rst (reach over the core, tap repeaters; flat setup -5.8 ps)
+R8      both    release    +42.5 (top)  0         +1.1    --        0       4,615.0     release_r8.rst (2 of 2 SIGNOFF PASS, every check passes)
 ======  ======  =========  ===========  ========  ======  ========  ======  ==========  =======================================

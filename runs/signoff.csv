@@ -30,19 +30,19 @@ mma_tile_b0,bench_partial_macs_per_cycle,64
 mma_tile_b0,bench_partial_start_ns,101.246
 mma_tile_b0,bench_steady_end_ns,1100.37
 mma_tile_b0,bench_steady_start_ns,101.246
-mma_tile_b0,cell_area_um2,3889.99
+mma_tile_b0,cell_area_um2,3888.43
 mma_tile_b0,core_area_um2,6130.89
 mma_tile_b0,die_area_um2,6480.25
 mma_tile_b0,excepted_endpoints,136
 mma_tile_b0,exceptions,9
-mma_tile_b0,hold_slack_ns,0.0076
+mma_tile_b0,hold_slack_ns,0.009963
 mma_tile_b0,max_delays_ns,0.8333
 mma_tile_b0,period_ns,0.8333
-mma_tile_b0,power_mw,17.74
-mma_tile_b0,setup_slack_ns,0.023341
+mma_tile_b0,power_mw,17.7144
+mma_tile_b0,setup_slack_ns,0.029228
 mma_tile_b0,synth_cells,22393
-mma_tile_b0,timed_endpoints,27654
-mma_tile_b0,wire_length_um,116426
+mma_tile_b0,timed_endpoints,27666
+mma_tile_b0,wire_length_um,115518
 mma_tile_eco1,bench_cycles,1412
 mma_tile_eco1,bench_idle_end_ns,1260
 mma_tile_eco1,bench_idle_start_ns,135
@@ -118,19 +118,19 @@ mma_top_b0,bench_partial_macs_per_cycle,64
 mma_top_b0,bench_partial_start_ns,101.246
 mma_top_b0,bench_steady_end_ns,1100.37
 mma_top_b0,bench_steady_start_ns,101.246
-mma_top_b0,cell_area_um2,4999.35
+mma_top_b0,cell_area_um2,4615.02
 mma_top_b0,core_area_um2,138844
 mma_top_b0,die_area_um2,138844
 mma_top_b0,excepted_endpoints,204
 mma_top_b0,exceptions,13
-mma_top_b0,hold_slack_ns,0.002069
+mma_top_b0,hold_slack_ns,0.00113
 mma_top_b0,max_delays_ns,0.8333
 mma_top_b0,period_ns,0.8333
-mma_top_b0,power_mw,300.793
-mma_top_b0,setup_slack_ns,0.026933
-mma_top_b0,synth_cells,15366
+mma_top_b0,power_mw,299.023
+mma_top_b0,setup_slack_ns,0.042513
+mma_top_b0,synth_cells,15294
 mma_top_b0,timed_endpoints,40189
-mma_top_b0,wire_length_um,643163
+mma_top_b0,wire_length_um,629035
 mma_top_eco1,bench_cycles,1412
 mma_top_eco1,bench_idle_end_ns,1260
 mma_top_eco1,bench_idle_start_ns,135

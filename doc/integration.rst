@@ -28,8 +28,8 @@ budgets. There every port path keeps at least as much time inside the block
 internal path has 104 ps more, hold does not depend on the period, and the
 limit on the clock tree's spread, 5% of the period, is looser. For these
 reasons the timing at 0.8333 ns covers cores at 1.0667 GHz, but no sign-off
-of release 1.3.2 at 1.0667 GHz was run. Release 1.3.2 is not signed off,
-for the two open items of section 8.
+of release 1.3.2 at 1.0667 GHz was run. Release 1.3.2 is signed off at
+0.8333 ns by release run R8.
 
 Releases 1.0 to 1.3.1 are withdrawn from integration, because they carry
 five faults at the ports that release 1.3.2 mends (Tournus-MMA release
@@ -114,7 +114,7 @@ the ``err_*`` and ``rd_*`` pins (Tournus-MMA specification, section 17.6).
 The region holds the six skid entries with their clock gates, the port
 registers of ``rd_data``, ``rd_ecc``, ``rd_valid``, ``rd_last`` and
 ``err_*``, the output multiplexer, the two ECC encoders and the reset
-gating, 944 registers and 8 clock gates in all, and 51.1% of its area is
+gating, 944 registers and 8 clock gates in all, and 50.6% of its area is
 used on the routed top. The readout's capture and correction registers lie
 between the tiles and the region.
 
@@ -126,7 +126,7 @@ their budgets should therefore time those paths flat.
 1.4 Spare cells
 ---------------
 
-Each tile holds 23 clusters of spare cells, 395 cells in all, and the strip
+Each tile holds 25 clusters of spare cells, 429 cells in all, and the strip
 12 clusters of 208 cells, for metal-only fixes (Tournus-MMA specification,
 sections 17.1 and 17.7). Spare inputs are tied inside the block and spare
 outputs are open, so they add no port, no path and no load at the block's
@@ -225,9 +225,9 @@ Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
 Each budget counts from the mean arrival of its clock at the block's own
 registers, not from the clock pin. In the routed block that arrival is
-387.8 ps after the pin for ``clk`` and 388.4 ps for ``ring_clk`` at SS, and
-244.3 ps and 238.8 ps at FF. The hand-off constraints name the register
-nearest the mean arrival at SS, from which the budgets count. The chip's
+370.2 ps after the pin for ``clk`` and 425.2 ps for ``ring_clk`` at SS.
+The hand-off constraints name the register nearest the mean arrival at SS,
+from which the budgets count. The chip's
 clock tree must therefore reach the block's clock pins earlier than the
 core registers that talk to the block, by about these figures. The Liberty
 views of section 7 carry the arcs from the pins.
@@ -251,12 +251,12 @@ FF     fast     0.77 V  0 C          Liberty and SPEF of top and tile
 TT     typical  0.70 V  25 C         Liberty of the tile
 =====  =======  ======  ===========  =================================
 
-The sign-off runs of release run R7, at 0.8333 ns, gave a worst setup slack
-of +23.3 ps and a worst hold slack of +7.6 ps at the tile, and +26.9 ps and
-+2.1 ps at the top, over both modes and corners. Flat timing across the
+The sign-off runs of release run R8, at 0.8333 ns, gave a worst setup slack
+of +29.2 ps and a worst hold slack of +10.0 ps at the tile, and +42.5 ps and
++1.1 ps at the top, over both modes and corners. Flat timing across the
 hierarchy, with the tile netlists and their parasitics in place of the tile
-views and the clocks propagated through both levels' trees, gave +15.7 ps
-and +2.4 ps.
+views and the clocks propagated through both levels' trees, gave +21.1 ps
+and +1.7 ps.
 
 Each tile takes an enable, ``ctl_enable``, among its control pins on its
 west edge. The strip drives it from a register, and it enables the tile's
@@ -460,22 +460,22 @@ shifted in.
 =================  ============  ==================================  =====  ========
 Chains             Clock         Contents                            Flops  Inverted
 =================  ============  ==================================  =====  ========
-4·c                ``clk``       tile chain 0 of tile column c       5,376  no
-4·c + k, k ≥ 1     ``clk``       tile chain k of tile column c       5,380  no
+4·c                ``clk``       tile chain 0 of tile column c       5,380  no
+4·c + k, k ≥ 1     ``clk``       tile chain k of tile column c       5,384  no
 16 + c             ``ring_clk``  tile ring chain of tile column c    220    no
 20                 ``clk``       the top's own flops                 1,786  no
 21 to 23           ``clk``       the top's own flops                 1,787  yes
 24                 ``ring_clk``  the top's own ring flops            98     no
 =================  ============  ==================================  =====  ========
 
-A tile holds 1,344 flops in its chain 0, 1,345 in each of its chains 1 to 3
-and 55 in its ring chain. Tile chains 1 to 3 and the tile ring chain invert,
-and four tiles in series cancel that. The block scans 94,189 flops in all.
+A tile holds 1,345 flops in its chain 0, 1,346 in each of its chains 1 to 3
+and 55 in its ring chain. Tile chain 0 and the tile ring chain invert, and
+four tiles in series cancel that. The block scans 94,253 flops in all.
 
 In the shift mode both clocks run at 100 MHz with ``scan_en`` at 1, and the
 clock gates are open through their test enable. The longest chain holds
-5,380 flops. One load, overlapped with the unload of the previous pattern,
-therefore takes 5,380 shifts or 53.8 us at 10 ns. The shift simulation holds
+5,384 flops. One load, overlapped with the unload of the previous pattern,
+therefore takes 5,384 shifts or 53.8 us at 10 ns. The shift simulation holds
 both resets high and pulses both clocks together, and that is the tested
 condition.
 
@@ -539,14 +539,14 @@ of its 0.70 V supply.
 =======  =====  ========  ==================
 Level    Share  Measured  Run
 =======  =====  ========  ==================
-tile     0.5%   0.41%     R7
-top      2.5%   2.03%     R7
-in all   3%     2.44%     R7, both added
+tile     0.5%   0.35%     R8
+top      2.5%   2.03%     R8
+in all   3%     2.38%     R8, both added
 =======  =====  ========  ==================
 
-At full load the block draws 356.15 mW at the typical corner with ``clk``
-at 0.8333 ns, of which each tile draws 20.93 to 21.12 mW. Idle and partial
-load draw 6.1% and 32.5% of full load. The Tournus-MMA power report of
+At full load the block draws 354.32 mW at the typical corner with ``clk``
+at 0.8333 ns, of which each tile draws 20.92 to 21.10 mW. Idle and partial
+load draw 7.3% and 33.2% of full load. The Tournus-MMA power report of
 release 1.3.2 gives the three workloads. No power figure was taken with
 ``clk`` at 0.9375 ns.
 
@@ -557,8 +557,8 @@ release 1.3.2 gives the three workloads. No power figure was taken with
 ``build/handoff-1.3.2/``. It takes them from the routed databases of both
 levels that ``make signoff`` builds and checks, and it fails when any
 view cannot be written. A hand-off rests on a sign-off run of the same
-databases. For release 1.3.2 that is release run R7, which gave SIGNOFF
-PASS at both levels and left the two open items of section 8. The views are
+databases. For release 1.3.2 that is release run R8, which gave SIGNOFF
+PASS at both levels and passed every project check. The views are
 given in the following table.
 
 =============================================================  ============================================
@@ -594,16 +594,15 @@ and the exceptions of section 2. A chip at 1.0667 GHz times the views with
 its own period of 0.9375 ns and may take the budgets of 1.0667 GHz cores
 (section 2.2). The abstract holds the 575 signal pins of section 1.2 on
 their edges, and the top's timing models agree with flat timing at the
-ports within 1.47 ps, against a limit of 10 ps.
+ports within 1.49 ps, against a limit of 10 ps.
 
 8 Open items
 ============
 
-Release 1.3.2 is not signed off: one ``make signoff`` from a clean checkout
-(release run R7) gave SIGNOFF PASS at both of its levels, and every project
-check passed but the strip's clock tree, 0.6 ps over its spread and 0.1 ps
-over its slew limit, and the reach of the tile's spare cells, which leaves
-one register 23.8 um from a cluster (Tournus-MMA release notes, section 9).
-Neither touches the ports or their budgets. Its views in
-``build/handoff-1.3.2`` come from that run's databases. Flat timing meets by
-15.7 ps (setup) and 2.4 ps (hold).
+Release 1.3.2 is signed off: one ``make signoff`` from a clean checkout
+(release run R8) gave SIGNOFF PASS at both of its levels and passed every
+project check (Tournus-MMA release notes, section 9). Its views in
+``build/handoff-1.3.2`` come from that run's databases. The margins at the
+ports are small: the top's hold meets by 1.1 ps at sign-off and flat
+timing by 21.1 ps (setup) and 1.7 ps (hold). No sign-off at 1.0667 GHz was
+run.

@@ -1429,11 +1429,11 @@ the strip's routing has little spare capacity on that layer.
 within 20 um of the ring segment's control register and of the E2 residue
 error flop, with the share of M2 to M4 that routed wires already use
 between them (``flow/b0/eco2_spares.rpt``). On the tile of release 1.3.2
-the ring cluster lies 7 to 13 um from the control register and holds the
+the ring cluster lies 9 to 14 um from the control register and holds the
 ``ring_clk`` flop, the AO22 and the unscanned pair that ECO 2 needs. The
-cluster of cell (2,3) lies 9 um from the E2 flop and holds its NOR2 and
-inverter. Routes between them use at most 39% of the track length on M2 to
-M4, so a fix is expected to stay on M1 to M4 and their vias. No trial route
+cluster of cell (2,3) lies 9 to 11 um from the E2 flop and holds its NOR2
+and inverter. Routes between them use at most 34% of the track length on M2
+to M4, so a fix is expected to stay on M1 to M4 and their vias. No trial route
 of the ECO nets was made.
 
 17.5 Verification and sign-off
@@ -1587,21 +1587,30 @@ hold through the enable tree's delay, so the top leaves it out. With it,
 the top's repair on extracted wires undid its later rounds and left hold
 at -1.2 ps at sign-off.
 
-Every wire of the strip tap's tree longer than the strip's buffer distance
-(80 um) gets a repeater midway, because the tree builder left two
-first-level buffers 80.6 um and 122.2 um from the tree's root buffer, with
-up to 103.8 ps of slew at SS. The trees below the clock gates are left as
-built. On the final top the spread is 42.3 ps at FF and the worst slew
-83.4 ps at SS, on a 72.8 um wire of the tap's tree, just over their
-limits of section 16.1.
+Every wire of the strip tap's tree from a builder's buffer that is longer
+than 60 um gets a repeater midway (``strip_repeat_distance``), because the
+tree builder can leave first-level buffers over 120 um from the tree's
+root buffer, and a wire of 72.8 um already gives 83.4 ps of slew at SS.
+The trees below the clock gates are left as built. The builder balances
+gated against ungated registers only to within a buffer level, so each
+replay buffer entry gate whose registers come more than 10 ps after the
+strip's mean, by the placement estimate, takes its clock from one level up
+the builder's tree (``gate_balance``). On the top of release 1.3.2 every
+entry gate stands within that window, the spread is 40.4 ps at SS and the
+worst clock slew 72.8 ps, inside the limits of section 16.1.
 
-The tile adds spare clusters where the cell modules' centroids leave
-registers out of reach. Once the configured clusters are placed at the
-first global placement, a cluster is added at the centroid of the
-uncovered registers near the farthest one, until every register lies
-within 18 um of a placed cluster (``spare_reach``), a register whose data
-pin meets a port being taken at the pin. The tile of release 1.3.2 gets
-five such clusters at its east and west edges, 23 in all. Its ring reset
-register, whose data input is the ``ring_rst_n`` pin, is then placed at the
-south-west corner beside its loads and stands 23.8 um from a cluster,
-beyond the tile's bar of 20 um (section 17.5).
+The tile adds spare clusters until every point of its core, on a 1 um grid,
+lies within 18 um of a placed cluster (``spare_reach``,
+``spare_reach_grid``), so that no register can be placed out of reach. The
+clusters of the cell modules' centroids leave the edges and corners
+uncovered, and the tile of release 1.3.2 gets seven clusters there, 25 in
+all. Its farthest register stands 15.8 um from a cluster, within the
+tile's bar of 20 um (section 17.5).
+
+The port budgets of section 12.2 count from the register whose clock
+arrival lies nearest the tree's mean at every corner, which the
+constraints pick as they are read. Every stage from the clock tree on
+reads them again once its wires are priced, ahead of its repairs. Read
+before that, they pick by the cells' delays alone, which can leave the
+register tens of picoseconds from the mean at FF, so that the repairs pad
+outputs for hold and flat timing misses their setup.

@@ -13,9 +13,8 @@ built in ASAP7 as 16 copies of the hardened tile ``mma_tile`` under the top
 is revision B0 at 1.2 GHz (0.8333 ns at SS, 0.63 V, 100 C) with five mends
 at the ports and ``scan_en`` timed in the shift mode, and it serves cores at
 1.0667 GHz as well as cores at 1.2 GHz, for the reason that the Tournus-MMA
-integration notes give at their head. It is not signed off, because two
-project checks missed in release run R7 by less than a picosecond or by one
-register (section 9). A release is signed off only when the sign-off
+integration notes give at their head. It is signed off by release run R8
+(section 9). A release is signed off only when the sign-off
 command gives SIGNOFF PASS at both of its levels and every project check
 passes.
 
@@ -43,8 +42,8 @@ Release  Content                                Integration     Cores           
 
 Release runs R2 to R6 rebuilt the earlier releases beside the new one, so
 run R2 built releases 1.0 and 1.1, run R3 releases 1.0 to 1.2, run R5
-releases 1.0 to 1.3 and run R6 releases 1.0 to 1.2 and 1.3.1. Run R7 built
-release 1.3.2 alone.
+releases 1.0 to 1.3 and run R6 releases 1.0 to 1.2 and 1.3.1. Runs R7 and
+R8 built release 1.3.2 alone, and R8 signed it off.
 
 1 Sign-off and targets of release 1.0
 =====================================
@@ -908,27 +907,31 @@ top parity tag and replay flag copied at the     ``parity_pending``     ``parity
 arm's firing edge
 ===============================================  =====================  ==========================================
 
-Release run R7 (``runs/release_r7.rst``), one ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout of commit c368fc3 with an
+Release run R8 (``runs/release_r8.rst``), one ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 6e7feb0 with an
 empty build folder and the specification's limits beside it, gave SIGNOFF
-PASS at both levels of release 1.3.2 (tile 27 checks, top 29 checks), and
-wrote their rows of ``runs/signoff.csv``. Its final DEFs were byte-identical
-to those of run N44. Of the project's checks on B0 (``make b0-checks``)
-all passed but two: the tile's spare reach and the top's clock tree, each
-short by less than a picosecond or one register, so ``make signoff`` ended
-with exit status 2 and release 1.3.2 is not signed off. ``make handoff``
-built its views in ``build/handoff-1.3.2``.
+PASS at both levels of release 1.3.2 (tile 27 checks, top 29 checks) and
+wrote their rows of ``runs/signoff.csv``, and every project check on B0
+(``make b0-checks``) passed, so ``make signoff`` ended with exit status 0.
+Release 1.3.2 is signed off. ``make handoff`` built its views in
+``build/handoff-1.3.2``. The earlier release run R7, at commit c368fc3,
+missed the tile's spare reach and the strip's clock tree. The layout of R8
+adds spare clusters until every point of the tile's core is within reach,
+puts repeaters on the strip tap tree's wires over 60 um, and reads the SDC
+again in each stage once the wires are priced, so that the port budgets
+count from a register near the mean arrival of the wired tree
+(``runs/b0_132.rst``, section 4).
 
 .. figure:: images/mma_top_b0.png
 
-   The routed top of release 1.3.2 (run N44, rebuilt in run R7).
+   The routed top of release 1.3.2 (release run R8).
 
 .. figure:: images/mma_top_b0_strip_units.png
 
    The strip of release 1.3.2 by unit, the west port stage's region framed.
 
 The targets of release 1.3.2 are compared with the measured results of run
-R7 at commit c368fc3 in the following table.
+R8 at commit 6e7feb0 in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -943,40 +946,39 @@ R7 at commit c368fc3 in the following table.
    * - Sign-off timing
      - every mode and corner at 0.8333 ns, ``scan_en`` timed in the shift
        mode
-     - tile setup +23.3 ps, hold +7.6 ps, top setup +26.9 ps, hold
-       +2.1 ps
+     - tile setup +29.2 ps, hold +10.0 ps, top setup +42.5 ps, hold
+       +1.1 ps
    * - Flat timing across the hierarchy
      - no negative slack
-     - setup +15.7 ps, hold +2.4 ps
+     - setup +21.1 ps, hold +1.7 ps
    * - Clock tree, no clock edits
      - slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the
        mean
-     - **missed**: slew 83.4 ps, 38.9 ps at registers, spread 42.3 ps,
-       strip and tile means 5.7 ps apart
+     - slew 72.8 ps, 42.8 ps at registers, spread 40.4 ps, strip and tile
+       means 19.8 ps apart
    * - West port stage
      - at the strip's west end over its full height, at most 60% used
      - 52.542 um x 20.250 um, every register and gate of the stage inside,
-       51.1% used
+       50.6% used
    * - Spare cells
      - clusters in every cell region and along the strip, inputs tied,
        scan spares in their chains, registers within 20 um (tile) and 25 um
        (strip)
-     - tile 23 clusters of 395 cells, **missed**: one register at 23.8 um,
-       the others within 20 um; strip 12 clusters of 208 cells, within
-       24.3 um
+     - tile 25 clusters of 429 cells, within 15.8 um; strip 12 clusters of
+       208 cells, within 21.9 um
    * - Outlines
      - tile 6,480.25 um², top at most 138,844.02 um²
-     - tile 80.5 um square (63.9%), top 362.394 um x 383.130 um
-       (138,844.01 um²)
+     - tile 80.5 um square with 3,888.4 um² of cells, top 362.394 um x
+       383.130 um (138,844.01 um²)
    * - Static IR drop
      - 0.5% tile, 2.5% top
-     - tile 0.41%, top 2.03% (2.44% in all)
+     - tile 0.35%, top 2.03% (2.38% in all)
    * - Idle and partial-load power
      - 15%, 35% of full load
-     - 6.1%, 32.5% (``doc/power_b0.rst``)
+     - 7.3%, 33.2% of 354.32 mW (``doc/power_b0.rst``)
    * - Gated flops, SLVT cells
      - at least 90%, at most 28%
-     - 95.9%, tile 2.9%, unit 4.0%
+     - 95.9%, tile 4.8%, unit 5.8%
    * - Mutants, coverage
      - 85% of 30, 70% of 20 control, 90% of lines and branches
      - tile 96.7% and 100%, 100% and 100%, top 90% and 95%, 99.8% and 99.0%
@@ -986,15 +988,10 @@ R7 at commit c368fc3 in the following table.
 
 Known weaknesses and open items of release 1.3.2:
 
-* The strip's clock spread is 42.3 ps at FF against 41.67 ps, and the slew
-  83.4 ps at SS against 83.3 ps, on a 72.8 um wire of the tap's tree below
-  the 80 um at which the flow adds a repeater. The layout with release
-  1.3.1's tile met both (run N41) but missed flat hold by 11.9 ps at three
-  output ports.
-* The tile's ring reset register stands 23.8 um from its nearest spare
-  cluster. The reach clusters cover it at its pin, where its data input
-  is, but the timing-driven placement puts it at the tile's south-west
-  corner.
+* The margins are small: top hold +1.1 ps at sign-off, flat hold +1.7 ps,
+  and the clock spread 1.3 ps inside its limit at SS.
+* The balance of the replay buffer's entry gates moved no gate in runs N45
+  and R8, so it has not been seen to act on a routed top.
 * The top's repair on extracted wires undoes most of its rounds in some
   layouts, each undone round having lost 150 to 300 ps of setup while
   mending slew at the tiles' operand inputs. The cause was not traced.
@@ -1005,3 +1002,5 @@ Known weaknesses and open items of release 1.3.2:
   take this rule into account.
 * Tile mutant 15 survives as in release 1.2, and no trial route of ECO 2's
   nets was made.
+* No sign-off at 1.0667 GHz was run. The service of 1.0667 GHz cores rests
+  on the reason that the integration notes give at their head.

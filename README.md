@@ -9,16 +9,14 @@ kept in a SEC-DED checkpoint, so that an error is repaired by a restore and a
 replay. Results drain over a 128-bit readout with ECC in 64 beats. The unit is
 built in ASAP7 as 16 copies of one hardened tile (`mma_tile`) under a top
 level (`mma_top`) with a control strip along its north edge. Release 1.3.2,
-the one release offered, is built and timed for sign-off at 1.2 GHz
-(0.8333 ns, SS, 0.63 V, 100 C), and it serves cores at 1.0667 GHz as well
-as cores at 1.2 GHz, for the reason given at the head of
-`doc/integration.rst`.
+the one release offered, is signed off at 1.2 GHz (0.8333 ns, SS, 0.63 V,
+100 C), and it serves cores at 1.0667 GHz as well as cores at 1.2 GHz, for
+the reason given at the head of `doc/integration.rst`.
 
 ![Routed top of release 1.3.2](doc/images/mma_top_b0.png)
 
-The picture shows the routed top of release 1.3.2 (run N44, rebuilt
-byte-identical in release run R7), 362.394 um x 383.130 um, with the 16
-tiles under the control strip.
+The picture shows the routed top of release 1.3.2 (release run R8),
+362.394 um x 383.130 um, with the 16 tiles under the control strip.
 
 ## Release 1.3.2
 
@@ -26,43 +24,40 @@ Release 1.3.2 is revision B0 (speed grade 1200, 0.8333 ns) with five
 mends of the RTL at the ports and `scan_en` timed in the shift mode
 (`doc/plan.rst` section 17.7, `doc/release.rst` section 9, runs in
 `runs/b0_132.rst`). Releases 1.0 to 1.3.1 carry the five faults and leave
-`scan_en` untimed, so they are withdrawn from integration. The mends are in
-release 1.3.2 alone. Each mend has a test that fails on release 1.3.1's RTL
-and passes on release 1.3.2's (`make b0-mend-tests`).
+`scan_en` untimed, so they are withdrawn from integration. Each mend has a
+test that fails on release 1.3.1's RTL and passes on release 1.3.2's (`make
+b0-mend-tests`).
 
-Release 1.3.2 is **not signed off**: one `make signoff` from a clean
-checkout of commit c368fc3 with an empty build folder (release run R7,
-`runs/release_r7.rst`) gave SIGNOFF PASS at both levels and wrote their
-records, and every project check passed but two, which miss by less than a
-picosecond or by one register (open items below). `make handoff` built the
-1.3.2 views in `build/handoff-1.3.2`. The targets of the specification are
-compared with the measured results in the following table.
+Release 1.3.2 is **signed off**: one `make signoff` from a clean checkout
+of commit 6e7feb0 with an empty build folder (release run R8,
+`runs/release_r8.rst`) gave SIGNOFF PASS at both levels, wrote their
+records, and passed every project check, with exit status 0. `make
+handoff` built the 1.3.2 views in `build/handoff-1.3.2`. The targets of the
+specification are compared with the measured results in the following
+table.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Sign-off of both levels | SIGNOFF PASS | tile PASS (27 checks), top PASS (29 checks) |
-| Sign-off timing | every mode and corner at 0.8333 ns, `scan_en` timed in the shift mode | tile setup +23.3 ps, hold +7.6 ps; top setup +26.9 ps, hold +2.1 ps |
-| Flat timing across the hierarchy | no negative slack | setup +15.7 ps, hold +2.4 ps |
-| Clock tree, no clock edits | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | **missed**: slew 83.4 ps, spread 42.3 ps; 38.9 ps at registers, strip and tile means 5.7 ps apart |
-| West port stage | at the strip's west end over its height, at most 60% | 52.542 um x 20.250 um, every register and gate of the stage inside, 51.1% used |
-| Spare cells | clusters in every cell region and along the strip, inputs tied, scan spares in their chains, registers within 20 um (tile) and 25 um (strip) | tile 23 clusters, **missed** by one register at 23.8 um; strip 12 clusters, within 24.3 um |
-| Outlines | tile 6,480.25 um2; top at most 138,844.02 um2 | tile 80.5 um square (63.9%); top 138,844.01 um2 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 2.03% (2.44% in all) |
-| Idle and partial-load power | 15%, 35% of full load | 6.1%, 32.5% of 356.2 mW (`doc/power_b0.rst`) |
-| Gated flops, SLVT cells | at least 90%, at most 28% | 95.9%; tile 2.9%, unit 4.0% |
+| Sign-off timing | every mode and corner at 0.8333 ns, `scan_en` timed in the shift mode | tile setup +29.2 ps, hold +10.0 ps; top setup +42.5 ps, hold +1.1 ps |
+| Flat timing across the hierarchy | no negative slack | setup +21.1 ps, hold +1.7 ps |
+| Clock tree, no clock edits | slew 83.3 ps (60 ps at registers), registers within 41.67 ps of the mean | slew 72.8 ps, spread 40.4 ps; 42.8 ps at registers, strip and tile means 19.8 ps apart |
+| West port stage | at the strip's west end over its height, at most 60% | 52.542 um x 20.250 um, every register and gate of the stage inside, 50.6% used |
+| Spare cells | clusters in every cell region and along the strip, inputs tied, scan spares in their chains, registers within 20 um (tile) and 25 um (strip) | tile 25 clusters, within 15.8 um; strip 12 clusters, within 21.9 um |
+| Outlines | tile 6,480.25 um2; top at most 138,844.02 um2 | tile 80.5 um square, 3,888.4 um2 of cells; top 138,844.01 um2 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 2.03% (2.38% in all) |
+| Idle and partial-load power | 15%, 35% of full load | 7.3%, 33.2% of 354.3 mW (`doc/power_b0.rst`) |
+| Gated flops, SLVT cells | at least 90%, at most 28% | 95.9%; tile 4.8%, unit 5.8% |
 | Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | tile 96.7% and 100%, 100% and 100%; top 90% and 95%, 99.8% and 99.0% |
 | Retry on the routed netlists | passes | 9,697 cycles |
 
-Figures from release run R7 at commit c368fc3 (layout of run N44).
+Figures from release run R8 at commit 6e7feb0. Later commits change no
+input of the layout.
 
 ## Open items
 
-- The tile's ring reset register stands 23.8 um from its nearest spare
-  cluster (bar 20 um), the one register of 5,396 beyond it.
-- The strip's clock tree is 0.6 ps over its spread limit (42.3 ps at FF
-  against 41.67 ps) and 0.1 ps over its slew limit (83.4 ps at SS against
-  83.3 ps). The layout that met both (run N41) missed flat hold by 11.9 ps
-  at three output ports.
+- Small margins: top hold +1.1 ps at sign-off, flat hold +1.7 ps, and the
+  clock spread 1.3 ps inside its limit.
 - The top's repair on extracted wires undoes most of its rounds in some
   layouts; the cause was not traced.
 - After the initial clear the tile's residue count steps once until the
@@ -71,6 +66,8 @@ Figures from release run R7 at commit c368fc3 (layout of run N44).
   account.
 - Tile mutant 15 of the grade survives (`signoff/pending`); ECO 2 (release
   1.4) is the next job, and no trial route of its nets was made.
+- No sign-off of release 1.3.2 at 1.0667 GHz was run; its service of
+  1.0667 GHz cores rests on the reason given in `doc/integration.rst`.
 
 The open items of earlier releases are in `doc/release.rst`.
 
@@ -93,7 +90,7 @@ rebuilds them.
 | 1.2 | speed grade 1200, the function of 1.1 at 1.2 GHz | signed off in R3; withdrawn from integration (five faults, release notes section 9) | R3 | 0e3bcbc | section 6 |
 | 1.3 | revision B0 | not signed off in R5, flat timing -9.8 ps; withdrawn from integration (five faults, release notes section 9) | R5 | d138b39 | section 7 |
 | 1.3.1 | revision B0 with the west port stage | signed off in R6; withdrawn from integration (five faults, release notes section 9) | R6 | 401b554 | section 8 |
-| 1.3.2 | B0 with five mends at the ports and `scan_en` timed | offered for cores at 1.0667 GHz and 1.2 GHz; not signed off, clock tree and tile spare reach | R7 | c368fc3 | section 9 |
+| 1.3.2 | B0 with five mends at the ports and `scan_en` timed | signed off in R8; offered for cores at 1.0667 GHz and 1.2 GHz | R8 | 6e7feb0 | section 9 |
 
 ## Layout of the repository
 
@@ -123,7 +120,7 @@ the checkout. The make commands are given in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the tests of release 1.3.2's mends against release 1.3.1's RTL, then lock, design, bench, mutants and coverage of both levels, beside the tile through global placement with its stage checks and equivalence, early sign-off of both levels and the floorplan checks with their bad inputs, all on release 1.3.2; it ends with a line 'N passed, N failed' |
+| `make ci` | the test command: the tests of release 1.3.2's mends against release 1.3.1's RTL, then lock, design, bench, mutants and coverage of both levels, beside the tile through global placement with its stage checks and equivalence, early sign-off of both levels and the floorplan checks with their bad inputs, all on release 1.3.2; it ends with a line 'N passed, N failed' (18 minutes from a clean checkout on 15 cores) |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | release 1.3.2 to GDS at both levels, its sign-off at both levels (`SIGNOFF_FLAGS=--record` renews their rows of `runs/signoff.csv`), then the project's own checks on it (`make b0-checks`) |
 | `make handoff` | the hand-off views of release 1.3.2 in `build/handoff-1.3.2/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode, the tile's views), with a check of the abstract's pins and of the top's Liberty models against flat timing at the ports (`compare.rpt`) |

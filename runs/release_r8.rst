@@ -23,8 +23,10 @@ then took 40 s (exit status 0).
 --------
 
 This is the first layout of commit 6e7feb0, and no development run has the
-same DEFs. The first digits of the SHA-256 of the final DEFs are given in
-the following table.
+same DEFs. With the checkout moved to commit bcbfc0d, which changes only
+the build's CI and release rules and the documents, ``make b0-layout`` in
+the run's build folder found nothing to do. The first digits of the SHA-256
+of the final DEFs are given in the following table.
 
 =========  ==============
 Level      Run R8

@@ -358,8 +358,8 @@ one and the stage by which that test exists.
      - B0's top outline goal stands in ``signoff/mma_top_b0.limits.toml``,
        which only the B0 top configuration includes beside the grade's
        limits.
-     - ``make signoff`` runs the chains of releases 1.2 and 1.3 side by
-       side. Release run R5 (``runs/release_r5.rst``) gave SIGNOFF PASS at
+     - ``make signoff`` at commit d138b39 runs the chains of releases 1.2
+       and 1.3 side by side. Release run R5 (``runs/release_r5.rst``) gave SIGNOFF PASS at
        all eight configurations, with the goals of ``mma_top_g1200`` (its
        140,213.87 um2) and of ``mma_top_b0`` (138,844.01 um2 against release
        1.2's outline) both passing in the same run.

@@ -997,8 +997,9 @@ tile has, so its window (6 cycles) is one longer than the RTL's (5 cycles).
 
 The count clear of section 7.5 is built as a functional ECO on the
 signed-off routed databases of release 1.0. The 1.0 RTL, scripts and
-sign-off configurations stay as they are, so ``make signoff`` rebuilds and
-signs off 1.0 first. The RTL and testbench change is the patch
+sign-off configurations stay as they are, so ``make signoff`` at commit
+401b554 rebuilds and signs off 1.0 first. The ECO's scripts stay in the
+tree, outside the build of release 1.3.2. The RTL and testbench change is the patch
 ``eco/eco1.patch``, which make applies to a copy of the sources in
 ``build/eco1/src``.
 
